@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the specification before design work started, and a second review of the plan followed.
+Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that
+covers it. A test named here is a run of a bench (``bench +test=NAME``), a model test (``model/test_mti_model.py``) or a
+flow run recorded under ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - The platform's SRAM models OR each write into the word. The clear sweep writes zeros into an X array and the
+       result stays X, and the warm-up count ends after two samples.
+     - high
+     - The SRAMs are simulated with the project's own models, which overwrite the word and give X on read data when
+       the SRAM was not enabled. They are named as the macros' models in sign-off.
+     - TOP_O1
+   * - O2
+     - A 16-bit linear residual energy formed as ``E - (E >> k)`` stops decaying below 128 LSB, which freezes the power
+       of every well-cancelled bin.
+     - high
+     - ``E`` and ``out_power`` are 16-bit floating point, and ``lambda E + |eps|^2`` is formed exactly and rounded
+       once.
+     - TOP_O2, model ``test_power_decay``
+   * - O3
+     - A snapshot stored in Q4.12 at ``x/4`` loses 5 input bits, so the canceller works on an 11-bit input.
+     - medium
+     - ``u`` and ``d`` enter the 20-bit datapath as ``x/4`` with 14 fraction bits. Only ``R`` and ``z`` are stored in
+       Q4.12, and the residual is taken from the 20-bit datapath.
+     - TOP_O3
+   * - L1
+     - ``STATUS`` read two cfg cycles after a clear shows a stale mirror, so clear busy reads 0.
+     - medium
+     - Clear busy is held in the cfg domain, core in reset comes from a synchronizer, and mirrored fields carry a
+       valid bit.
+     - TOP_L1
+   * - L2
+     - A zero vector turns by 99.9 degrees, so the first echo after a clear is suppressed.
+     - medium
+     - A stage whose incoming element is exactly zero is the identity rotation.
+     - TOP_L2, model ``test_zero_vector``
+   * - L3
+     - Input order was neither required nor checked. A repeated bin gives an extra result with no flag.
+     - medium
+     - Ascending order is required. Every index that is neither 0 nor the previous plus one is counted and sets a
+       sticky error, and every accepted sample still gives one result.
+     - TOP_L3
+   * - L4
+     - Handshake outputs stayed high for a cycle after an asynchronous reset, so a transfer could complete in reset.
+     - low
+     - ``in_ready``, ``out_valid``, ``reg_ack``, ``bin_ready`` and ``res_valid`` are gated by their domain's reset
+       synchronizer output, and each tile has its own synchronizer.
+     - TOP_L4, LANE_RESET
+   * - B1
+     - A tile outline sized at 62% of the synthesized area would end at 75 to 86% after scan and repair.
+     - high
+     - The core is sized so that the final placed area is 62%.
+     - the utilization check on the placed tile (``runs/``)
+   * - B2
+     - One source point per bump reads 2.3 to 2.6% of drop at the top against a 2.0% share.
+     - medium
+     - The 3% per rail is split 0.5% to the tile and 2.5% to the top, and the sources are spread across each bump pad.
+     - ``signoff`` ir at both levels
+   * - B3
+     - The top is 3:1.
+     - medium, if the bound applied to the top
+     - No change. The 1.3:1 bound of the specification belongs to the tile. Four rows of two pairs would double the
+       nets in each channel and need a third band.
+     - none
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The vectoring CORDIC covers 99.9 degrees, so a sample in the left half-plane such as ``-0.25 + 0j`` stops at
+       80.1 degrees and the whole update is wrong. A model written from the same rules agrees with the RTL.
+     - high
+     - A sample with a negative real part is negated before the first vectoring pass. The fold bit is stored with the
+       sign word and applied in both the ``+phi`` and ``-phi`` turns. The model is checked against floating-point
+       QR-RLS.
+     - model ``test_fold``, ``test_against_float_qrrls``
+   * - R2
+     - With k = 7 a stored 100 LSB scaled by ``sqrt(lambda)`` rounds back to 100, so ``R`` and ``z`` stop forgetting
+       below about 128 LSB and weak clutter is never learned.
+     - medium
+     - Open. A stored value of 19, 39, 79 or 159 LSB or less (k = 4 to 7) comes back unchanged, so a quiet bin keeps
+       a stale factor. A per-bin block exponent in the spare bits of the history word is the planned fix.
+     - model ``test_quiet_bin_forgets_stale_factor`` (a listed miss, marked as an expected failure)
+   * - R3
+     - The dispatch acted on a stale ``bin_ready``. With one-bin symbols, samples sent in the round trip reach a lane
+       that holds off the same word, are lost, and hang the merge.
+     - high
+     - The dispatch sends to a lane only when that lane's ready, as seen at the dispatch, is newer than its previous
+       send (an 8-cycle hold-off per lane). The merge pops a lane under the same rule.
+     - TOP_R3
+   * - R4
+     - The clear toggles start a clear after a cfg reset alone, and a second clear write cancels the first.
+     - high
+     - The clear request and done are levels in a four-phase handshake, both low after reset. Busy is their OR, and a
+       clear written while busy is ignored.
+     - TOP_R4
+   * - R5
+     - A ``STATUS`` read while the core is held in reset is never acknowledged, which can deadlock the bus master.
+     - high
+     - Every access is acknowledged. Until the first refresh after a cfg reset the mirrored fields read 0 and
+       ``STATUS.MIRROR_VALID`` is 0.
+     - TOP_R5
+   * - R6
+     - The tile core was sized for the lowest area growth (1.2), so the final utilization can reach 70%.
+     - medium
+     - The core is sized for 1.36 times the synthesized area until a routed tile gives the real figure.
+     - the utilization check on the placed tile (``runs/``)
+
+Found during model work
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The CORDIC's arithmetic shifts round toward minus infinity. Each vectoring magnitude is biased by about +5 LSB and
+       each rotation pass adds about 3 to 4 LSB rms, so one update adds about 29 output LSB rms to the residual (about
+       -61 dBFS). Clutter with a pole radius of 0.99 at -20 dBFS is cancelled by 28 dB where floating point reaches 42
+       dB, and the small-signal case of O3 lies at this floor.
+     - medium
+     - Open. The specification fixes arithmetic shifts. A rounded shift in the micro-rotation loop would lengthen the
+       loop that sets the clock.
+     - model ``test_against_float_qrrls`` (its tolerances are stated in the test)

@@ -1,0 +1,374 @@
+Uberaba-MTI design plan
+=======================
+
+Uberaba-MTI is the adaptive MTI clutter canceller of one antenna panel. It takes the range-beam bins of each sensing
+symbol from the range FFT, whitens every bin in slow time with its own order-3 QR-RLS filter, and hands the a posteriori
+residual and the residual power to the Doppler FFT. The block is built from identical lane tiles (``mti_lane``), hardened
+once and placed 16 times, and a top level (``mti_top``) that dispatches bins, owns the 16 SRAMs and merges the results.
+It is implemented in ASAP7 at 1.0 GHz.
+
+This plan is the specification. The ports, protocols and registers that you see from outside are specified in
+``interface.rst``. The review of the plan is kept in ``design_review.rst``.
+
+Main figures
+------------
+
+================================  ===================================  ==========================================
+Quantity                          Value                                Derivation
+================================  ===================================  ==========================================
+Core clock                        1.0 GHz (``core_clk``)               specification
+Register clock                    200 MHz (``cfg_clk``), asynchronous  specification
+Lanes                             ``LANES`` = 16 (12 to 16 accepted)   see Size
+Bins per lane                     128                                  SRAM words per lane
+Bins per symbol                   128 x ``LANES`` = 2,048              
+Input rate                        one bin every 4 cycles               2,048 bins in 8.19 us against 8.92 us
+Lane cadence                      one bin every 64 cycles, exactly     16 lanes x 4 cycles
+Throughput                        250 M bin updates/s                  1.0 GHz / 4
+Symbol time                       8,192 cycles (limit 8,200)           2,048 x 4
+Lane latency                      229 to 292 cycles                    see Lane schedule
+Symbol drain                      about 8,500 cycles (limit 8,920)     8,192 + lane latency + top pipeline
+Bins in flight per lane           at most 4 between factor read        see Address interlock
+                                  and factor write
+Result queue per lane             5 entries                            bins in flight + 1
+Order queue                       64 entries                           about 50 outstanding at the full rate
+================================  ===================================  ==========================================
+
+Algorithm
+---------
+
+Each bin ``b`` keeps the upper triangular factor ``R`` (3 x 3, real non-negative diagonal), its right-hand column ``z``
+(3 complex values) and the residual energy ``E``. For the sample ``x[n]`` of the bin, the snapshot is
+``u = [x[n-1], x[n-2], x[n-3]]`` and the desired value is ``d = x[n]``. The update forgets with
+``lambda = 1 - 2^-k`` (k = 4 to 7 from ``FORGET``) and rotates the row ``[u d]`` into ``[sqrt(lambda) R, sqrt(lambda) z]``
+by three complex Givens rotations, one per row. After the third rotation the row holds the angle-normalized residual
+``eps`` in its last column. The cosines of the three rotations multiply to ``gamma``. The outputs are
+
+* the a posteriori residual ``e = eps * gamma``,
+* the residual power ``E' = lambda E + |eps|^2``, which is also written back.
+
+The residual is the prediction error of ``x[n]`` from its three predecessors, so clutter that is stationary over a few
+hundred symbols is removed and moving targets pass.
+
+Number formats
+--------------
+
+===========================================  ==========================================================
+Quantity                                     Format
+===========================================  ==========================================================
+Input sample and residual (I, Q)             16-bit signed Q1.15
+Snapshot ``u`` and ``d`` in the array        ``x/4`` in the CORDIC format: ``round(x_int / 8)``
+Stored ``R`` and ``z``                       16-bit signed Q4.12
+CORDIC datapath                              20-bit signed Q6.14, 18 iterations, arithmetic shifts
+``E`` and ``out_power``                      16-bit floating point, 5-bit exponent, 11-bit mantissa
+Scaler constants                             19-bit unsigned with 18 fraction bits
+===========================================  ==========================================================
+
+Rounding
+   Every rounding in the array is to nearest with ties away from zero. For an integer ``p`` and a shift ``s``,
+   ``round(p, s) = (p + 2^(s-1) - (p < 0 ? 1 : 0)) >>> s``. A rounded value that does not fit its format saturates to
+   the largest or smallest code.
+
+Loading and write-back
+   A stored Q4.12 value enters the datapath as ``v = r << 2``. It is written back as ``sat16(round(v, 2))``.
+
+Range
+   Because ``R^H R`` and ``z^H z`` are forgetting sums of ``|u|^2`` and ``|d|^2``, every stored magnitude is at most
+   ``max|x/4| / sqrt(1 - lambda)``, which is 4.0 for a full-scale complex input at k = 7. With the CORDIC gains the
+   largest datapath value is below 4 x K^3 = 17.9, inside Q6.14. The CORDIC adders wrap and do not saturate, because a
+   saturating adder would lengthen the micro-rotation loop. Write-back, the residual and ``E`` saturate.
+
+Residual power format
+   A code has exponent ``ex`` (bits 15 to 11) and mantissa ``m`` (bits 10 to 0). Its value in squared input full-scale
+   units is ``(1 + m/2048) * 2^(ex - 19)`` for ``ex`` from 1 to 31 and ``m/2048 * 2^-18`` for ``ex = 0``. In the array
+   scale (``x/4``) the value is one sixteenth of that. The largest code (0xFFFF) is about 8,190 and the smallest step
+   is 2^-29.
+
+CORDIC
+------
+
+A CORDIC unit holds ``(x, y)`` in two 20-bit registers and runs 18 iterations ``i = 0 ... 17``, one per cycle. Each
+iteration uses the old ``x`` and ``y``::
+
+   if direction = 0:   x <= x + (y >>> i)    y <= y - (x >>> i)
+   if direction = 1:   x <= x - (y >>> i)    y <= y + (x >>> i)
+
+Direction 0 turns the vector clockwise by ``atan(2^-i)``. The gain of 18 iterations is
+``K = 1.646760258``. All sums wrap to 20 bits.
+
+Vectoring
+   The direction of iteration ``i`` is the sign of ``y`` before it, with ``y = 0`` taken as positive (direction 0).
+   The unit records the 18 directions as the sign word ``sigma``. The vector ends on the positive real axis with
+   ``x = K * |v|``. The 18 iterations cover 99.9 degrees.
+
+Half-plane fold
+   Before the first vectoring pass of a stage, a sample with a negative real part is negated, and the fold bit ``f`` is
+   stored with the sign word. This brings every sample within 90 degrees of the real axis, inside the range of the
+   vectoring unit. Without it a sample such as ``-0.25 + 0j`` would stop at 80.1 degrees.
+
+Rotation
+   A rotation unit replays a sign word. It turns the same way as the vectoring unit that filled the word (follow), or
+   the opposite way (each direction bit inverted). Rotation units read the sign word from a copy that the vectoring
+   unit filled in its previous pass, so the vectoring unit's sign bit drives only its own datapath. Because the filling
+   pass ends in the same edge in which the rotation pass begins, a rotation unit copies bits 0 to 16 when its pass
+   begins and bit 17 in its first iteration.
+
+Constant scaler
+   ``scale(v, C) = sat20(round(v * C, 18))`` with the constants below, where ``C = round(c * 2^18)``. One scaler per
+   stage applies one constant per cycle.
+
+   ===================  ========================  =========
+   Constant             Value of ``c``            ``C``
+   ===================  ========================  =========
+   ``sqrt(lambda)``     k = 4, 5, 6, 7            253820, 258015, 260088, 261118
+   ``sqrt(lambda) K``   k = 4, 5, 6, 7            417980, 424890, 428302, 429999
+   ``K``                1.646760                  431688
+   ``1/K``              0.607253                  159188
+   ``1/K^2``            0.368756                  96667
+   ``1/K^3``            0.223929                  58701
+   ===================  ========================  =========
+
+Row stage
+---------
+
+Stage ``k`` (k = 1, 2, 3) takes the incoming row ``x_k ... x_4`` (complex, Q6.14, gain 1) and ``gamma`` (real, Q6.14,
+1.0 at stage 1) and row ``k`` of the factor: ``r_kk`` and ``r_kj`` for the columns ``j = k+1 ... 4`` (column 4 is
+``z_k``). All values are in the datapath format. For a column pair the real parts go to unit A and the imaginary
+parts to unit B. The steps are:
+
+1. Vector ``x_k`` (fold first). The unit gives ``mag = K |x_k|``, the sign word ``phi`` and the fold bit ``f``.
+2. Vector ``(scale(r_kk, sqrt(lambda) K), mag)``. The unit gives ``K^2 r_kk'`` and the sign word ``theta``.
+   The new diagonal is ``r_kk' = scale(K^2 r_kk', 1/K^2)``.
+3. For every column, unit A loads ``(scale(Re r_kj, sqrt(lambda)), scale(Im r_kj, sqrt(lambda)))``, negated if ``f``,
+   and rotates opposite to ``phi``. This turns the factor element by ``+phi``.
+4. Unit A rotates ``(A.x, scale(Re x_j, K))`` and unit B rotates ``(A.y, scale(Im x_j, K))``, both following
+   ``theta``. The gamma unit rotates ``(0, gamma)`` following ``theta``.
+5. The outgoing row is ``x_j' = (scale(A.y, 1/K^2), scale(B.y, 1/K^2))`` and
+   ``gamma' = scale(G.y, 1/K)``.
+6. Unit A loads ``(A.x, B.x)`` from step 4, negated if ``f``, and rotates following ``phi``. This turns the element back
+   by ``-phi``. The new element is ``r_kj' = (scale(A.x, 1/K^3), scale(A.y, 1/K^3))``.
+
+Every rotated pair has the same gain, ``K`` before step 4 and ``K^2`` after it, so the outgoing row equals that of a
+complex Givens rotation with no phase left on it.
+
+In the RTL the vectoring unit folds ``x_k`` and makes iteration 0 in the load at the end of cycle 0, so 18 iterations
+end with cycle 17. The operands of the back turn in step 6 are formed from the registers before the theta pass's last
+iteration, so that they load, negated if ``f``, in the edge of that iteration. Both forms give the values above bit for
+bit.
+
+Zero-vector rule
+   When ``x_k`` is exactly zero (I and Q both 0 at the stage input), the stage is the identity rotation:
+   ``r_kk' = scale(r_kk, sqrt(lambda))``, ``r_kj' = scale(r_kj, sqrt(lambda))`` for each part, ``x_j' = x_j`` and
+   ``gamma' = gamma``. Without this rule a zero vector would turn by 99.9 degrees and suppress the first echo of a quiet
+   bin.
+
+Lane datapath
+-------------
+
+For each bin the lane reads the history word and the factor word, forms the row and runs the three stages.
+
+1. ``u_j = round(x[n-j]_int, 3)`` for j = 1, 2, 3 and ``d = round(x[n]_int, 3)``, each part separately.
+2. The row ``[u_1, u_2, u_3, d]`` passes stages 1, 2 and 3. The last column after stage 3 is ``eps``, and ``gamma``
+   after stage 3 is ``gamma``.
+3. The residual is ``out = sat16(round(eps * gamma, 11))`` for each part.
+4. ``E' = lambda E + |eps|^2``, formed exactly and rounded once (see below).
+5. The factor word is written back with every ``r'`` and ``z'`` in Q4.12 and ``E'``. The history word is written with
+   ``[x[n], x[n-1], x[n-2]]`` and the count ``min(count + 1, 3)``.
+
+Warm-up
+   While the count read for a bin is below 3, the update runs on the history word as read, whose slots not yet filled
+   since the clear are zero, and the residual and power outputs are zero. The fourth sample of a bin after a clear is
+   the first with a residual.
+
+Enable
+   A bin that the lane accepts while ``ctl_enable`` is low passes through: the residual is ``x[n]``, also during
+   warm-up, the power is 0, the factor word is not written, and the history word is written as usual.
+
+Power update
+   Let ``E = M * 2^(e - 34)`` in the array scale, with ``M = 2048 + m`` and ``e = ex`` for ``ex`` of 1 or more, and
+   ``M = m``, ``e = 1`` for ``ex = 0``. The sum ``S = M (2^k - 1) 2^(e + 6 - k) + (eps_I^2 + eps_Q^2) 2^12`` is an
+   exact integer with 40 fraction bits. If ``S = 0`` the code is 0. Otherwise let ``p`` be the position of its leading
+   one. For ``p >= 18`` the exponent is ``p - 17`` and the mantissa with its hidden bit is
+   ``round(S, p - 11)``. A carry out of the mantissa raises the exponent by one. An exponent above 31 saturates to
+   0xFFFF. For ``p < 18`` the code is ``round(S, 7)`` (a subnormal, which becomes the smallest normal code if it rounds
+   up to 2048).
+
+Saturation
+   A bin counts one saturation (``sts_sat``) when its written-back factor, its ``E'`` or its residual saturated. For a
+   warm-up bin only the saturation of its written-back ``R`` and ``z`` counts, and a pass-through bin never counts.
+   Note that a full-scale positive sample rounds to exactly 0.25 in the array, so a full-scale echo in a quiet bin
+   saturates the residual and counts.
+
+Word layout
+   ==============================  ======================================================================
+   Word                            Fields, from bit 0 upward, 16 bits each
+   ==============================  ======================================================================
+   Factor word (256 bits)          r11, r12 re, r12 im, r13 re, r13 im, z1 re, z1 im, r22, r23 re,
+                                   r23 im, z2 re, z2 im, r33, z3 re, z3 im, E
+   History word (98 of 128 bits)   x[n-1] I, x[n-1] Q, x[n-2] I, x[n-2] Q, x[n-3] I, x[n-3] Q, then the
+                                   2-bit count in bits 97 and 96. Bits 127 to 98 are written 0.
+   ==============================  ======================================================================
+
+Lane schedule
+-------------
+
+A lane runs on a free-running 64-cycle frame that starts when its reset ends. A bin starts at a frame boundary when it is
+at the head of the input buffer and its word is not held by the interlock. The lane then requests both SRAM words in
+cycle 0, and stage 1 starts in cycle 16. Stage ``k`` starts at cycle ``16 + 64 (k - 1)``. Within a stage, counted from
+its start:
+
+==========  ==========================  ==========================  ===================  ============
+Cycles      Vectoring unit              Column unit A               Column unit B        Gamma unit
+==========  ==========================  ==========================  ===================  ============
+0 to 17     ``x_k`` gives ``mag``,
+            ``phi``, ``f``
+18 to 35    ``(sqrt(lambda) K r_kk,     turns ``sqrt(lambda)
+            mag)`` gives ``theta``      r_kj`` by ``+phi``
+36 to 53                                rotates the real pair       rotates the          rotates
+                                        by ``theta``                imaginary pair       ``gamma``
+54 to 71    next bin from cycle 64      turns ``r_kj''`` back by
+                                        ``-phi``
+==========  ==========================  ==========================  ===================  ============
+
+The stage's scaler works on a fixed slot table, so that two bins in one stage never meet in it:
+
+============  ==============================================  ==============================================
+Slot          Operation                                       Constant
+============  ==============================================  ==============================================
+0             ``r_kk``                                        sqrt(lambda) K
+1 to 2m       ``r_kj`` (re, im per column)                    sqrt(lambda)
+8 to 7+2m     previous bin's ``r_kj'`` (re, im per column)    1/K^3, or for a zero vector the previous bin's
+                                                              ``r_kj`` with its sqrt(lambda)
+14 to 13+2m   ``x_j`` (re, im per column)                     K
+36            ``r_kk'``                                       1/K^2, or sqrt(lambda) of ``r_kk`` for a zero
+                                                              vector
+54 to 53+2m   ``x_j'`` (re, im per column)                    1/K^2
+54+2m         ``gamma'``                                      1/K
+============  ==============================================  ==============================================
+
+Here ``m`` is the number of columns to the right of the diagonal (3, 2 and 1). The outgoing row reaches the next stage
+before its cycle 0. Each CORDIC unit has its own clock gate, enabled only in the cycles in which it loads or iterates.
+
+The residual-power unit starts when stage 3 has delivered ``eps`` and ``gamma`` and forms the residual and ``E'`` in
+pipelined multipliers within 16 cycles. The factor word is written back 225 cycles after the bin started, and the
+result enters the result queue at the same time. With the input buffer wait, a lane's latency from ``bin_valid`` to
+``res_valid`` is 229 to 292 cycles.
+
+Address interlock
+   A lane holds at most four bins between its factor read and its factor write. A new bin whose word matches one of
+   them waits at the head of the input buffer, with ``bin_ready`` low once the buffer is full, until that write has been
+   granted. This happens only in symbols of fewer than 4 x ``LANES`` bins, but it is then needed for correct results.
+   A pass-through bin holds no word but waits like any other.
+
+Parameter ``k`` and enable
+   The lane samples ``ctl_k`` and ``ctl_enable`` when it accepts a bin into its input buffer and carries them with the
+   bin, so a change of ``FORGET`` or ``CTRL`` never splits one update.
+
+Top
+---
+
+``mti_dispatch``
+   A two-entry skid buffer at the west edge takes the input. The lane is ``b mod LANES`` and the word ``b div LANES``,
+   from a constant divider. A sample is sent on a pipelined broadcast along the west band and the row channels to the
+   lane's ``bin_*`` pins. The dispatch sends to a lane only when the latest ``bin_ready`` that it sees from that lane is
+   high and at least 8 cycles have passed since its previous send to that lane. That view is then newer than the
+   lane's answer to the previous sample, so a lane never receives a sample for which it has no room. The dispatch also
+   checks the order and the range (see ``interface.rst``) and writes one order-queue entry per accepted sample.
+
+``mti_merge``
+   The order queue holds 64 entries of a lane number and a null flag. The merge takes the head entry's result from its
+   lane, or a zero result for a null entry, and passes it through a two-entry skid buffer at the east edge. After it
+   pops a lane it waits 8 cycles before it pops that lane again, so that it reads the lane's new head. Consecutive bins
+   come from consecutive lanes, so this wait never limits the full rate.
+
+``mti_pair_access``
+   One per lane pair. It puts the requests of lanes ``2p`` and ``2p+1`` on the pair's single-port factor and history
+   SRAMs, with the SRAM address ``{lane parity, word}``. Each lane makes one read and one write to each SRAM per bin,
+   so an SRAM serves four accesses in 64 cycles. A request is granted within 4 cycles. It also runs the clear sweep,
+   which writes 0 to all 256 words of both SRAMs in 256 cycles.
+
+``mti_regs`` and ``mti_cfg_cdc``
+   All registers live in the ``cfg_clk`` domain, so the register port never waits for the core. ``CTRL`` and
+   ``FORGET`` cross to ``core_clk`` as held data under a four-phase handshake and are resent continuously. Status and
+   counters cross back in the same way into cfg-domain mirrors. The clear request and its done level form a four-phase
+   handshake of their own.
+
+Clear
+   A clear stops input, lets the bins in flight finish and leave, sweeps both SRAMs of every pair to zero in 256 cycles,
+   clears the sticky errors, and then resumes. A core reset is followed by the same sweep before ``in_ready`` rises.
+
+SRAMs
+   Per lane pair one ``fakeram7_256x256`` holds the factor words and one ``fakeram_256x128`` holds the history words,
+   behind ``mti_factor_ram`` and ``mti_history_ram``. The platform's models of both macros OR each write into the stored
+   word, so the project simulates them with its own models (``tb/fakeram7_256x256.sv`` and ``tb/fakeram_256x128.sv``),
+   which overwrite the word and give X on the read data in a cycle in which the SRAM was not enabled.
+
+Clocks, resets and modes
+------------------------
+
+============  ============  ==============================  =================================
+Clock         Period        Source                          Domain
+============  ============  ==============================  =================================
+core_clk      1.0 ns        west edge of the top            lanes, SRAMs, dispatch, merge
+cfg_clk       5.0 ns        south edge of the top           register file
+============  ============  ==============================  =================================
+
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset
+synchronizer in its own domain, and each tile has its own synchronizer on ``core_rst_n``. Every other flop has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The handshake outputs (``in_ready``,
+``out_valid``, ``reg_ack``, ``bin_ready``, ``res_valid``) are gated by their domain's synchronizer output, so they fall
+in the cycle in which the reset is asserted. The effect of each reset and its minimum length are in ``interface.rst``.
+
+=======  ===================================  ==============================
+Mode     Case analysis                        Clocks
+=======  ===================================  ==============================
+func     ``test_mode`` = 0, ``scan_en`` = 0   core_clk 1.0 ns, cfg_clk 5.0 ns
+shift    ``test_mode`` = 1, ``scan_en`` = 1   both at 10 ns (100 MHz)
+=======  ===================================  ==============================
+
+Scan is full. Each clock domain has its own chains and no chain is longer than 2,000 flops. The clock gates' test
+enable is driven by ``scan_en``. The tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings every
+tile chain and its own chains to its ``scan_in`` and ``scan_out`` buses.
+
+Floorplan
+---------
+
+The top is eight rows, one per lane pair ``p``, from south to north::
+
+   west band | tile 2p (R0) | gap | factor SRAM (R0, pins west) | history SRAM (MY, pins east) | gap | tile 2p+1 (MY) | east band
+
+The dispatch runs in the west band and the merge in the east band, so samples flow west to east. The register file sits
+in a band along the south edge with the register port. Tile ``2p+1`` is mirrored, so both tiles face the SRAMs with their
+memory buses and the bands with their sample and result pins. The pair access logic sits in the gaps beside the SRAM
+pins. The far tile's buses cross the two SRAMs on M6. Rows are separated by plain channels of at most 10 um.
+
+The tile is as tall as an SRAM (84 um). Its core is sized so that the final placed cell area, with scan flops, the clock
+tree and repair buffers, is 62% of it. Scan flops add about 12% to the synthesized area, and the tree and repair another
+8 to 24%. The core is therefore sized for the top of that range, 1.36 times the synthesized area, until a routed tile
+gives the real figure. The final outline is fixed at RTL freeze.
+
+Power
+-----
+
+=========  ================================================  ======================
+Level      Grid                                              Static IR drop share
+=========  ================================================  ======================
+mti_lane   M1 and M2 rails, M5 and M6 straps, pins on M6     0.5%
+mti_top    rails and straps up to M7, M8 and M9 mesh,        2.5%
+           SRAM macro grids on M5
+=========  ================================================  ======================
+
+The shares add to the specification's 3% per rail. The top's drop is analysed with source points spread across each
+bump pad of a 50 um bump array of each rail on M9. The SRAMs count as 1.5 mW (256x256) and 1.0 mW (256x128), the
+specification's estimates.
+
+Budgets
+-------
+
+Top port delays are the specification's: 400 ps on the range-FFT input, 450 ps on the Doppler output, 2.25 ns in and
+2.5 ns out on the register port, with minimum delays of 0. In shift mode every port gets 4 ns of the 10 ns period. Every
+tile port is registered next to its pin, and the tile's port budgets give the outside 0.5 ns of each cycle, counted from
+the mean clock arrival at the tile's registers. At most 25% of the cells at each level are SLVT. Flops and the clock
+tree use LVT.
+
+The micro-rotation loop is a register, a shift by the iteration index, a sign-controlled 20-bit add or subtract and the
+register again. It must meet 1.0 GHz in every tile instance in flat timing at SS and FF with no exception.

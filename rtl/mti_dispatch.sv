@@ -1,0 +1,339 @@
+// Bin dispatch
+
+module mti_dispatch #(
+  parameter int LANES = 16,
+  parameter int ORDER_BITS = 6
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Sample input
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [15:0]            in_i,
+  input  logic [15:0]            in_q,
+  input  logic [10:0]            in_bin,
+
+  // Clear sequence
+  input  logic                   input_enable,
+  output logic                   idle,
+
+  // Configuration
+  input  logic [1:0]             ctl_k,
+  input  logic                   ctl_enable,
+
+  // Lane sample pins
+  output logic [LANES-1:0]       bin_valid,
+  input  logic [LANES-1:0]       bin_ready,
+  output logic [LANES-1:0][15:0] bin_i,
+  output logic [LANES-1:0][15:0] bin_q,
+  output logic [LANES-1:0][6:0]  bin_addr,
+  output logic [LANES-1:0][1:0]  lane_k,
+  output logic [LANES-1:0]       lane_enable,
+
+  // Order queue
+  output logic                   order_push,
+  output logic [3:0]             order_lane,
+  output logic                   order_null,
+  input  logic                   order_pop,
+
+  // Counter events
+  output logic                   accept_event,
+  output logic                   order_event,
+  output logic                   range_event
+);
+
+  localparam int ROWS = (LANES + 1) / 2;
+  localparam int BIN_LIMIT = 128 * LANES;
+  localparam int QUOTIENT_SHIFT = 15;
+  localparam int RECIPROCAL = ((1 << QUOTIENT_SHIFT) + LANES - 1) / LANES;
+  localparam int QUEUE_BITS = 2;
+  localparam int QUEUE_DEPTH = 1 << QUEUE_BITS;
+  localparam int ORDER_DEPTH = 1 << ORDER_BITS;
+  localparam int HOLD_OFF = 8;
+  localparam int ENTRY_WIDTH = 1 + 4 + 7 + 16 + 16;
+
+  // Input register
+  logic        accept;
+  logic        input_valid;
+  logic [15:0] input_i;
+  logic [15:0] input_q;
+  logic [10:0] input_bin;
+
+  assign accept = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_i   <= in_i;
+      input_q   <= in_q;
+      input_bin <= in_bin;
+    end
+  end
+
+  // Check the order
+  logic        previous_valid;
+  logic [10:0] previous_bin;
+  logic        in_order;
+  logic        in_range;
+
+  assign in_order = (input_bin == 11'd0) || (previous_valid && (input_bin == previous_bin + 11'd1));
+  assign in_range = ({1'b0, input_bin} < 12'(BIN_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+    end else if (input_valid) begin
+      previous_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      previous_bin <= input_bin;
+    end
+  end
+
+  // Divide by LANES with the rounded-up reciprocal, exact for every bin below 2048
+  logic [7:0]  quotient_next;
+  logic        product_valid;
+  logic [15:0] product_i;
+  logic [15:0] product_q;
+  logic [10:0] product_bin;
+  logic [7:0]  quotient;
+  logic        product_null;
+
+  assign quotient_next = 8'((23'(input_bin) * 23'(RECIPROCAL)) >> QUOTIENT_SHIFT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      order_event   <= 1'b0;
+      range_event   <= 1'b0;
+    end else begin
+      product_valid <= input_valid;
+      order_event   <= input_valid && !in_order;
+      range_event   <= input_valid && !in_range;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_i    <= input_i;
+    product_q    <= input_q;
+    product_bin  <= input_bin;
+    quotient     <= quotient_next;
+    product_null <= !in_range;
+  end
+
+  assign accept_event = input_valid;
+
+  // Split into lane and word
+  logic [10:0] remainder;
+  logic        split_valid;
+  logic [15:0] split_i;
+  logic [15:0] split_q;
+  logic [6:0]  split_word;
+  logic [3:0]  split_lane;
+  logic        split_null;
+
+  assign remainder = product_bin - 11'(quotient) * 11'(LANES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    split_i    <= product_i;
+    split_q    <= product_q;
+    split_word <= quotient[6:0];
+    split_lane <= remainder[3:0];
+    split_null <= product_null;
+  end
+
+  // Queue ahead of the send stage
+  logic                   head_valid;
+  logic [ENTRY_WIDTH-1:0] head;
+  logic [15:0]            head_i;
+  logic [15:0]            head_q;
+  logic [6:0]             head_word;
+  logic [3:0]             head_lane;
+  logic                   head_null;
+  logic                   dispatched;
+
+  mti_fifo #(
+    .WIDTH        (ENTRY_WIDTH),
+    .POINTER_BITS (QUEUE_BITS)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (split_valid),
+    .push_data ({split_null, split_lane, split_word, split_q, split_i}),
+    .pop       (dispatched),
+    .head_data (head),
+    .not_empty (head_valid)
+  );
+
+  assign {head_null, head_lane, head_word, head_q, head_i} = head;
+
+  // Count samples held from input to send
+  logic [QUEUE_BITS:0] occupancy;
+  logic [QUEUE_BITS:0] occupancy_next;
+
+  assign occupancy_next = occupancy + {{QUEUE_BITS{1'b0}}, accept} - {{QUEUE_BITS{1'b0}}, dispatched};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+      in_ready  <= 1'b0;
+    end else begin
+      occupancy <= occupancy_next;
+      in_ready  <= input_enable && (occupancy_next < (QUEUE_BITS + 1)'(QUEUE_DEPTH));
+    end
+  end
+
+  // Lane state seen from the dispatch
+  logic [LANES-1:0]      ready_row;
+  logic [LANES-1:0]      ready_view;
+  logic [LANES-1:0][2:0] hold_off;
+  logic [15:0]           lane_open;
+
+  always_comb begin
+    lane_open = '0;
+    for (int n = 0; n < LANES; n++) begin
+      lane_open[n] = ready_view[n] && (hold_off[n] == 3'd0);
+    end
+  end
+
+  // Decide the send
+  logic [ORDER_BITS:0] outstanding;
+  logic       credit;
+  logic       send;
+
+  assign credit     = (outstanding < (ORDER_BITS + 1)'(ORDER_DEPTH));
+  assign dispatched = head_valid && credit && (head_null || lane_open[head_lane]);
+  assign send       = dispatched && !head_null;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      order_push  <= 1'b0;
+    end else begin
+      outstanding <= outstanding + {{ORDER_BITS{1'b0}}, dispatched} - {{ORDER_BITS{1'b0}}, order_pop};
+      order_push  <= dispatched;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_lane <= head_lane;
+    order_null <= head_null;
+  end
+
+  // Send register in the west band
+  logic [LANES-1:0] send_valid;
+  logic [15:0]      send_i;
+  logic [15:0]      send_q;
+  logic [6:0]       send_word;
+  logic [1:0]       send_k;
+  logic             send_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid <= '0;
+      hold_off   <= '0;
+    end else begin
+      for (int n = 0; n < LANES; n++) begin
+        send_valid[n] <= send && (head_lane == 4'(n));
+        if (send && (head_lane == 4'(n))) begin
+          hold_off[n] <= 3'(HOLD_OFF - 1);
+        end else if (hold_off[n] != 3'd0) begin
+          hold_off[n] <= hold_off[n] - 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      send_i      <= head_i;
+      send_q      <= head_q;
+      send_word   <= head_word;
+      send_k      <= ctl_k;
+      send_enable <= ctl_enable;
+    end
+  end
+
+  // Row registers of the broadcast
+  logic [ROWS-1:0][15:0] row_i;
+  logic [ROWS-1:0][15:0] row_q;
+  logic [ROWS-1:0][6:0]  row_word;
+  logic [ROWS-1:0][1:0]  row_k;
+  logic [ROWS-1:0]       row_enable;
+  logic [LANES-1:0]      row_valid;
+  logic [ROWS-1:0]       row_load;
+
+  always_comb begin
+    row_load = '0;
+    for (int n = 0; n < LANES; n++) begin
+      row_load[n / 2] = row_load[n / 2] || send_valid[n];
+    end
+  end
+
+  // Load a row only when one of its lanes gets a sample, which also keeps the row copies apart in synthesis
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < ROWS; p++) begin
+      if (row_load[p]) begin
+        row_i[p]      <= send_i;
+        row_q[p]      <= send_q;
+        row_word[p]   <= send_word;
+        row_k[p]      <= send_k;
+        row_enable[p] <= send_enable;
+      end
+    end
+  end
+
+  // Return the ready pins through the rows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid  <= '0;
+      ready_row  <= '0;
+      ready_view <= '0;
+    end else begin
+      row_valid  <= send_valid;
+      ready_row  <= bin_ready;
+      ready_view <= ready_row;
+    end
+  end
+
+  // Drive the lane pins
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      bin_valid[n]   = row_valid[n];
+      bin_i[n]       = row_i[n / 2];
+      bin_q[n]       = row_q[n / 2];
+      bin_addr[n]    = row_word[n / 2];
+      lane_k[n]      = row_k[n / 2];
+      lane_enable[n] = row_enable[n / 2];
+    end
+  end
+
+  // Report idle to the clear sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= (occupancy == '0) && !order_push;
+    end
+  end
+
+endmodule
