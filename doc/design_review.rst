@@ -151,3 +151,30 @@ Found during model work
      - Open. The specification fixes arithmetic shifts. A rounded shift in the micro-rotation loop would lengthen the
        loop that sets the clock.
      - model ``test_against_float_qrrls`` (its tolerances are stated in the test)
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Every lane waits up to 64 cycles for its frame, and the frames of all lanes are aligned by the shared reset, so
+       up to 96 samples are outstanding at 16 lanes. A 64-entry order queue stalled the input, and an earlier lane with
+       11 cycles more latency gave 8,965 cycles per symbol against the limit of 8,200.
+     - high
+     - The order queue has 128 entries. At 12 lanes up to 72 are used at the full rate.
+     - top bench ``+test=workload`` (``symbol_cycles``)
+   * - C2
+     - The tile synthesized to 46,447 cells against the estimate of 24,000. As tall as an SRAM (84 um) at 62% final
+       utilization it would be 152 um wide, an aspect ratio of 1.81 against the limit of 1.3.
+     - high
+     - ``LANES`` = 12 by the size rule in the plan, and the tile is no longer as tall as an SRAM. Its height is chosen
+       for an aspect ratio near 1.0, and each row of the top is as tall as a tile, with the SRAMs centred in it.
+     - the floorplan check on the placed tile and top (``runs/``)

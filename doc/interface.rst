@@ -33,12 +33,13 @@ Port                 Dir    Width   Clock        Description
 ``reg_rdata``        out    32      cfg_clk      read data
 ``test_mode``        in     1       static       0 in functional mode
 ``scan_en``          in     1       static       scan shift enable
-``scan_in``          in     N       core_clk     scan chain inputs
-``scan_out``         out    N       core_clk     scan chain outputs
+``scan_in``          in     N       see below    scan chain inputs
+``scan_out``         out    N       see below    scan chain outputs
 ===================  =====  ======  ===========  ==================================================
 
-The scan buses carry one bit per chain (``N`` is given in the integration notes of the flow). In functional mode
-``test_mode`` and ``scan_en`` are 0.
+The scan buses carry one bit per chain, ``N`` = 4 x ``LANES`` + 3 = 51. Bit ``4n + c`` is chain ``c`` of tile
+``u_lane_n``, the next two bits are the top's ``core_clk`` chains and the last bit is its ``cfg_clk`` chain, which
+shifts on ``cfg_clk``. In functional mode ``test_mode`` and ``scan_en`` are 0.
 
 Sample input
 ------------
@@ -49,8 +50,8 @@ on ``in_valid`` in the same cycle.
 
 The range FFT must deliver each symbol's bins in ascending order, starting from bin 0. Bin ``b`` belongs to lane
 ``b mod LANES`` and to that lane's word ``b div LANES``. At the full rate a sample can be accepted every cycle into the
-skid buffer and every 4 cycles on average, and a symbol of 128 x ``LANES`` bins takes 8,192 cycles. Symbols follow each
-other with no gap.
+input queue and one every 64 / ``LANES`` cycles on average, so a symbol of 128 x ``LANES`` bins takes 8,192 cycles.
+Symbols follow each other with no gap. With 12 lanes the indices 1,536 to 2,047 are out of range.
 
 .. list-table::
    :header-rows: 1
@@ -89,12 +90,13 @@ Register port
 The port is a four-phase request and acknowledge on ``cfg_clk``. The master raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. ``reg_ack`` rises in the cycle after the
 block sees ``reg_req`` high, and stays high until the cycle after ``reg_req`` falls. ``reg_rdata`` is valid while
-``reg_ack`` is high, and is 0 otherwise. A write takes effect in the cycle in which ``reg_ack`` rises. A new request may
+``reg_ack`` is high for a read, and is 0 otherwise, also for a write. A write takes effect in the cycle in which ``reg_ack`` rises. A new request may
 start once ``reg_ack`` is low. The port always answers: no register waits for the core, including while the core is held
 in reset.
 
-Addresses are byte addresses of 32-bit registers. An address outside the map reads 0 and ignores writes, and is
-acknowledged as usual.
+Addresses are byte addresses of 32-bit registers. Only the listed addresses are in the map. Any other address,
+including an unaligned one, reads 0 and ignores writes, and is acknowledged as usual. A write to a read-only register is
+ignored. Note that a write of ``CTRL`` = 0x2 clears ``ENABLE``, so write 0x3 to clear while processing stays enabled.
 
 ==========  ================  ======  ===========  ===============================================================
 Address     Name              Access  Reset        Fields
@@ -114,9 +116,10 @@ Address     Name              Access  Reset        Fields
 ==========  ================  ======  ===========  ===============================================================
 
 The counters are 32 bits wide and wrap. ``ORDER_ERROR``, ``RANGE_ERROR``, ``SATURATED`` and the counters live in the core
-domain and are read through mirrors in the cfg domain. The mirrors are refreshed continuously, each refresh taking
-about 10 ``cfg_clk`` cycles. ``MIRROR_VALID`` is 0 after a cfg reset until the first refresh has arrived, and the
-mirrored fields read 0 until then. ``CORE_RESET`` is 1 while the core is in reset, from a synchronizer on the core's
+domain and are read through mirrors in the cfg domain. The mirrors are refreshed continuously, every 6 to 10
+``cfg_clk`` cycles, from the end of the sweep that follows a core reset. ``MIRROR_VALID`` is 0 after a cfg reset until
+the first refresh has arrived, at most 20 ``cfg_clk`` cycles later while the core runs and at most 100 after the release
+of both resets, and the mirrored fields read 0 until then. ``CORE_RESET`` is 1 while the core is in reset, from a synchronizer on the core's
 reset rather than from a mirror. ``CLEAR_BUSY`` is held in the cfg domain.
 
 The sticky errors and the counters are cleared by a core reset. The sticky errors are also cleared by a clear.
@@ -124,12 +127,15 @@ The sticky errors and the counters are cleared by a core reset. The sticky error
 Configuration
    ``CTRL.ENABLE`` and ``FORGET.K_SEL`` reach the core within 20 ``cfg_clk`` cycles of the write's acknowledge. Every
    bin is processed entirely with the values that its lane had when it accepted the bin, so a write never splits one
-   update. Bins accepted before the new values arrive use the old ones.
+   update. The values are taken when the lane accepts the bin, not at the input, so a bin accepted at the input a
+   few cycles before the values reach the core can already use them.
 
 Clear
    A write of 1 to ``CTRL.CLEAR`` raises the clear request, so ``CLEAR_BUSY`` reads 1 from the cycle after the write's
-   acknowledge. The core then stops input, waits until every accepted sample has left as a result, zeroes every factor
-   and history word in 256 cycles, and lowers its done level. ``CLEAR_BUSY`` is 1 while either the request or the done
+   acknowledge. The core raises its done level when it accepts the request and the register side then lowers the
+   request. The core stops input, waits until every accepted sample has left as a result and no memory request has
+   been seen for 32 cycles, zeroes every factor and history word in 256 cycles, and lowers its done level once the
+   sweep has ended and the request is low. A clear has started once its done level has risen. ``CLEAR_BUSY`` is 1 while either the request or the done
    level is high. A clear written while ``CLEAR_BUSY`` is 1 is ignored. While a clear waits for results to leave, it
    waits for ``out_ready``.
 
@@ -157,8 +163,9 @@ Minimum reset lengths
    ``core_rst_n`` must be low for at least 16 ``core_clk`` cycles while ``core_clk`` runs, which is long enough for
    every lane's own synchronizer and pipeline and for ``STATUS.CORE_RESET`` to be seen in the cfg domain (3
    ``cfg_clk`` cycles). ``cfg_rst_n`` must be low for at least 4 ``cfg_clk`` cycles while ``cfg_clk`` runs. The first
-   access after a reset may start in the first cycle after its release: ``reg_req`` is then answered in the next cycle,
-   and ``in_valid`` waits for ``in_ready``.
+   access after a reset may start in the first cycle after its release. Because ``reg_ack`` is gated by the two-stage
+   reset synchronizer, ``reg_ack`` then rises at most 3 ``cfg_clk`` cycles after ``reg_req``, and ``in_valid`` waits
+   for ``in_ready``.
 
 Lane tile pins
 --------------
@@ -226,7 +233,8 @@ Memory pins
 
 Clear sweep against traffic
    The sweep starts only when no bin is in flight in any lane and stops the dispatch until it ends, so no lane request
-   meets it. The pair access grants no lane request during the sweep.
+   meets it. A lane requests a bin's factor write no later than the cycle in which its result appears on
+   ``res_valid``, and the top also waits for 32 cycles without a memory request. The pair access grants no lane request during the sweep.
 
 Control pins
    ``ctl_k`` and ``ctl_enable`` are sampled with each accepted sample. ``sts_sat`` is a one-cycle strobe for each bin

@@ -4,7 +4,8 @@ Uberaba-MTI design plan
 Uberaba-MTI is the adaptive MTI clutter canceller of one antenna panel. It takes the range-beam bins of each sensing
 symbol from the range FFT, whitens every bin in slow time with its own order-3 QR-RLS filter, and hands the a posteriori
 residual and the residual power to the Doppler FFT. The block is built from identical lane tiles (``mti_lane``), hardened
-once and placed 16 times, and a top level (``mti_top``) that dispatches bins, owns the 16 SRAMs and merges the results.
+once and placed ``LANES`` = 12 times, and a top level (``mti_top``) that dispatches bins, owns one factor and one
+history SRAM per lane pair (12 SRAMs) and merges the results.
 It is implemented in ASAP7 at 1.0 GHz.
 
 This plan is the specification. The ports, protocols and registers that you see from outside are specified in
@@ -18,19 +19,19 @@ Quantity                          Value                                Derivatio
 ================================  ===================================  ==========================================
 Core clock                        1.0 GHz (``core_clk``)               specification
 Register clock                    200 MHz (``cfg_clk``), asynchronous  specification
-Lanes                             ``LANES`` = 16 (12 to 16 accepted)   see Size
+Lanes                             ``LANES`` = 12 (12 to 16 accepted)   see Size
 Bins per lane                     128                                  SRAM words per lane
-Bins per symbol                   128 x ``LANES`` = 2,048              
-Input rate                        one bin every 4 cycles               2,048 bins in 8.19 us against 8.92 us
-Lane cadence                      one bin every 64 cycles, exactly     16 lanes x 4 cycles
-Throughput                        250 M bin updates/s                  1.0 GHz / 4
-Symbol time                       8,192 cycles (limit 8,200)           2,048 x 4
+Bins per symbol                   128 x ``LANES`` = 1,536
+Input rate                        one bin every 5.33 cycles            1,536 bins in 8.19 us against 8.92 us
+Lane cadence                      one bin every 64 cycles, exactly     specification
+Throughput                        187.5 M bin updates/s                1.0 GHz x 12 / 64
+Symbol time                       8,192 cycles (limit 8,200)           1,536 x 64 / 12
 Lane latency                      229 to 292 cycles                    see Lane schedule
 Symbol drain                      about 8,500 cycles (limit 8,920)     8,192 + lane latency + top pipeline
 Bins in flight per lane           at most 4 between factor read        see Address interlock
                                   and factor write
 Result queue per lane             5 entries                            bins in flight + 1
-Order queue                       64 entries                           about 50 outstanding at the full rate
+Order queue                       128 entries                          up to 72 outstanding at the full rate
 ================================  ===================================  ==========================================
 
 Algorithm
@@ -267,16 +268,21 @@ Top
 ---
 
 ``mti_dispatch``
-   A two-entry skid buffer at the west edge takes the input. The lane is ``b mod LANES`` and the word ``b div LANES``,
-   from a constant divider. A sample is sent on a pipelined broadcast along the west band and the row channels to the
+   An input register at the west edge takes the input into a 4-sample queue behind a credit count. The lane is
+   ``b mod LANES`` and the word ``b div LANES``, from a constant divider (a multiply by ``ceil(2^15 / LANES)`` and a
+   shift, over two register stages, exact for every 11-bit index). A sample is sent on a pipelined broadcast along the west band and the row channels to the
    lane's ``bin_*`` pins. The dispatch sends to a lane only when the latest ``bin_ready`` that it sees from that lane is
    high and at least 8 cycles have passed since its previous send to that lane. That view is then newer than the
    lane's answer to the previous sample, so a lane never receives a sample for which it has no room. The dispatch also
    checks the order and the range (see ``interface.rst``) and writes one order-queue entry per accepted sample.
 
 ``mti_merge``
-   The order queue holds 64 entries of a lane number and a null flag. The merge takes the head entry's result from its
-   lane, or a zero result for a null entry, and passes it through a two-entry skid buffer at the east edge. After it
+   The order queue holds 128 entries of a lane number and a null flag. The merge takes the head entry's result from
+   its lane, or a zero result for a null entry, and passes it through a 4-entry output queue at the east edge. The
+   queue is deeper than the 50 entries first estimated because every lane waits up to 64 cycles for its frame and the
+   frames of all lanes are aligned by the shared reset, so up to 72 samples (96 with 16 lanes) are outstanding at the
+   full rate. Out-of-range samples go to no lane and are sent without waiting, so a long burst of them fills all 128
+   entries and then holds ``in_ready`` low until results leave. After it
    pops a lane it waits 8 cycles before it pops that lane again, so that it reads the lane's new head. Consecutive bins
    come from consecutive lanes, so this wait never limits the full rate.
 
@@ -328,6 +334,20 @@ shift    ``test_mode`` = 1, ``scan_en`` = 1   both at 10 ns (100 MHz)
 Scan is full. Each clock domain has its own chains and no chain is longer than 2,000 flops. The clock gates' test
 enable is driven by ``scan_en``. The tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings every
 tile chain and its own chains to its ``scan_in`` and ``scan_out`` buses.
+
+Size
+----
+
+The specification estimates 24,000 cells per tile and 12,000 of the top's own. The first synthesis of the full design
+gave 46,447 logic cells per tile (5,770 um2, 4,886 flops, buffers and ties aside) and 16,562 of the top's own with 16
+lanes.
+The row stages are three quarters of the tile: each CORDIC unit is 750 to 1,200 cells, because its barrel shifter and
+prefix adder must close the micro-rotation loop at 1.0 GHz. The lane count is chosen within the accepted 12 to 16 so
+that the total comes nearest to the specification's 396,000 cells: 12 lanes give 572,579 (12 x 46,447 and 15,215 of
+the top's own, with its 128-entry order queue) and 16 lanes about 760,000, so ``LANES`` = 12. With the lane count at its
+bound the tile stays off its estimate, and the planned size is corrected to 46,000 cells per tile and 15,000 of the
+top's own. Capacity and throughput scale with the lanes, so a
+symbol holds 1,536 bins, as the specification accepts.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 // Clear and reset sweep sequence
 
 module mti_clear_control #(
-  parameter int PAIRS = 8
+  parameter int PAIRS = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,

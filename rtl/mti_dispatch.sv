@@ -1,8 +1,8 @@
 // Bin dispatch
 
 module mti_dispatch #(
-  parameter int LANES = 16,
-  parameter int ORDER_BITS = 6
+  parameter int LANES = 12,
+  parameter int ORDER_BITS = 7
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

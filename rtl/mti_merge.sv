@@ -1,8 +1,8 @@
 // Result merge
 
 module mti_merge #(
-  parameter int LANES = 16,
-  parameter int ORDER_BITS = 6
+  parameter int LANES = 12,
+  parameter int ORDER_BITS = 7
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1,7 +1,7 @@
 // Register file
 
 module mti_regs #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

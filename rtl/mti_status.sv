@@ -1,7 +1,7 @@
 // Counters and sticky errors
 
 module mti_status #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic             clk,
   input  logic             rst_n,
