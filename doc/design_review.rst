@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the specification before design work started, and a second review of the plan followed.
 Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that
-covers it. A test named here is a run of a bench (``bench +test=NAME``), a model test (``model/test_mti_model.py``) or a
-flow run recorded under ``runs/``.
+covers it. A test written as ``+test=NAME`` is a run of the top bench. Model tests are in ``model/test_mti_model.py``,
+and flow runs are recorded under ``runs/``.
 
 First review
 ------------
@@ -24,43 +24,43 @@ First review
      - high
      - The SRAMs are simulated with the project's own models, which overwrite the word and give X on read data when
        the SRAM was not enabled. They are named as the macros' models in sign-off.
-     - TOP_O1
+     - ``+test=basic``, ``+test=reset_sweep`` (start from all ones)
    * - O2
      - A 16-bit linear residual energy formed as ``E - (E >> k)`` stops decaying below 128 LSB, which freezes the power
        of every well-cancelled bin.
      - high
      - ``E`` and ``out_power`` are 16-bit floating point, and ``lambda E + |eps|^2`` is formed exactly and rounded
        once.
-     - TOP_O2, model ``test_power_decay``
+     - ``+test=transient``, model ``test_power_decay_after_transient``
    * - O3
      - A snapshot stored in Q4.12 at ``x/4`` loses 5 input bits, so the canceller works on an 11-bit input.
      - medium
      - ``u`` and ``d`` enter the 20-bit datapath as ``x/4`` with 14 fraction bits. Only ``R`` and ``z`` are stored in
        Q4.12, and the residual is taken from the 20-bit datapath.
-     - TOP_O3
+     - ``+test=small_signal``
    * - L1
      - ``STATUS`` read two cfg cycles after a clear shows a stale mirror, so clear busy reads 0.
      - medium
      - Clear busy is held in the cfg domain, core in reset comes from a synchronizer, and mirrored fields carry a
        valid bit.
-     - TOP_L1
+     - ``+test=config``, ``+test=clear``, ``+test=resets``
    * - L2
      - A zero vector turns by 99.9 degrees, so the first echo after a clear is suppressed.
      - medium
      - A stage whose incoming element is exactly zero is the identity rotation.
-     - TOP_L2, model ``test_zero_vector``
+     - ``+test=basic``, model ``test_zero_samples_then_echo_passes``
    * - L3
      - Input order was neither required nor checked. A repeated bin gives an extra result with no flag.
      - medium
      - Ascending order is required. Every index that is neither 0 nor the previous plus one is counted and sets a
        sticky error, and every accepted sample still gives one result.
-     - TOP_L3
+     - ``+test=errors``
    * - L4
      - Handshake outputs stayed high for a cycle after an asynchronous reset, so a transfer could complete in reset.
      - low
      - ``in_ready``, ``out_valid``, ``reg_ack``, ``bin_ready`` and ``res_valid`` are gated by their domain's reset
        synchronizer output, and each tile has its own synchronizer.
-     - TOP_L4, LANE_RESET
+     - ``+test=resets``, ``+test=reset_sweep``, ``+test=reset_random``, lane bench ``+test=reset``
    * - B1
      - A tile outline sized at 62% of the synthesized area would end at 75 to 86% after scan and repair.
      - high
@@ -97,7 +97,7 @@ Second review
      - A sample with a negative real part is negated before the first vectoring pass. The fold bit is stored with the
        sign word and applied in both the ``+phi`` and ``-phi`` turns. The model is checked against floating-point
        QR-RLS.
-     - model ``test_fold``, ``test_against_float_qrrls``
+     - model ``test_fold_needed_for_negative_real_axis`` and ``test_model_matches_float_reference``, top bench ``+test=basic`` (left half-plane case)
    * - R2
      - With k = 7 a stored 100 LSB scaled by ``sqrt(lambda)`` rounds back to 100, so ``R`` and ``z`` stop forgetting
        below about 128 LSB and weak clutter is never learned.
@@ -111,19 +111,19 @@ Second review
      - high
      - The dispatch sends to a lane only when that lane's ready, as seen at the dispatch, is newer than its previous
        send (an 8-cycle hold-off per lane). The merge pops a lane under the same rule.
-     - TOP_R3
+     - ``+test=basic``, ``+test=transient`` (one-bin symbols at the full rate)
    * - R4
      - The clear toggles start a clear after a cfg reset alone, and a second clear write cancels the first.
      - high
      - The clear request and done are levels in a four-phase handshake, both low after reset. Busy is their OR, and a
        clear written while busy is ignored.
-     - TOP_R4
+     - ``+test=clear``, ``+test=resets``
    * - R5
      - A ``STATUS`` read while the core is held in reset is never acknowledged, which can deadlock the bus master.
      - high
      - Every access is acknowledged. Until the first refresh after a cfg reset the mirrored fields read 0 and
        ``STATUS.MIRROR_VALID`` is 0.
-     - TOP_R5
+     - ``+test=resets``
    * - R6
      - The tile core was sized for the lowest area growth (1.2), so the final utilization can reach 70%.
      - medium
@@ -150,7 +150,7 @@ Found during model work
      - medium
      - Open. The specification fixes arithmetic shifts. A rounded shift in the micro-rotation loop would lengthen the
        loop that sets the clock.
-     - model ``test_against_float_qrrls`` (its tolerances are stated in the test)
+     - model ``test_model_matches_float_reference`` (its tolerances are stated in the test)
 
 Changes after the reviews
 -------------------------

@@ -14,9 +14,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mti_model import TopModel, unpack_history  # noqa: E402
+from mti_model import TopModel, bin_update, unpack_history  # noqa: E402
 
-LANES = 16
+LANES = 12
 BINS = 128 * LANES
 FULL_SCALE = 32768
 GENERATOR = "model/gen_top_cases.py"
@@ -202,7 +202,7 @@ def case_workload(rng):
     scene = Scene(rng, range(BINS), echo_share=0.1)
     for symbol in full_symbols(scene, 4, BINS):
         case.add(symbol)
-    return case, "Four full symbols of 2,048 bins, k = 6: sustained workload"
+    return case, "Four full symbols of 1,536 bins, k = 6: sustained workload"
 
 
 def case_warmup(rng):
@@ -263,6 +263,58 @@ def case_zero(rng):
     return case, "Zero samples and exact zero vectors followed by echoes"
 
 
+def case_half_plane(rng):
+    case = Case("half_plane", k_sel=1)
+    quarter = FULL_SCALE // 4
+    patterns = {
+        0: [(-quarter, 0)] * 10,
+        1: [(-quarter, 3 if n % 2 else -3) for n in range(10)],
+        2: [(clip16(quarter * math.cos(1.75 * n)), clip16(quarter * math.sin(1.75 * n))) for n in range(10)],
+        3: [(-FULL_SCALE, 0), (-FULL_SCALE, -FULL_SCALE)] * 5,
+        4: [(-1, 0), (-1, 1), (-2, -1)] * 3 + [(-1, 0)],
+        5: [(-9000, 6000)] * 10,
+        6: [(-7000, -11000)] * 10,
+        7: [(0, -quarter), (0, quarter)] * 5,
+    }
+    for bin_index in range(8, 16):
+        patterns[bin_index] = [(-rng.randint(1, quarter), rng.randint(-quarter, quarter)) for _ in range(10)]
+    for number in range(10):
+        case.add([(b,) + patterns[b][number] for b in range(16)])
+    return case, "Samples in the left half-plane and on the negative real axis, k = 5: the half-plane fold"
+
+
+def case_range(rng):
+    case = Case("range", k_sel=2)
+    scene = Scene(rng, range(264), noise_lsb=(20.0, 200.0), echo_share=0.5)
+    low = list(range(264))
+
+    # Out-of-range index b aliases bin b - BINS if the word is taken modulo 128
+    sequences = [
+        low,
+        list(range(BINS, BINS + 264)),
+        low,
+        low,
+        low,
+        list(range(0, 41)) + [BINS, BINS + 1] + list(range(41, 264)),
+        low + [2047],
+        [2047] + list(range(0, 101)),
+        low,
+    ]
+    for number, sequence in enumerate(sequences):
+        case.add([(b,) + (scene.sample(b, number) if b < BINS else
+                          (rng.randint(-FULL_SCALE, FULL_SCALE - 1), rng.randint(-FULL_SCALE, FULL_SCALE - 1)))
+                  for b in sequence])
+    return case, "Out-of-range indices in bursts and between in-range bins: zero results, no effect on any bin"
+
+
+def case_range_burst(rng):
+    case = Case("range_burst", k_sel=2)
+    for _ in range(4):
+        case.add([(b, rng.randint(-FULL_SCALE, FULL_SCALE - 1), rng.randint(-FULL_SCALE, FULL_SCALE - 1))
+                  for b in range(BINS, 2048)])
+    return case, "Four bursts of every out-of-range index at the full rate: counters that change in every cycle"
+
+
 def case_transient(rng):
     case = Case("transient", k_sel=3)
     clutter = complex(0.25 * FULL_SCALE * math.cos(0.3), 0.25 * FULL_SCALE * math.sin(0.3))
@@ -312,7 +364,7 @@ def case_small_signal(rng):
 
 def case_order(rng):
     case = Case("order", k_sel=2)
-    scene = Scene(rng, range(BINS), echo_share=0.3)
+    scene = Scene(rng, range(2048), echo_share=0.3)
     sequences = [
         list(range(1, 64)),
         list(range(0, 11)) + [10] + list(range(11, 64)),
@@ -326,7 +378,7 @@ def case_order(rng):
     ]
     for number, sequence in enumerate(sequences):
         case.add([(b,) + scene.sample(b, number) for b in sequence])
-    return case, "Repeated, skipped, backward and high indices: order errors"
+    return case, "Repeated, skipped, backward and out-of-range indices: order errors"
 
 
 def case_saturation(rng):
@@ -394,11 +446,14 @@ def all_cases():
     add(case_random(rng), "warmup")
     add(case_interlock(rng), "random")
     add(case_zero(rng))
+    add(case_half_plane(rng), "zero")
     add(case_transient(rng))
     add(case_onebin(rng), "transient")
     add(case_small_signal(rng))
     add(case_order(rng))
     add(case_saturation(rng))
+    add(case_range(rng))
+    add(case_range_burst(rng))
     add((event_case(rng, "kswitch", 5, 256, 3, 40, "k", 1, 3),
          "FORGET written from K_SEL 1 to 3 inside symbol 3 of five symbols of 256 bins"))
     add((event_case(rng, "enable_off", 5, 128, 3, 16, "enable", 1, 0, k_sel=3),
@@ -436,7 +491,9 @@ def main():
     ends = {}
     for case, note, start in all_cases():
         print(f"{GENERATOR}: running {case.name}")
-        model = TopModel(LANES) if start == "fresh" else copy.deepcopy(ends[start])
+        model = TopModel(lanes=LANES) if start == "fresh" else copy.deepcopy(ends[start])
+        if case.name == "half_plane":
+            count_folds(copy.deepcopy(model), case)
         lines, end_model = build_lines(model, case)
         ends[case.name] = end_model
         check_case(case, lines)
@@ -444,6 +501,20 @@ def main():
 
     with open(os.path.join(args.out, "SOURCE"), "w") as handle:
         handle.write(f"Generated by {GENERATOR} from model/mti_model.py.\n")
+
+
+def count_folds(model, case):
+    """Count the folded stage inputs of a case and require folds in every stage."""
+    folds = [0, 0, 0]
+    for symbol in case.symbols:
+        for bin_index, i_part, q_part in symbol:
+            trace = {}
+            bin_update(model.factor[bin_index], model.history[bin_index], i_part, q_part, case.k_sel, 1, trace)
+            for stage, record in enumerate(trace["stages"]):
+                folds[stage] += record.get("fold", 0)
+            model.accept(bin_index, i_part, q_part, case.k_sel, case.enable)
+    print(f"{GENERATOR}: {case.name}: folded inputs in stages 1, 2, 3: {folds[0]} {folds[1]} {folds[2]}")
+    assert min(folds) >= 10, f"{case.name}: every stage must fold some inputs"
 
 
 def check_case(case, lines):
@@ -455,9 +526,10 @@ def check_case(case, lines):
         powers = [line[6] for line in lines]
         print(f"{GENERATOR}: transient power codes at 99, 104, 150, 200, 299: "
               f"{powers[99]:04x} {powers[104]:04x} {powers[150]:04x} {powers[200]:04x} {powers[299]:04x}")
-        assert powers[299] < powers[150] < powers[104], "power must decay after the transient"
+        assert powers[99] < powers[104], "the transient must raise the power"
+        assert powers[299] < powers[200] < powers[150], "power must decay after the transient"
     if name == "small_signal":
-        twin, _ = build_lines(TopModel(LANES), case.twin)
+        twin, _ = build_lines(TopModel(lanes=LANES), case.twin)
         tail = range(len(lines) - 16 * 64, len(lines))
         rms = math.sqrt(sum(lines[n][4] ** 2 + lines[n][5] ** 2 for n in tail) / len(tail))
         change = math.sqrt(sum((lines[n][4] - twin[n][4]) ** 2 + (lines[n][5] - twin[n][5]) ** 2 for n in tail)
@@ -469,6 +541,11 @@ def check_case(case, lines):
         count = sum(1 for line in lines if line[0] & FLAG_SAT_OLD)
         print(f"{GENERATOR}: saturation: {count} saturated bins")
         assert count > 0
+    if name == "range":
+        high = [line for line in lines if line[1] >= BINS]
+        residuals = sum(1 for line in lines if line[1] < BINS and any(line[4:7]))
+        print(f"{GENERATOR}: range: {len(high)} out-of-range samples, {residuals} in-range residuals")
+        assert all(line[4:7] == (0, 0, 0) for line in high) and residuals > 500, name
     if name == "zero":
         first = [line for line in lines if line[1] == 0][6]
         print(f"{GENERATOR}: zero: echo after zero samples gives {first[4]} {first[5]} {first[6]:04x}")

@@ -5,8 +5,12 @@
 module mti_top_tb;
 
   // Sizes
-  localparam int LANES = 16;
+  localparam int LANES = 12;
   localparam int BINS = 128 * LANES;
+  localparam int SCAN_CHAINS = 4 * LANES + 3;
+  localparam int LANE_LATENCY_MIN = 229;
+  localparam int SYMBOL_LIMIT = 8200;
+  localparam int DRAIN_LIMIT = 8920;
   localparam int MAX_SAMPLES = 8192;
   localparam int LINE_WORDS = 10;
   localparam int SWEEP_CYCLES = 256;
@@ -71,6 +75,8 @@ module mti_top_tb;
   logic [31:0] reg_wdata;
   logic reg_ack;
   logic [31:0] reg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   mti_top dut (
     .core_clk   (core_clk),
@@ -95,8 +101,8 @@ module mti_top_tb;
     .reg_rdata  (reg_rdata),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
-    .scan_in    ('0),
-    .scan_out   ()
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
   );
 
   // Options
@@ -234,6 +240,7 @@ module mti_top_tb;
   int case_results;
   int case_delivered;
   longint last_output_cycle;
+  real result_time [0:MAX_SAMPLES-1];
   logic [15:0] result_power [0:MAX_SAMPLES-1];
   logic [15:0] result_i [0:MAX_SAMPLES-1];
   logic [15:0] result_q [0:MAX_SAMPLES-1];
@@ -256,6 +263,8 @@ module mti_top_tb;
   // Core reset tracking
   bit core_in_reset;
   longint core_release_cycle;
+  real core_release_time;
+  real bins_in_times [longint];
   bit awaiting_ready;
   int dropped_total;
   bit hold_pending;
@@ -268,7 +277,12 @@ module mti_top_tb;
   // Register port state
   bit reg_lock;
   bit cfg_in_reset;
-  int cfg_samples_since_release;
+  int cfg_edges_since_release;
+  real cfg_release_edge;
+  bit first_access_window;
+  int first_access_deadline;
+  bit access_write;
+  longint ack_edge_cycle;
   bit previous_req;
   bit previous_ack;
   real ack_effect_time;
@@ -399,6 +413,7 @@ module mti_top_tb;
     expected_queue.delete();
     source_active = 1'b0;
     expect_bins_in = 0;
+    bins_in_times.delete();
     expect_bins_out = 0;
     expect_order_count = 0;
     expect_range_count = 0;
@@ -425,6 +440,7 @@ module mti_top_tb;
     expected_queue.push_back(position);
     source_next++;
     expect_bins_in++;
+    bins_in_times[expect_bins_in] = $realtime;
     if (!(bin_index == 0 || (previous_valid && bin_index == previous_bin + 1))) begin
       expect_order_count++;
       expect_order_error = 1'b1;
@@ -511,6 +527,7 @@ module mti_top_tb;
     end else if (out_valid && out_ready) begin
       last_progress_cycle = core_cycle;
       position = expected_queue.pop_front();
+      result_time[position] = $realtime + core_period / 2.0;
       check_result(position, out_i, out_q, out_power);
       case_delivered++;
       expect_bins_out++;
@@ -551,8 +568,24 @@ module mti_top_tb;
     end
   endtask
 
+  // Count the rising cfg edges since the cfg reset was released
+  always begin : cfg_edge_counter
+    @(posedge cfg_clk);
+    if (!cfg_rst_n) begin
+      cfg_edges_since_release = 0;
+    end else begin
+      cfg_edges_since_release++;
+      if (cfg_edges_since_release == 1) begin
+        cfg_release_edge = last_cfg_edge;
+      end
+    end
+  end
+
   // Register port monitor, at each falling cfg edge
+  // A request raised before the second edge after a cfg reset's release may see reg_ack up to 3 cycles late,
+  // because reg_ack is gated by the reset synchronizer. Every other request sees it exactly one cycle after reg_req.
   always begin : cfg_monitor
+    bit late_ack_allowed;
     @(negedge cfg_clk);
     if (checks_armed) begin
       if (!cfg_rst_n) begin
@@ -560,28 +593,50 @@ module mti_top_tb;
           fail("reg_ack is high while cfg_rst_n is asserted", "no handshake during reset");
         end
         cfg_in_reset = 1'b1;
-        cfg_samples_since_release = 0;
+        first_access_window = 1'b0;
       end else begin
-        if (cfg_in_reset) begin
-          cfg_in_reset = 1'b0;
+        cfg_in_reset = 1'b0;
+
+        // Note the kind of each new request and whether it is the first access after the release
+        if (reg_req && !previous_req) begin
+          access_write = reg_we;
+          first_access_window = cfg_edges_since_release <= 1;
+          first_access_deadline = cfg_edges_since_release + 3;
         end
-        cfg_samples_since_release++;
-        if (cfg_samples_since_release == 3 && reg_ack != previous_req) begin
-          fail($sformatf("reg_ack is %b in the second cycle after the cfg reset ended, reg_req was %b in the first",
-                         reg_ack, previous_req), "reg_ack follows reg_req by one cycle after a cfg reset");
-        end else if (cfg_samples_since_release > 3 && reg_ack != previous_req) begin
-          fail($sformatf("reg_ack is %b but reg_req was %b in the cycle before", reg_ack, previous_req),
-               "reg_ack follows reg_req by one cycle");
-        end else if (reg_ack && !previous_req) begin
-          fail("reg_ack is high without a request in the cycle before");
+        late_ack_allowed = first_access_window && reg_req && previous_req && !reg_ack &&
+                           cfg_edges_since_release < first_access_deadline;
+        if (reg_ack) begin
+          if (first_access_window) begin
+            $display("mti_top_tb: first access after the cfg reset acknowledged %0d cfg cycles after reg_req",
+                     cfg_edges_since_release - first_access_deadline + 3);
+          end
+          first_access_window = 1'b0;
+        end
+
+        // Check that reg_ack follows reg_req
+        if (reg_ack != previous_req && !late_ack_allowed) begin
+          if (first_access_window && !reg_ack) begin
+            fail("reg_ack did not rise within 3 cfg cycles of the first request after the cfg reset",
+                 "reg_ack within 3 cycles of the first request after a cfg reset");
+            first_access_window = 1'b0;
+          end else begin
+            fail($sformatf("reg_ack is %b but reg_req was %b in the cycle before", reg_ack, previous_req),
+                 "reg_ack follows reg_req by one cycle");
+          end
         end
       end
+
+      // Check the read data outside reads
       if (!reg_ack && reg_rdata != 32'h0) begin
-        fail($sformatf("reg_rdata is %h while reg_ack is low", reg_rdata));
+        fail($sformatf("reg_rdata is %h while reg_ack is low", reg_rdata), "reg_rdata 0 outside reads");
+      end
+      if (reg_ack && access_write && reg_rdata != 32'h0) begin
+        fail($sformatf("reg_rdata is %h while reg_ack is high for a write", reg_rdata), "reg_rdata 0 outside reads");
       end
       if (reg_ack && !previous_ack) begin
         last_progress_cycle = core_cycle;
         ack_effect_time = last_cfg_edge;
+        ack_edge_cycle = cfg_cycle;
       end
       previous_ack = reg_ack;
       previous_req = reg_req;
@@ -719,6 +774,13 @@ module mti_top_tb;
     repeat (cycles) @(posedge cfg_clk);
   endtask
 
+  // Wait until the loaded case has some samples accepted
+  task automatic wait_accepted_count(int count);
+    while (source_next < count) begin
+      @(negedge core_clk);
+    end
+  endtask
+
   // Run the loaded case until every sample is accepted
   task automatic wait_accepted();
     longint last_cycle;
@@ -775,30 +837,44 @@ module mti_top_tb;
   endtask
 
   // Judge an event: one variant per bin, switched in acceptance order, inside the allowed window
+  // A clear stops the input, so it switches once in acceptance order. New configuration values are taken when a
+  // lane accepts a bin, so they switch once in each lane's own order, and never for a bin that its lane accepted
+  // before the write (at least the minimum lane latency before its result left).
   task automatic check_event();
     bit switched;
+    bit lane_switched [LANES];
     int first_new;
     int old_count;
     int new_count;
     int position;
     int bin_index;
+    int lane;
     logic [1:0] choice;
     switched = 1'b0;
+    for (int index = 0; index < LANES; index++) begin
+      lane_switched[index] = 1'b0;
+    end
     first_new = -1;
     old_count = 0;
     new_count = 0;
     foreach (event_positions[index]) begin
       position = event_positions[index];
       bin_index = int'(word(position, 1));
+      lane = bin_index % LANES;
       choice = candidates[bin_index];
       if (choice == 2'b11) begin
         fail($sformatf("%s: bin %0d matches both variants, the case cannot tell them apart", case_name, bin_index));
       end else if (choice == 2'b01) begin
         old_count++;
-        if (switched) begin
+        if (event_kind == EVENT_CLEAR && switched) begin
           fail($sformatf("%s: bin %0d (sample %0d, cycle %0d) used the old %s after an earlier bin used the new",
                          case_name, bin_index, position, accept_cycle[position], event_label),
                "one switch in acceptance order");
+        end
+        if (event_kind == EVENT_CONFIG && lane_switched[lane]) begin
+          fail($sformatf("%s: bin %0d (sample %0d, cycle %0d) used the old %s after an earlier bin of lane %0d %s",
+                         case_name, bin_index, position, accept_cycle[position], event_label, lane, "used the new"),
+               "one switch in each lane's order");
         end
         if (accept_time[position] > event_end) begin
           fail($sformatf("%s: bin %0d accepted at %0.1f ns used the old %s after the window ended at %0.1f ns",
@@ -806,6 +882,7 @@ module mti_top_tb;
         end
       end else if (choice == 2'b10) begin
         new_count++;
+        lane_switched[lane] = 1'b1;
         if (!switched) begin
           switched = 1'b1;
           first_new = position;
@@ -814,6 +891,11 @@ module mti_top_tb;
           fail($sformatf("%s: bin %0d accepted at %0.1f ns was processed after the clear written at %0.1f ns",
                          case_name, bin_index, accept_time[position], event_start), "event window");
         end
+        if (event_kind == EVENT_CONFIG &&
+            result_time[position] - real'(LANE_LATENCY_MIN) * core_period < event_start) begin
+          fail($sformatf("%s: bin %0d with the new %s left at %0.1f ns, too soon after the change at %0.1f ns",
+                         case_name, bin_index, event_label, result_time[position], event_start), "event window");
+        end
       end
     end
     $display("mti_top_tb: case %s: %s took effect after %0d bins of the event symbol, %0d bins used the new",
@@ -821,6 +903,8 @@ module mti_top_tb;
     if (first_new >= 0) begin
       $display("mti_top_tb: case %s: the first bin with the new %s was accepted at the input %0.1f ns after the change",
                case_name, event_label, accept_time[first_new] - event_start);
+    end else begin
+      fail($sformatf("%s: no bin of the event symbol used the new %s", case_name, event_label), "event window");
     end
 
     // Check that the clear drained and swept before input resumed
@@ -867,6 +951,7 @@ module mti_top_tb;
     repeat (cycles) @(posedge core_clk);
     #(phase);
     core_rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
   task automatic release_cfg_reset(int cycles, real phase);
@@ -933,8 +1018,9 @@ module mti_top_tb;
   endtask
 
   // Read STATUS in the first cycle after a cfg reset: mirrored fields read 0 until MIRROR_VALID is set
-  task automatic check_status_after_cfg_reset(string what, bit core_held);
+  task automatic check_status_after_cfg_reset(string what, bit core_held, bit clear_running = 1'b0);
     logic [31:0] data;
+    logic [31:0] count;
     logic [31:0] sticky;
     sticky = 32'h0;
     if (expect_order_error) sticky |= STATUS_ORDER_ERROR;
@@ -954,25 +1040,118 @@ module mti_top_tb;
       fail($sformatf("%s: STATUS reads %h right after the cfg reset, mirrored fields should be %h", what, data,
                      sticky), "mirrors after a cfg reset");
     end
+    if (((data & STATUS_CLEAR_BUSY) != 0) != clear_running) begin
+      fail($sformatf("%s: STATUS reads %h right after the cfg reset, CLEAR_BUSY should be %b", what, data,
+                     clear_running), "CLEAR_BUSY after a cfg reset");
+    end
     $display("mti_top_tb: %s: STATUS right after the cfg reset reads %h", what, data);
+
+    // Check that a counter reads 0 until the mirrors are valid
+    reg_read(ADDR_BINS_IN, count);
+    reg_read(ADDR_STATUS, data);
+    reads_total += 2;
+    if (count != 32'h0 && (data & STATUS_MIRROR_VALID) == 0) begin
+      fail($sformatf("%s: BINS_IN read %0d before MIRROR_VALID was set", what, count), "mirrors after a cfg reset");
+    end
   endtask
 
-  // Wait until the mirrors are valid again
-  task automatic wait_mirror_valid(string what, int limit);
+  // Poll STATUS until MIRROR_VALID is set, at most limit cfg cycles after the cfg reset's release, or after the
+  // later release when both resets were asserted
+  task automatic wait_mirror_valid(string what, int limit, bit both = 1'b0);
     logic [31:0] data;
-    longint start;
-    start = cfg_cycle;
+    real since;
+    real deadline;
+    while (cfg_edges_since_release == 0) begin
+      @(negedge cfg_clk);
+    end
+    since = cfg_release_edge;
+    if (both && core_release_time > since) begin
+      since = core_release_time;
+    end
+
+    // A read reflects the mirror at its acknowledge edge or the edge before
+    deadline = since + real'(limit + 1) * cfg_period - 0.01;
     data = 32'h0;
     while ((data & STATUS_MIRROR_VALID) == 0) begin
       reg_read(ADDR_STATUS, data);
       reads_total++;
-      if (cfg_cycle - start > limit) begin
-        fail($sformatf("%s: MIRROR_VALID still 0 %0d cfg cycles after the cfg reset", what, cfg_cycle - start),
-             "mirrors after a cfg reset");
+      if ((data & STATUS_MIRROR_VALID) == 0 && ack_effect_time >= deadline) begin
+        fail($sformatf("%s: MIRROR_VALID still 0 %0.1f cfg cycles after the release, limit %0d", what,
+                       (ack_effect_time - since) / cfg_period, limit), "MIRROR_VALID within its limit");
         return;
       end
     end
-    $display("mti_top_tb: %s: MIRROR_VALID set within %0d cfg cycles", what, cfg_cycle - start);
+    $display("mti_top_tb: %s: MIRROR_VALID read 1 %0.1f cfg cycles after the release (limit %0d)", what,
+             (ack_effect_time - since) / cfg_period, limit);
+  endtask
+
+  // Read a counter back to back while it changes, and check the refresh spacing of 6 to 10 cfg cycles
+  // Two reads with no change in between that lie 10 or more cycles apart had a refresh between them, and that
+  // refresh saw the same count, which is an error only if the count held for less than 20 core cycles.
+  task automatic measure_refresh(string what, int reads);
+    logic [31:0] values [$];
+    longint edges [$];
+    logic [31:0] data;
+    int changes;
+    int span;
+    int checked_lower;
+    int largest_gap;
+    real held;
+    checked_lower = 0;
+    largest_gap = 0;
+    for (int index = 0; index < reads; index++) begin
+      reg_read(ADDR_BINS_IN, data);
+      reads_total++;
+      if (longint'(data) > expect_bins_in) begin
+        fail($sformatf("%s: BINS_IN reads %0d with %0d samples accepted", what, data, expect_bins_in),
+             "mirror refresh");
+      end
+      if (index > 0 && data < values[index - 1]) begin
+        fail($sformatf("%s: BINS_IN went back from %0d to %0d", what, values[index - 1], data), "mirror refresh");
+      end
+      values.push_back(data);
+      edges.push_back(ack_edge_cycle);
+    end
+
+    // Check every window of reads against the spacing bounds
+    for (int first = 0; first < reads; first++) begin
+      changes = 0;
+      for (int last = first + 1; last < reads; last++) begin
+        if (values[last] != values[last - 1]) begin
+          changes++;
+        end
+        span = int'(edges[last] - edges[first]);
+        if (changes >= 2) begin
+          checked_lower++;
+          if (changes > (span - 1) / 6 + 1) begin
+            fail($sformatf("%s: %0d refreshes within %0d cfg cycles, the spacing is at least 6", what, changes,
+                           span), "mirror refresh");
+          end
+        end
+        if (changes == 0 && span >= 10 && bins_in_times.exists(values[first]) &&
+            bins_in_times.exists(values[first] + 1)) begin
+          held = (bins_in_times[values[first] + 1] - bins_in_times[values[first]]) / core_period;
+          if (held < 20.0) begin
+            fail($sformatf("%s: BINS_IN read %0d for %0d cfg cycles though it held for %0.0f core cycles",
+                           what, values[first], span, held), "mirror refresh");
+          end
+        end
+        if (changes == 0 && span > largest_gap) begin
+          largest_gap = span;
+        end
+      end
+    end
+    changes = 0;
+    for (int index = 1; index < reads; index++) begin
+      if (values[index] != values[index - 1]) begin
+        changes++;
+      end
+    end
+    $display("mti_top_tb: %s: %0d reads of BINS_IN from %0d to %0d, %0d windows with two or more changes",
+             what, reads, values[0], values[reads - 1], checked_lower);
+    $display("mti_top_tb: %s: %0d changes in %0d cfg cycles, one refresh every %0.1f cfg cycles on average", what,
+             changes, edges[reads - 1] - edges[0], real'(edges[reads - 1] - edges[0]) / real'(changes));
+    $display("mti_top_tb: %s: longest span without a change %0d cfg cycles", what, largest_gap);
   endtask
 
   // Compare the counters and STATUS once the block is idle
@@ -996,15 +1175,20 @@ module mti_top_tb;
   endtask
 
   // Clear while idle, and read STATUS in the first cycle after the acknowledge
+  // CLEAR_BUSY must stay 1 until the 256-cycle sweep can have ended, which is no earlier than 256 core cycles after
+  // the write took effect
   task automatic clear_idle(string what);
     logic [31:0] data;
     longint start;
+    real written;
     reg_write(ADDR_CTRL, {30'h0, 1'b1, expect_enable});
     start = cfg_cycle;
+    written = ack_effect_time;
     reg_read(ADDR_STATUS, data);
     reads_total++;
     if ((data & STATUS_CLEAR_BUSY) == 0) begin
-      fail($sformatf("%s: STATUS reads %h in the first cycle after the clear, CLEAR_BUSY should be 1", what, data));
+      fail($sformatf("%s: STATUS reads %h in the first cycle after the clear, CLEAR_BUSY should be 1", what, data),
+           "CLEAR_BUSY during a clear");
     end
     while ((data & STATUS_CLEAR_BUSY) != 0) begin
       reg_read(ADDR_STATUS, data);
@@ -1014,10 +1198,15 @@ module mti_top_tb;
         finish_bench();
       end
     end
+    if (ack_effect_time < written + real'(SWEEP_CYCLES) * core_period) begin
+      fail($sformatf("%s: CLEAR_BUSY read 0 %0.0f core cycles after the clear was written, before a %0d-cycle sweep",
+                     what, (ack_effect_time - written) / core_period, SWEEP_CYCLES), "CLEAR_BUSY during a clear");
+    end
     expect_order_error = 1'b0;
     expect_range_error = 1'b0;
     expect_saturated = 1'b0;
-    $display("mti_top_tb: %s: clear done within %0d cfg cycles", what, cfg_cycle - start);
+    $display("mti_top_tb: %s: CLEAR_BUSY read 0 %0.0f core cycles after the clear was written", what,
+             (ack_effect_time - written) / core_period);
   endtask
 
   // Load the next case once the core reset has dropped the last one
@@ -1086,6 +1275,14 @@ module mti_top_tb;
     end
     $display("FIGURE symbol_cycles %0d", symbol_cycles);
     $display("FIGURE symbol_drain_cycles %0d", drain_cycles);
+    if (symbol_cycles > SYMBOL_LIMIT) begin
+      fail($sformatf("workload: symbols started %0d cycles apart, limit %0d", symbol_cycles, SYMBOL_LIMIT),
+           "throughput");
+    end
+    if (drain_cycles > DRAIN_LIMIT) begin
+      fail($sformatf("workload: a symbol drained %0d cycles after its first sample, limit %0d", drain_cycles,
+                     DRAIN_LIMIT), "throughput");
+    end
 
     // Check the counters
     check_counters("workload");
@@ -1124,6 +1321,11 @@ module mti_top_tb;
     configure(ADDR_FORGET, 32'h2);
     run_case("zero", 100, 100);
     check_counters("after the zero case");
+
+    // Samples in the left half-plane, continuing the same bins
+    configure(ADDR_FORGET, 32'h1);
+    run_case("half_plane", 100, 100);
+    check_counters("after the half-plane case");
   endtask
 
   task automatic test_transient();
@@ -1135,7 +1337,10 @@ module mti_top_tb;
     run_case("transient", 100, 100);
     $display("mti_top_tb: transient: out_power at symbols 99, 104, 150, 200, 299: %h %h %h %h %h",
              result_power[99], result_power[104], result_power[150], result_power[200], result_power[299]);
-    if (!(result_power[299] < result_power[150] && result_power[150] < result_power[104])) begin
+    if (!(result_power[99] < result_power[104])) begin
+      fail("transient: out_power did not rise with the transient");
+    end
+    if (!(result_power[299] < result_power[200] && result_power[200] < result_power[150])) begin
       fail("transient: out_power did not decay after the transient");
     end
 
@@ -1170,6 +1375,8 @@ module mti_top_tb;
   endtask
 
   task automatic test_errors();
+    longint range_before;
+    longint order_before;
     power_up(20, 5);
     check_lanes();
 
@@ -1179,8 +1386,9 @@ module mti_top_tb;
       fail($sformatf("order: %0d results for %0d samples", case_results, case_count));
     end
     check_counters("after the order case");
-    if (expect_order_count != 7) begin
-      fail($sformatf("order: the bench counted %0d order errors, the case holds 7", expect_order_count));
+    if (expect_order_count != 7 || expect_range_count != 1) begin
+      fail($sformatf("order: the bench counted %0d order and %0d range errors, the case holds 7 and 1",
+                     expect_order_count, expect_range_count));
     end
 
     // Clear the sticky errors but not the counters
@@ -1196,9 +1404,24 @@ module mti_top_tb;
     clear_idle("clear after the saturation case");
     check_counters("after clearing the saturation flag");
 
-    // No 11-bit index is out of range at 16 lanes
-    $display("mti_top_tb: errors: at %0d lanes no 11-bit index is out of range; RANGE_COUNT checked to stay 0",
-             LANES);
+    // Out-of-range indices among in-range bins
+    range_before = expect_range_count;
+    order_before = expect_order_count;
+    run_case("range", 100, 90);
+    check_counters("after the range case");
+    if (expect_range_count - range_before != 268 || expect_order_count - order_before != 5) begin
+      fail($sformatf("range: the bench counted %0d range and %0d order errors, the case holds 268 and 5",
+                     expect_range_count - range_before, expect_order_count - order_before));
+    end
+    clear_idle("clear after the range case");
+    check_counters("after clearing the range error");
+
+    // Bursts of out-of-range indices, with BINS_IN read back to back
+    start_case("range_burst", 100, 100);
+    wait_accepted_count(16);
+    measure_refresh("range_burst", 100);
+    wait_done();
+    check_counters("after the range bursts");
   endtask
 
   task automatic test_config();
@@ -1231,6 +1454,21 @@ module mti_top_tb;
     reg_write(ADDR_STATUS, 32'hFFFFFFFF);
     check_reg(ADDR_LANE_COUNT, 32'(LANES), 32'hFFFFFFFF, "LANE_COUNT after a write");
     check_counters("after writes to read-only registers");
+
+    // Check that unaligned addresses read 0 and ignore writes
+    for (int offset = 1; offset < 4; offset++) begin
+      check_reg(ADDR_CTRL + 16'(offset), 32'h0, 32'hFFFFFFFF, $sformatf("unaligned address %0h", offset));
+      check_reg(ADDR_FORGET + 16'(offset), 32'h0, 32'hFFFFFFFF, $sformatf("unaligned address %0h", 4 + offset));
+      check_reg(ADDR_BINS_IN + 16'(offset), 32'h0, 32'hFFFFFFFF, $sformatf("unaligned address %0h", 12 + offset));
+      check_reg(ADDR_LANE_COUNT + 16'(offset), 32'h0, 32'hFFFFFFFF, $sformatf("unaligned address %0h", 32 + offset));
+    end
+    reg_write(ADDR_CTRL + 16'h1, 32'h0);
+    reg_write(ADDR_CTRL + 16'h2, 32'h2);
+    reg_write(ADDR_CTRL + 16'h3, 32'h3);
+    reg_write(ADDR_FORGET + 16'h1, 32'h0);
+    reg_write(ADDR_FORGET + 16'h2, 32'h1);
+    check_reg(ADDR_STATUS, 32'h0, STATUS_CLEAR_BUSY, "STATUS after writes of CLEAR to unaligned addresses");
+    check_counters("after writes to unaligned addresses");
 
     // FORGET written while bins are in flight
     configure(ADDR_FORGET, 32'h1);
@@ -1294,7 +1532,10 @@ module mti_top_tb;
     reg_write(ADDR_CTRL, 32'h3);
     reg_read(ADDR_STATUS, data);
     reads_total++;
-    $display("mti_top_tb: clear_mid: second clear written while STATUS reads %h", data);
+    if ((data & STATUS_CLEAR_BUSY) == 0) begin
+      fail($sformatf("clear_mid: STATUS reads %h after the second clear, the first should still be busy", data));
+    end
+    $display("mti_top_tb: clear_mid: second clear written while busy, then STATUS reads %h", data);
     while (source_next < case_count) begin
       wait_core(random_range(200, 1200));
       sink_stall_until = core_cycle + random_range(20, 300);
@@ -1312,11 +1553,13 @@ module mti_top_tb;
     reg_write(ADDR_CTRL, 32'h3);
     event_start = ack_effect_time;
     event_end = event_start + 1.0e9;
-    wait_cfg(3);
+
+    // Wait 10 cfg cycles so that the core has accepted the request, then reset the register side mid-drain
+    wait_cfg(10);
     cfg_reset(6);
-    check_status_after_cfg_reset("clear_cfgreset", 1'b0);
+    check_status_after_cfg_reset("clear_cfgreset", 1'b0, 1'b1);
+    wait_mirror_valid("clear_cfgreset", 20);
     wait_done();
-    wait_mirror_valid("clear_cfgreset", 40);
     check_reg(ADDR_STATUS, 32'h0, STATUS_CLEAR_BUSY, "clear_cfgreset: CLEAR_BUSY at the end");
     check_counters("after the cfg reset during a clear");
   endtask
@@ -1367,9 +1610,9 @@ module mti_top_tb;
     cfg_reset(6);
     background_reads = 1'b0;
     check_status_after_cfg_reset("cfg reset alone", 1'b0);
+    wait_mirror_valid("cfg reset alone", 20);
     check_reg(ADDR_CTRL, 32'h1, 32'hFFFFFFFF, "CTRL after a cfg reset");
     check_reg(ADDR_FORGET, 32'h2, 32'hFFFFFFFF, "FORGET after a cfg reset");
-    wait_mirror_valid("cfg reset alone", 40);
     check_reg(ADDR_STATUS, 32'h0, STATUS_CLEAR_BUSY | STATUS_CORE_RESET, "STATUS after a cfg reset alone");
     wait_done();
     check_counters("after a cfg reset alone");
@@ -1384,6 +1627,7 @@ module mti_top_tb;
     join
     source_in_reset = 1'b0;
     check_status_after_cfg_reset("both resets", 1'b0);
+    wait_mirror_valid("both resets", 100, 1'b1);
     check_reg(ADDR_CTRL, 32'h1, 32'hFFFFFFFF, "CTRL after both resets");
     check_reg(ADDR_FORGET, 32'h2, 32'hFFFFFFFF, "FORGET after both resets");
     wait_done();
@@ -1407,6 +1651,7 @@ module mti_top_tb;
     check_reg(ADDR_STATUS, STATUS_CORE_RESET, 32'hFFFFFFFF, "STATUS with the core held in reset, later");
     restart_in_reset("after_both", 100, 100);
     release_core_reset(1, core_phase());
+    wait_mirror_valid("core released after the cfg reset", 100, 1'b1);
     wait_done();
     check_counters("after the core was held in reset");
 
@@ -1507,7 +1752,7 @@ module mti_top_tb;
     for (int point = 0; point < sweep_cfg_points; point++) begin
       write_then_reset(ADDR_CTRL, 32'h1, 0, 1'b0, 1'b1, point);
       check_status_after_cfg_reset($sformatf("cfg reset %0d cfg cycles after a CTRL write", point), 1'b0);
-      wait_mirror_valid($sformatf("cfg reset %0d cfg cycles after a CTRL write", point), 40);
+      wait_mirror_valid($sformatf("cfg reset %0d cfg cycles after a CTRL write", point), 20);
       check_reg(ADDR_FORGET, 32'h2, 32'hFFFFFFFF, "FORGET after a swept cfg reset");
       check_reg(ADDR_STATUS, STATUS_MIRROR_VALID, 32'hFFFFFFFF, "STATUS after a swept cfg reset");
     end
@@ -1524,7 +1769,8 @@ module mti_top_tb;
       source_in_reset = 1'b0;
       check_status_after_cfg_reset($sformatf("both resets %0d core cycles after a write",
                                              point * 2 * sweep_core_step), 1'b0);
-      wait_mirror_valid($sformatf("both resets %0d core cycles after a write", point * 2 * sweep_core_step), 100);
+      wait_mirror_valid($sformatf("both resets %0d core cycles after a write", point * 2 * sweep_core_step), 100,
+                        1'b1);
       wait_accepted();
       wait_core(random_range(20, 200));
     end
@@ -1569,7 +1815,7 @@ module mti_top_tb;
       source_in_reset = 1'b0;
       background_reads = 1'b0;
       if (kind != 0) begin
-        wait_mirror_valid($sformatf("iteration %0d", iteration), kind == 1 ? 40 : 100);
+        wait_mirror_valid($sformatf("iteration %0d", iteration), kind == 1 ? 20 : 100, kind == 2);
       end
       wait_done();
       check_counters($sformatf("iteration %0d", iteration));
@@ -1633,6 +1879,7 @@ module mti_top_tb;
     cfg_clk = 1'b0;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    scan_in = '0;
     in_valid = 1'b0;
     in_bin = 11'h0;
     in_i = 16'h0;
@@ -1663,13 +1910,20 @@ module mti_top_tb;
     checks_armed = 1'b0;
     core_in_reset = 1'b0;
     core_release_cycle = 0;
+    core_release_time = 0.0;
+    bins_in_times.delete();
     awaiting_ready = 1'b0;
     dropped_total = 0;
     hold_pending = 1'b0;
     hold_data = 48'h0;
     reg_lock = 1'b0;
     cfg_in_reset = 1'b0;
-    cfg_samples_since_release = 0;
+    cfg_edges_since_release = 0;
+    cfg_release_edge = 0.0;
+    first_access_window = 1'b0;
+    first_access_deadline = 0;
+    access_write = 1'b0;
+    ack_edge_cycle = 0;
     previous_req = 1'b0;
     previous_ack = 1'b0;
     ack_effect_time = 0.0;
@@ -1707,6 +1961,21 @@ module mti_top_tb;
       watchdog();
       background_reader();
     join_none
+
+    // Name the review findings that each run covers
+    case (test_name)
+      "workload": $display("COVERS R1");
+      "basic": $display("COVERS O1 L1 L2 R1 R3");
+      "transient": $display("COVERS O2 R3");
+      "small_signal": $display("COVERS O3");
+      "errors": $display("COVERS L1 L3");
+      "config": $display("COVERS L1");
+      "clear": $display("COVERS L1 R4");
+      "resets": $display("COVERS L1 L4 R4 R5");
+      "reset_sweep": $display("COVERS O1 L1 L4");
+      "reset_random": $display("COVERS L1 L4");
+      default: ;
+    endcase
 
     case (test_name)
       "workload", "basic", "transient", "small_signal", "errors", "config", "clear", "resets", "reset_sweep",
