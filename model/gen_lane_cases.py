@@ -228,6 +228,27 @@ def saturation(rng):
             else:
                 x_i, x_q = bank[word].next()
             lane.send(Bin(word, x_i, x_q, k_sel=rng.randrange(4), gap=rng.choice((8, 16, 64))))
+
+    # Send each kind of saturation alone, with quiet bins in the other three slots
+    # Bins sent 8 cycles apart start in consecutive frames, so a flag taken
+    # for the wrong slot lands on a quiet bin. The last copy passes through.
+    # Stage 1 never saturates: its diagonal stays below 7.98 and every element
+    # below 7.17, so there is no such source here.
+    sources = (
+        (mti.pack_factor(dict(r11=0, r12_re=32767, r22=32767)), [(8000, 0), (0, 0), (0, 0)], 3, (0, 0)),
+        (mti.pack_factor(stage_3), [(21205, 23955), (-15111, -1786), (6209, 14340)], 2, (27535, 24825)),
+        (mti.pack_factor(dict(z3_re=32767, z3_im=32767, E=0xFFFF)), [(0, 0), (0, 0), (8000, 0)], 3, (0, 0)),
+        (0, [(0, 0)] * 3, 3, (32767, -32768)),
+    )
+    saturating = iter(range(20, 40))
+    quiet = iter(range(48, 128))
+    for factor, samples, count, (x_i, x_q) in sources:
+        for copy in range(5):
+            word = next(saturating)
+            lane.preload(word, factor, mti.pack_history(samples, count))
+            lane.send(Bin(word, x_i, x_q, k_sel=3, enable=int(copy < 4), gap=8))
+            for _ in range(4):
+                lane.send(Bin(next(quiet), rng.randrange(-3000, 3000), rng.randrange(-3000, 3000), k_sel=3, gap=8))
     return lane.records
 
 

@@ -8,6 +8,8 @@ module mti_lane_tb;
   localparam int WORDS = 128;
   localparam int ERROR_LIMIT = 5;
   localparam int WATCHDOG_CYCLES = 4000;
+  localparam int FRAME_CYCLES = 64;
+  localparam int WRITE_BACK_CYCLES = 225;
 
   // Run settings
   string test_name;
@@ -176,6 +178,11 @@ module mti_lane_tb;
   int enabled_in_flight;
   int ready_rise_cycle;
   int release_cycle;
+  int frame_origin;
+  int expected_start [0:RECORDS-1];
+  int start_cycle [0:RECORDS-1];
+  int exact_starts;
+  int timed_writes;
 
   // Pair-access model state, one set per SRAM
   bit           fac_busy;
@@ -206,6 +213,18 @@ module mti_lane_tb;
       p = p + 1;
     end
     return p;
+  endfunction
+
+  // Find the first frame cycle 0 at or after a cycle
+  // The lane's frame counter leaves reset with the synchronizer, two edges
+  // after core_rst_n rises, so frame cycle 0 falls on release_cycle + 2 + 64 n.
+  function automatic int frame_boundary(input int from);
+    int offset;
+    offset = from - frame_origin;
+    if (offset <= 0) begin
+      return frame_origin;
+    end
+    return frame_origin + FRAME_CYCLES * ((offset + FRAME_CYCLES - 1) / FRAME_CYCLES);
   endfunction
 
   // Forget the bins in flight after a reset and restart from a given bin
@@ -304,6 +323,20 @@ module mti_lane_tb;
           if (pending_writes[fac_addr] != 0) begin
             report_error($sformatf("factor read of word %0d before its previous write", fac_addr));
           end
+
+          // Check that the bin starts in frame cycle 0, at the first boundary that it can make
+          if ((cycle - frame_origin) % FRAME_CYCLES != 0) begin
+            report_error($sformatf("factor read of bin %0d in frame cycle %0d, expected 0", fac_read_position,
+                                   (cycle - frame_origin) % FRAME_CYCLES));
+          end else if (expected_start[fac_read_position] >= 0) begin
+            if (cycle != expected_start[fac_read_position]) begin
+              report_error($sformatf("bin %0d sent in cycle %0d started in cycle %0d, expected %0d",
+                                     fac_read_position, send_cycle[fac_read_position], cycle,
+                                     expected_start[fac_read_position]));
+            end
+            exact_starts = exact_starts + 1;
+          end
+          start_cycle[fac_read_position] = cycle;
           if (expected[9]) begin
             pending_writes[fac_addr] = pending_writes[fac_addr] + 1;
             enabled_in_flight = enabled_in_flight + 1;
@@ -353,6 +386,12 @@ module mti_lane_tb;
             report_error($sformatf("sts_sat %b with the write of bin %0d, expected %b", sts_sat,
                                    fac_write_position, expected[12]));
           end
+          if (cycle - start_cycle[fac_write_position] != WRITE_BACK_CYCLES) begin
+            report_error($sformatf("factor write of bin %0d %0d cycles after its start, expected %0d",
+                                   fac_write_position, cycle - start_cycle[fac_write_position],
+                                   WRITE_BACK_CYCLES));
+          end
+          timed_writes = timed_writes + 1;
           fac_write_position = next_enabled(fac_write_position + 1);
         end
       end
@@ -402,6 +441,10 @@ module mti_lane_tb;
           if (his_addr !== expected[6:0]) begin
             report_error($sformatf("history read of word %0d, expected %0d", his_addr, expected[6:0]));
           end
+          if ((cycle - frame_origin) % FRAME_CYCLES != 0) begin
+            report_error($sformatf("history read of bin %0d in frame cycle %0d, expected 0", his_read_position,
+                                   (cycle - frame_origin) % FRAME_CYCLES));
+          end
           his_read_position = his_read_position + 1;
         end
       end else begin
@@ -450,6 +493,17 @@ module mti_lane_tb;
         report_error("bin_ready low at the full rate");
       end
       return;
+    end
+
+    // Note the start of a bin that nothing holds
+    // Nothing holds a bin when every earlier bin has started, its word has no
+    // write outstanding and at most four results are untaken. The sample
+    // reaches the controller two edges after the pin and its launch decision
+    // one edge later, so it starts at the first frame boundary 4 cycles on.
+    expected_start[send_position] = -1;
+    if (fac_read_position == send_position && send_position - result_position <= 4
+        && pending_writes[next[6:0]] == 0) begin
+      expected_start[send_position] = frame_boundary(cycle + 4);
     end
     bin_valid       = 1'b1;
     bin_i           = next[47:32];
@@ -552,8 +606,10 @@ module mti_lane_tb;
   // Load the run's cases
   task automatic load_cases();
     for (int r = 0; r < RECORDS; r++) begin
-      cases[r]     = '0;
-      bin_order[r] = 0;
+      cases[r]          = '0;
+      bin_order[r]      = 0;
+      expected_start[r] = -1;
+      start_cycle[r]    = 0;
     end
     $readmemh(case_path, cases);
     bin_count   = 0;
@@ -627,6 +683,7 @@ module mti_lane_tb;
     #(period_ns * (0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0));
     core_rst_n       = 1'b1;
     release_cycle    = cycle;
+    frame_origin     = release_cycle + 2;
     ready_rise_cycle = -1;
     @(negedge core_clk);
     in_reset       = 1'b0;
@@ -691,10 +748,13 @@ module mti_lane_tb;
     start_count      = 0;
     second_start     = 0;
     saturations      = 0;
+    exact_starts     = 0;
+    timed_writes     = 0;
     ready_rise_cycle = -1;
     next_pop         = 0;
     apply_reset(20);
     release_cycle    = cycle;
+    frame_origin     = release_cycle + 2;
     ready_rise_cycle = -1;
     sweep_memory();
     rebase(0);
@@ -724,6 +784,8 @@ module mti_lane_tb;
     end
     $display("  %0d bins, %0d results checked, %0d saturated, %0d cycles", bin_count, result_position, saturations,
              cycle);
+    $display("  %0d starts checked to the cycle, %0d factor writes timed from their start", exact_starts,
+             timed_writes);
     if (errors != 0) begin
       finish_fail($sformatf("%0d errors", errors));
     end
