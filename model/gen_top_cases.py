@@ -19,6 +19,10 @@ from mti_model import TopModel, bin_update, unpack_history  # noqa: E402
 LANES = 12
 BINS = 128 * LANES
 FULL_SCALE = 32768
+POWER_PEAK_SYMBOLS = 160
+
+# Lowest exponent field that the power peak case must reach in every lane
+POWER_PEAK_EXPONENT = 26
 GENERATOR = "model/gen_top_cases.py"
 
 # Flag bits of a case line
@@ -401,6 +405,15 @@ def case_saturation(rng):
     return case, "Full-scale samples whose sign flips: saturated residuals"
 
 
+def case_power_peak(rng):
+    case = Case("power_peak", k_sel=3)
+    corners = (FULL_SCALE - 1, -FULL_SCALE)
+    for _ in range(POWER_PEAK_SYMBOLS):
+        case.add([(b, rng.choice(corners), rng.choice(corners)) for b in range(4 * LANES)])
+    return case, (f"{POWER_PEAK_SYMBOLS} symbols of 48 bins of full-scale samples with random signs, k = 7: "
+                  "residual power codes up to the highest exponent that the update reaches")
+
+
 def event_case(rng, name, symbols, bins, event_symbol, trigger_position, kind, before, after, k_sel=2, enable=1,
                repeat_in_symbol=None):
     case = Case(name, k_sel=k_sel, enable=enable)
@@ -479,6 +492,7 @@ def all_cases():
     add((stream_case(rng, "sweep_k2", 4, 64, k_sel=2), "Fresh stream after swept resets, default k"))
     add((stream_case(rng, "sweep_cfg", 24, 64, k_sel=2), "Stream that runs on through swept cfg resets"))
     add((stream_case(rng, "random_fresh", 6, 64, k_sel=2), "Fresh stream cut by resets at random phases"))
+    add(case_power_peak(rng))
     return cases
 
 
@@ -546,6 +560,12 @@ def check_case(case, lines):
         residuals = sum(1 for line in lines if line[1] < BINS and any(line[4:7]))
         print(f"{GENERATOR}: range: {len(high)} out-of-range samples, {residuals} in-range residuals")
         assert all(line[4:7] == (0, 0, 0) for line in high) and residuals > 500, name
+    if name == "power_peak":
+        peaks = [0] * LANES
+        for line in lines:
+            peaks[line[1] % LANES] = max(peaks[line[1] % LANES], (line[6] >> 11) & 0x1F)
+        print(f"{GENERATOR}: power_peak: highest exponent field per lane: {' '.join(str(e) for e in peaks)}")
+        assert min(peaks) >= POWER_PEAK_EXPONENT, "every lane must reach the top of the power range"
     if name == "zero":
         first = [line for line in lines if line[1] == 0][6]
         print(f"{GENERATOR}: zero: echo after zero samples gives {first[4]} {first[5]} {first[6]:04x}")

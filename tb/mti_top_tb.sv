@@ -1404,6 +1404,13 @@ module mti_top_tb;
     clear_idle("clear after the saturation case");
     check_counters("after clearing the saturation flag");
 
+    // Residual power at the top of its range in every lane
+    configure(ADDR_FORGET, 32'h3);
+    run_case("power_peak", 100, 100);
+    check_counters("after the power peak case");
+    clear_idle("clear after the power peak case");
+    configure(ADDR_FORGET, 32'h2);
+
     // Out-of-range indices among in-range bins
     range_before = expect_range_count;
     order_before = expect_order_count;
