@@ -1,0 +1,129 @@
+# Uberaba-MTI implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON_EXE ?= python3
+export FLOW_HOME
+
+LANE_NETLIST ?= build/synth/mti_lane/1_synth.v
+TOP_NETLIST ?= build/synth/mti_top/1_synth.v
+LANE_SDC ?= constraints/mti_lane_func.sdc
+TOP_SDC ?= constraints/mti_top_func.sdc
+
+LANE := build/mti_lane
+TOP := build/mti_top
+LANE_VIEWS := $(LANE)/views/mti_lane.lef $(LANE)/views/mti_lane_ss.lib $(LANE)/views/mti_lane_tt.lib \
+	$(LANE)/views/mti_lane_ff.lib
+
+FLOW_COMMON := flow/lib/setup.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan_swap.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report_place.tcl
+SYNTH_SOURCES := $(wildcard rtl/*.sv) flow/lib/synth.tcl
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture top-synth top-floorplan top-place \
+	top-picture ci-flow check-floorplan check-floorplan-selftest FORCE
+.DELETE_ON_ERROR:
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs and settings changes, so a stage is redone when an input's
+# content changes and never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "Inputs changed: $@"; fi
+endef
+
+# Run one flow stage in OpenROAD
+# run_stage(block, script, log, environment)
+define run_stage
+	@mkdir -p build/$(1)/logs
+	@echo "Running $(2) for $(1), log build/$(1)/logs/$(3).log"
+	@BLOCK=$(1) $(4) $(OPENROAD) -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1; status=$$?; \
+		grep -E '^(Cell area|Scan|Not scanned|SDC|check_setup|Supplies|Placed|Micro|Global|Detailed|Floorplan|Removing|Views|Top|Check|Macros|Repair buffers|\[ERROR|Error)' \
+		build/$(1)/logs/$(3).log; exit $$status
+endef
+
+# Synthesis
+build/stamps/synth_mti_lane.sha256: $(SYNTH_SOURCES) $(wildcard flow/mti_lane/synth.tcl designs/mti_lane.json) FORCE
+	$(call stamp,)
+build/synth/mti_lane/1_synth.v: build/stamps/synth_mti_lane.sha256
+	@mkdir -p $(@D)
+	@echo "Synthesizing mti_lane, log $(@D)/synth.log"
+	DESIGN=mti_lane BLOCK=mti_lane $(YOSYS) -c flow/lib/synth.tcl > $(@D)/synth.log 2>&1
+lane-synth: build/synth/mti_lane/1_synth.v
+
+build/stamps/synth_mti_top.sha256: $(SYNTH_SOURCES) $(wildcard flow/mti_top/synth.tcl designs/mti_top.json) FORCE
+	$(call stamp,)
+build/synth/mti_top/1_synth.v: build/stamps/synth_mti_top.sha256
+	@mkdir -p $(@D)
+	@echo "Synthesizing mti_top, log $(@D)/synth.log"
+	DESIGN=mti_top BLOCK=mti_top $(YOSYS) -c flow/lib/synth.tcl > $(@D)/synth.log 2>&1
+top-synth: build/synth/mti_top/1_synth.v
+
+# Lane tile
+$(LANE)/stamps/floorplan.sha256: $(LANE_NETLIST) $(LANE_SDC) $(FLOORPLAN_SCRIPTS) flow/mti_lane/setup.tcl \
+		flow/mti_lane/floorplan.tcl FORCE
+	$(call stamp,$(LANE_CELL_AREA))
+$(LANE)/2_floorplan.odb: $(LANE)/stamps/floorplan.sha256
+	$(call run_stage,mti_lane,flow/lib/floorplan.tcl,2_floorplan,NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) \
+		$(if $(LANE_CELL_AREA),LANE_CELL_AREA=$(LANE_CELL_AREA)))
+lane-floorplan: $(LANE)/2_floorplan.odb
+
+$(LANE)/stamps/place.sha256: $(LANE)/2_floorplan.odb $(LANE_SDC) $(PLACE_SCRIPTS) flow/mti_lane/setup.tcl FORCE
+	$(call stamp,)
+$(LANE)/3_place.odb: $(LANE)/stamps/place.sha256
+	$(call run_stage,mti_lane,flow/lib/place.tcl,3_1_global,SDC=$(LANE_SDC) PLACE_STEP=global)
+	$(call run_stage,mti_lane,flow/lib/place.tcl,3_place,SDC=$(LANE_SDC) PLACE_STEP=detail)
+lane-place: $(LANE)/3_place.odb $(LANE)/3_place.png
+
+$(LANE)/stamps/views.sha256: $(LANE)/3_place.odb $(LANE_SDC) $(FLOW_COMMON) flow/lib/views.tcl FORCE
+	$(call stamp,)
+$(LANE)/views/mti_lane_%.lib: $(LANE)/stamps/views.sha256
+	$(call run_stage,mti_lane,flow/lib/views.tcl,views_$*,SDC=$(LANE_SDC) CORNER=$(shell echo $* | tr a-z A-Z))
+$(LANE)/views/mti_lane.lef: $(LANE)/views/mti_lane_ss.lib
+lane-views: $(LANE_VIEWS)
+
+$(LANE)/3_place.png: $(LANE)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
+	BLOCK=mti_lane $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(LANE)/logs/picture.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py $(LANE)/3_place.boxes $@
+lane-picture: $(LANE)/3_place.png
+
+# Top
+$(TOP)/stamps/floorplan.sha256: $(TOP_NETLIST) $(TOP_SDC) $(FLOORPLAN_SCRIPTS) flow/mti_top/setup.tcl \
+		flow/mti_top/floorplan.tcl $(LANE_VIEWS) FORCE
+	$(call stamp,)
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan.sha256
+	$(call run_stage,mti_top,flow/lib/floorplan.tcl,2_floorplan,NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC))
+top-floorplan: $(TOP)/2_floorplan.odb
+
+$(TOP)/stamps/place.sha256: $(TOP)/2_floorplan.odb $(TOP_SDC) $(PLACE_SCRIPTS) flow/mti_top/setup.tcl FORCE
+	$(call stamp,)
+$(TOP)/3_place.odb: $(TOP)/stamps/place.sha256
+	$(call run_stage,mti_top,flow/lib/place.tcl,3_1_global,SDC=$(TOP_SDC) PLACE_STEP=global)
+	$(call run_stage,mti_top,flow/lib/place.tcl,3_place,SDC=$(TOP_SDC) PLACE_STEP=detail)
+top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
+
+$(TOP)/3_place.png: $(TOP)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
+	BLOCK=mti_top $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(TOP)/logs/picture.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py $(TOP)/3_place.boxes $@
+top-picture: $(TOP)/3_place.png
+
+# Floorplan and scan targets
+check-floorplan: $(LANE)/3_place.odb $(TOP)/3_place.odb
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Show that the check fails on a bad setting
+check-floorplan-selftest: $(LANE)/3_place.odb $(TOP)/3_place.odb
+	scripts/check_floorplan_selftest.sh
+
+# Continuous integration
+# The lane tile from synthesis through global placement, with every SDC warning and check_setup finding an error,
+# then the floorplan and scan check on that database.
+ci-flow: build/synth/mti_lane/1_synth.v
+	@rm -rf build/ci/mti_lane
+	$(call run_stage,ci/mti_lane,flow/lib/floorplan.tcl,2_floorplan,BLOCK=mti_lane BUILD_DIR=build/ci/mti_lane \
+		FLOW_STRICT=1 NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC))
+	$(call run_stage,ci/mti_lane,flow/lib/place.tcl,3_1_global,BLOCK=mti_lane BUILD_DIR=build/ci/mti_lane \
+		FLOW_STRICT=1 PLACE_STEP=global SDC=$(LANE_SDC))
+	CHECK_DATABASES="mti_lane:build/ci/mti_lane/3_1_global.odb" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,85 @@
+# Lane tile, functional mode
+# Times are in ps and loads in fF, the kit's Liberty units.
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Propagate the clock once the flow has built the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Mode
+# Hold scan shift off, so that the functional paths are timed through the scan flops' data inputs. A flow that needs
+# the shift paths for hold repair sets ::sdc_test_pins_free, and then scan_en is timed as an input.
+if {![info exists ::sdc_test_pins_free] || !$::sdc_test_pins_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+# Timing views are written without the driving cell, which write_timing_model would add to every arc.
+if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load -pin_load 10 [all_outputs]
+
+# Port budgets
+# Every port is registered next to its pin, and the outside gets 500 ps of the cycle, counted from the mean clock
+# arrival at the tile's registers.
+set outside [at_mean_arrival core_clk]
+
+# Sample interface
+set_input_delay {*}$outside -max 500 [get_ports {bin_valid bin_i[*] bin_q[*] bin_addr[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {bin_valid bin_i[*] bin_q[*] bin_addr[*]}]
+set_output_delay {*}$outside -max 500 [get_ports bin_ready]
+set_output_delay {*}$outside -min 0 [get_ports bin_ready]
+
+# Result interface
+set_input_delay {*}$outside -max 500 [get_ports res_ready]
+set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_output_delay {*}$outside -max 500 [get_ports {res_valid res_i[*] res_q[*] res_power[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {res_valid res_i[*] res_q[*] res_power[*]}]
+
+# Factor memory interface
+set_input_delay {*}$outside -max 500 [get_ports {fac_gnt fac_rdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {fac_gnt fac_rdata[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {fac_req fac_we fac_addr[*] fac_wdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {fac_req fac_we fac_addr[*] fac_wdata[*]}]
+
+# History memory interface
+set_input_delay {*}$outside -max 500 [get_ports {his_gnt his_rdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {his_gnt his_rdata[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {his_req his_we his_addr[*] his_wdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {his_req his_we his_addr[*] his_wdata[*]}]
+
+# Control and status
+set_input_delay {*}$outside -max 500 [get_ports {ctl_k[*] ctl_enable}]
+set_input_delay {*}$outside -min 0 [get_ports {ctl_k[*] ctl_enable}]
+set_output_delay {*}$outside -max 500 [get_ports sts_sat]
+set_output_delay {*}$outside -min 0 [get_ports sts_sat]
+
+# Scan chains
+set_input_delay {*}$outside -max 500 [get_ports scan_in[*]]
+set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+if {[info exists ::sdc_test_pins_free] && $::sdc_test_pins_free} {
+  set_input_delay {*}$outside -max 500 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
+
+# Reset
+# Bound the asynchronous reset to one cycle from the pin to the reset synchronizer and to the handshake outputs that
+# it gates, and drop its hold check, because its assertion is asynchronous and its release is synchronized.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

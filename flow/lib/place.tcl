@@ -1,0 +1,124 @@
+# Placement stage
+
+# The stage runs in two sessions (PLACE_STEP global, then detail). Scan stitching edits the netlist under the timer,
+# and the repair that follows needs a timing graph built afresh from the stitched database.
+source flow/lib/setup.tcl
+set start [clock seconds]
+set step $::env(PLACE_STEP)
+
+if {$step eq "global"} {
+  load_design $build_dir/2_floorplan.odb SS
+  read_constraints $::env(SDC)
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Place globally, driven by timing
+  global_placement {*}$global_placement_options -density $place_density
+  source flow/lib/scan_stitch.tcl
+  check_timing_setup
+  estimate_parasitics -placement
+  timing_summary "Global placement"
+  report_design_area
+  write_db $build_dir/3_1_global.odb
+  puts [format "Global placement: %d s" [expr {[clock seconds] - $start}]]
+  exit
+}
+
+load_design $build_dir/3_1_global.odb SS
+set chip_block [ord::get_db_block]
+
+# Remove tie cells that the stitching left without loads
+foreach inst [$chip_block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net NULL
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set net [$term getNet]
+    }
+  }
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    puts "Removing unloaded tie cell [$inst getName]"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+read_constraints $::env(SDC)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Fence the groups into their regions
+if {[info exists ::env(FENCE_GROUPS)]} {
+  set fence_groups $::env(FENCE_GROUPS)
+}
+foreach group [$chip_block getGroups] {
+  set region [$chip_block findRegion [$group getName]]
+  if {$fence_groups && $region ne "NULL"} {
+    $region addGroup $group
+  }
+}
+
+# Block the macros and their halos
+# The blockages come only now, because global placement counts every blockage as fixed area inside each region and
+# then diverges (GPL-0302, GPL-0304).
+set halo [expr {round($macro_halo * [$chip_block getDbUnitsPerMicron])}]
+foreach inst [$chip_block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $chip_block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  }
+}
+
+# Legalize the global placement into the regions
+detailed_placement {*}$detailed_placement_options
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design {*}$repair_design_options
+estimate_parasitics -placement
+
+# Move repair buffers off the macros
+# repair_design puts buffers along the wires, over the tiles too. Each one is moved to the nearest edge of the
+# macro's blockage first, so that legalization searches only nearby.
+set blocked [lmap blockage [$chip_block getBlockages] {$blockage getBBox}]
+set moved 0
+foreach inst [$chip_block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach area $blocked {
+    if {$x <= [$area xMin] || $x >= [$area xMax] || $y <= [$area yMin] || $y >= [$area yMax]} {
+      continue
+    }
+    set moves [list \
+      [list [expr {$x - [$area xMin]}] [expr {[$area xMin] - [$box getDX]}] [$box yMin]] \
+      [list [expr {[$area xMax] - $x}] [$area xMax] [$box yMin]] \
+      [list [expr {$y - [$area yMin]}] [$box xMin] [expr {[$area yMin] - [$box getDY]}]] \
+      [list [expr {[$area yMax] - $y}] [$box xMin] [$area yMax]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved
+    break
+  }
+}
+puts "Repair buffers moved off the macros: $moved"
+
+# Legalize the repair buffers
+detailed_placement {*}$detailed_placement_options
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+write_db $build_dir/3_place.odb
+puts [format "Detailed placement: %d s" [expr {[clock seconds] - $start}]]
+
+source flow/lib/report_place.tcl

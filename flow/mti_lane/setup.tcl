@@ -1,0 +1,56 @@
+# Lane tile settings
+
+# Outline
+# The die is exactly as tall as the SRAMs (84.000 um), so that tiles and SRAMs share one row height at the top. 311 rows
+# (83.970 um) fit inside it with 15 nm above and below, which keeps the 18 nm rails on the outer row edges inside the
+# die; 312 rows would need 84.240 um.
+set die_height 84.000
+set core_rows 311
+set core_margin_y 0.015
+set core_margin_x 0.540
+set area_growth 1.36
+set target_utilization 0.62
+set max_aspect_ratio 1.3
+
+# Synthesized cell area that sizes the core
+# Empty until the outline is frozen, so the current netlist sizes it.
+set frozen_cell_area {}
+
+# Layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_signal_layer M6
+set pin_layers {M4 M6}
+
+# SRAMs that the memory pins face
+set factor_ram fakeram7_256x256
+set history_ram fakeram_256x128
+set macro_lefs [list $platform_dir/lef/$factor_ram.lef $platform_dir/lef/$history_ram.lef]
+
+# Power grid
+set rail_layers {M1 M2}
+set power_pin_layers {M6}
+set strap_layers {
+  {M5 0.120 0.072 5.400 0.300}
+  {M6 0.288 0.096 5.400 0.513}
+}
+set supply_connections {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+}
+set macro_grids {}
+
+# Scan
+set scan_chains 4
+set scan_max_length 2000
+set scan_domain_order {core_clk}
+set sync_first_stage_pattern {*.meta\$*}
+
+# Placement
+set place_density 0.65
+set global_placement_options {-timing_driven -routability_driven}
+
+# Micro-rotation loop
+# The x and y registers of the 18 CORDIC units, found by name in the flattened netlist.
+set loop_register_pattern {u_stage_\d\.(g_column\[\d+\]\.)?u_(vector|gamma|column_a|column_b)\.(x|y)\[\d+\]\$.*}

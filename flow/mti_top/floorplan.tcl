@@ -1,0 +1,243 @@
+# Top floorplan
+
+set db [ord::get_db]
+set chip_block [ord::get_db_block]
+set dbu [$chip_block getDbUnitsPerMicron]
+
+# Find each pair's tiles and SRAMs
+# The SRAMs of pair p are the ones whose read data reaches tile 2p's fac_rdata and his_rdata pins.
+proc inst_named {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+proc driving_macro {inst pin} {
+  set iterm [$inst findITerm $pin]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[[$source getMaster] isBlock]} {
+      return $source
+    }
+    set inputs {}
+    foreach term [$source getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set iterm [lindex $inputs 0]
+  }
+  error "no macro drives [$inst getName]/$pin"
+}
+set tiles 0
+foreach inst [$chip_block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    incr tiles
+  }
+}
+set pairs [expr {$tiles / 2}]
+puts "Top: $tiles tiles in $pairs rows"
+set rows {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set west_tile [inst_named u_lane_[expr {2 * $pair}]]
+  set east_tile [inst_named u_lane_[expr {2 * $pair + 1}]]
+  set factor [driving_macro $west_tile {fac_rdata[0]}]
+  set history [driving_macro $west_tile {his_rdata[0]}]
+  if {[[$factor getMaster] getName] ne $factor_ram || [[$history getMaster] getName] ne $history_ram} {
+    error "pair $pair reads from [$factor getName] and [$history getName]"
+  }
+  lappend rows [list $west_tile $factor $history $east_tile]
+}
+
+# Size the outline from the macros
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+proc snap {value grid} {
+  return [expr {round(ceil($value / $grid - 1e-6) * $grid * 1000) / 1000.0}]
+}
+lassign [master_size $tile_master] tile_width tile_height
+lassign [master_size $factor_ram] factor_width row_height_macro
+lassign [master_size $history_ram] history_width
+set site_step [site_width $site]
+set west_tile_x $band_width
+set factor_x [snap [expr {$west_tile_x + $tile_width + $gap_width}] $site_step]
+set history_x [expr {$factor_x + $factor_width}]
+set east_tile_x [snap [expr {$history_x + $history_width + $gap_width}] $site_step]
+set die_width [snap [expr {$east_tile_x + $tile_width + $band_width}] $site_step]
+set row_pitch [expr {$tile_height + $channel_height}]
+set die_height [expr {$register_band_height + $pairs * $row_pitch}]
+puts [format "Top: die %.3f x %.3f um, row pitch %.3f um, channel %.3f um" \
+  $die_width $die_height $row_pitch $channel_height]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+make_block_tracks 0
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the rows of tiles and SRAMs
+# Tile 2p+1 and the history SRAM are mirrored, so both tiles face the SRAMs with their memory pins and the SRAM pins
+# face the tiles.
+set row_index 0
+foreach row $rows {
+  lassign $row west_tile factor history east_tile
+  set y [expr {$register_band_height + $row_index * $row_pitch}]
+  place_macro -macro_name [$west_tile getName] -location [list $west_tile_x $y] -orientation R0
+  place_macro -macro_name [$factor getName] -location [list $factor_x $y] -orientation R0
+  place_macro -macro_name [$history getName] -location [list $history_x $y] -orientation MY
+  place_macro -macro_name [$east_tile getName] -location [list $east_tile_x $y] -orientation MY
+  incr row_index
+}
+
+# Insert taps and end caps
+# Rows are cut under each macro and its halo, so no cell can sit over a macro, and the short rows in the gaps get
+# their own taps. The placement blockages over the macros follow after global placement.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/lib/pdn.tcl
+
+# Draw the bands and gaps as regions
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set core [$chip_block getCoreArea]
+set rows_bottom [to_dbu [expr {$register_band_height - $macro_halo}]]
+set band_boxes [dict create \
+  west [list [list [$core xMin] $rows_bottom [to_dbu [expr {$west_tile_x - $macro_halo}]] [$core yMax]]] \
+  east [list [list [to_dbu [expr {$east_tile_x + $tile_width + $macro_halo}]] $rows_bottom [$core xMax] \
+    [$core yMax]]] \
+  south [list [list [$core xMin] [$core yMin] [$core xMax] $rows_bottom]]]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set y0 [to_dbu [expr {$register_band_height + $pair * $row_pitch}]]
+  set y1 [to_dbu [expr {$register_band_height + $pair * $row_pitch + $tile_height}]]
+  dict set band_boxes pair_$pair [list \
+    [list [to_dbu [expr {$west_tile_x + $tile_width + $macro_halo}]] $y0 [to_dbu [expr {$factor_x - $macro_halo}]] $y1] \
+    [list [to_dbu [expr {$history_x + $history_width + $macro_halo}]] $y0 [to_dbu [expr {$east_tile_x - $macro_halo}]] \
+      $y1]]
+}
+
+# Gather each module's cells
+# Registers carry their module's name. The unnamed logic joins, pass by pass, the group to which most of the
+# instances on its nets belong; nets with more than 16 pins (clocks, resets, enables) take no part.
+set module_groups [dict create]
+dict for {band modules} $module_bands {
+  foreach module $modules {
+    dict set module_groups $module $band
+  }
+}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  dict set module_groups $pair_module_prefix$pair pair_$pair
+}
+set group_of [dict create]
+foreach inst [$chip_block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set prefix [lindex [split [$inst getName] .] 0]
+  if {[dict exists $module_groups $prefix]} {
+    dict set group_of $inst [dict get $module_groups $prefix]
+  }
+}
+set named [dict size $group_of]
+for {set pass 0} {$pass < 6} {incr pass} {
+  set added 0
+  foreach inst [$chip_block getInsts] {
+    if {[dict exists $group_of $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [dict exists $group_of $neighbour]} {
+          dict incr votes [dict get $group_of $neighbour]
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+      dict set group_of $inst [lindex $ranked 0]
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+}
+puts "Top: $named registers named, [expr {[dict size $group_of] - $named}] cells joined by their nets"
+
+# Draw the regions and gather the groups
+# Global placement converges badly with regions (overflow stays near 0.3 in the gaps and 0.7 in the bands), so the
+# groups join their regions only after it, and detailed placement then holds each group inside its band or gap.
+set groups [dict create]
+dict for {group boxes} $band_boxes {
+  set region [odb::dbRegion_create $chip_block $group]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  dict set groups $group [odb::dbGroup_create $chip_block $group]
+}
+set group_counts [dict create]
+dict for {inst group} $group_of {
+  [dict get $groups $group] addInst $inst
+  dict incr group_counts $group
+}
+dict for {group count} $group_counts {
+  puts [format "Top: group %-8s %6d cells" $group $count]
+}
+
+# Keep the channels plain
+# Soft blockages keep the modules' logic out of the channels in global placement, and leave them open to the
+# buffers that repair and the clock tree add later.
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set y0 [expr {$register_band_height + $pair * $row_pitch + $tile_height + $macro_halo}]
+  set y1 [expr {$y0 + $channel_height - 2 * $macro_halo}]
+  create_blockage -region [list [expr {$west_tile_x - $macro_halo}] $y0 \
+    [expr {$east_tile_x + $tile_width + $macro_halo}] $y1] -soft
+}
+
+# Place the top pins
+# The range-FFT input sits around core_clk at the middle of the west edge, the Doppler output at the middle of the
+# east edge, and the register port, cfg_clk and test pins along the south edge.
+set pin_slots [dict create]
+set middle [expr {$die_height / 2}]
+reserve_pin_slot west M6 $middle core_clk 2
+set west_pins {core_rst_n in_valid in_ready in_bin in_i in_q}
+set east_pins {out_valid out_ready out_i out_q out_power}
+foreach {side buses} [list west $west_pins east $east_pins] {
+  set ports [concat {*}[lmap bus $buses {bus_ports $bus}]]
+  set y [expr {$middle - 0.192 * [llength $ports] / 2}]
+  set layer_index 0
+  foreach port $ports {
+    reserve_pin_slot $side [lindex $pin_layers [expr {$layer_index % 2}]] $y $port 1
+    incr layer_index
+    set y [expr {$y + 0.192}]
+  }
+}
+set south_pins {cfg_clk cfg_rst_n reg_req reg_we reg_addr reg_wdata reg_ack reg_rdata test_mode scan_en scan_in scan_out}
+set x [expr {$band_width + 1.0}]
+set layer_index 0
+foreach bus $south_pins {
+  foreach port [bus_ports $bus] {
+    reserve_pin_slot south [lindex $south_pin_layers [expr {$layer_index % 2}]] $x $port 1
+    incr layer_index
+    set x [expr {$x + 0.768}]
+  }
+}
+place_reserved_pins $die_width $die_height

@@ -1,0 +1,94 @@
+# Top settings
+
+# Tiles and SRAMs
+set tile_master mti_lane
+set factor_ram fakeram7_256x256
+set history_ram fakeram_256x128
+set tile_views build/mti_lane/views
+set macro_lefs [list $tile_views/$tile_master.lef $platform_dir/lef/$factor_ram.lef \
+  $platform_dir/lef/$history_ram.lef]
+set macro_libs [list $tile_views/${tile_master}_%CORNER%.lib $platform_dir/lib/NLDM/$factor_ram.lib \
+  $platform_dir/lib/NLDM/$history_ram.lib]
+
+# Outline
+# Macro origins stand on a 0.192 um grid, the common pitch of the M4 and M6 tracks that carry the tile and SRAM pins.
+# A row pitch of 93.888 um (489 steps) leaves channels of 9.888 um, within the 10 um limit.
+set macro_grid 0.192
+set register_band_height 9.984
+set channel_height 9.888
+set band_width 10.044
+set gap_width 10.044
+set core_margin 0.540
+set macro_halo 1.080
+
+# Module placement
+# Each group's registers are found by name; the unnamed logic between them joins the group that most of its small
+# nets lead to.
+set module_bands {
+  west     {u_dispatch}
+  east     {u_merge}
+  south    {u_regs u_cfg_cdc u_status u_cfg_reset_sync}
+}
+set pair_module_prefix u_pair_access_
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+
+# Power grid
+set rail_layers {M1 M2}
+set power_pin_layers {M9}
+set strap_layers {
+  {M5 0.120 0.072 5.400 0.300}
+  {M6 0.288 0.096 5.400 0.513}
+  {M7 0.544 0.096 10.800 1.000}
+  {M8 1.600 0.800 21.600 2.000}
+  {M9 1.600 0.800 21.600 2.000}
+}
+set supply_connections {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 -cut_pitch {0.34 0.08}}
+  {M7 M8}
+  {M8 M9 -cut_pitch 0.114}
+}
+# The SRAM grid crosses the SRAMs' M4 rails with M5 and reaches M7 through a sparse M6, which leaves most M6 tracks
+# over the SRAMs to the buses of the far tiles.
+set macro_grids [list \
+  [dict create name sram cells [list $factor_ram $history_ram] halo {1.08 1.08 1.08 1.08} \
+    straps {{M5 0.120 0.072 2.700 0.600} {M6 0.288 0.096 10.800 2.000}} \
+    connections {{M4 M5} {M5 M6} {M6 M7 -cut_pitch {0.34 0.08}}}] \
+  [dict create name tile cells [list $tile_master] halo {1.08 1.08 1.08 1.08} \
+    straps {} connections {{M6 M7 -cut_pitch {0.34 0.08}}}]]
+
+# Scan
+# Chains take the free scan ports in this order of clock domains, as the constraints expect them.
+set scan_chains 3
+set scan_max_length 2000
+set scan_domain_order {core_clk cfg_clk}
+set sync_first_stage_pattern {*.meta\$*}
+
+# Placement
+# Global placement at the top is driven by wirelength alone. Its routability mode counts the gcells over the tiles,
+# where only M7 is free, as overflowed (68% of them), and its timing mode's second repair pass on the long wires ran
+# for over 20 minutes; repair_design runs once after it instead.
+set place_density 0.60
+set global_placement_options {}
+
+# Detailed placement may move a cell up to 300 um across and 100 um up or down. It brings each module's cells into
+# their band or gap from wherever global placement left them, and the repair buffers out from over the tiles, which
+# are up to 153 um wide.
+set detailed_placement_options {-max_displacement {300 100}}
+set fence_groups 1
+
+# Repair splits every wire longer than 160 um. Without a bound it left 300 um nets into the tiles' pins unbuffered,
+# because the tiles' views set no slew limit on their inputs.
+set repair_design_options {-max_wire_length 160}
+
+# Micro-rotation loop
+# The loop lies inside the tiles, so the top reports none of its own.
+set loop_register_pattern {}

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Project test sequence
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/test
+
+# Run one named step and count it
+step() {
+  local name="$1"
+  shift
+  local log="build/test/${name}.log"
+  echo "test: ${name} ..."
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "test: ${name} passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "test: ${name} FAILED ($((SECONDS - start)) s), last lines of ${log}:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# Check one signoff run and its verdict
+signoff_step() {
+  local log="$1"
+  shift
+  signoff "$@" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return "$status"
+  tail -n 1 "$log" | grep -Eq 'SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+step model-tests python3 -m pytest -q model
+step lane-function signoff_step build/test/lane-function.out run signoff/mti_lane.toml --only lock,design,bench,mutants --out build/signoff-ci/lane-function
+step top-function signoff_step build/test/top-function.out run signoff/mti_top.toml --only lock,design,bench,mutants --out build/signoff-ci/top-function
+step lane-flow make ci-flow
+step lane-early signoff_step build/test/lane-early.out run signoff/mti_lane.toml --early build/mti_lane/3_1_place_gp.odb --out build/signoff-ci/lane-early
+step top-early signoff_step build/test/top-early.out run signoff/mti_top.toml --early build/synth/mti_top/1_synth.v --out build/signoff-ci/top-early
+step floorplan-check make check-floorplan
+step floorplan-check-selftest make check-floorplan-selftest
+
+echo "test: failed steps: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
