@@ -22,7 +22,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow
 SYNTH_SOURCES := $(wildcard rtl/*.sv) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture top-synth top-floorplan top-place \
-	top-picture ci-flow check-floorplan check-floorplan-selftest FORCE
+	top-picture ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -127,3 +127,7 @@ ci-flow: build/synth/mti_lane/1_synth.v
 	$(call run_stage,ci/mti_lane,flow/lib/place.tcl,3_1_global,BLOCK=mti_lane BUILD_DIR=build/ci/mti_lane \
 		FLOW_STRICT=1 PLACE_STEP=global SDC=$(LANE_SDC))
 	CHECK_DATABASES="mti_lane:build/ci/mti_lane/3_1_global.odb" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# Project tests, as CI runs them
+test:
+	scripts/run_tests.sh

@@ -37,13 +37,13 @@ signoff_step() {
 }
 
 step model-tests python3 -m pytest -q model
-step lane-function signoff_step build/test/lane-function.out run signoff/mti_lane.toml --only lock,design,bench,mutants --out build/signoff-ci/lane-function
-step top-function signoff_step build/test/top-function.out run signoff/mti_top.toml --only lock,design,bench,mutants --out build/signoff-ci/top-function
+step lane-function signoff_step build/test/lane-function.out run signoff/mti_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci/lane-function
+step top-function signoff_step build/test/top-function.out run signoff/mti_top.toml --only lock,design,bench,mutants -j 12 --out build/signoff-ci/top-function
 step lane-flow make ci-flow
-step lane-early signoff_step build/test/lane-early.out run signoff/mti_lane.toml --early build/mti_lane/3_1_place_gp.odb --out build/signoff-ci/lane-early
+step lane-early signoff_step build/test/lane-early.out run signoff/mti_lane.toml --early build/ci/mti_lane/3_1_global.odb --out build/signoff-ci/lane-early
+step top-synth make top-synth
 step top-early signoff_step build/test/top-early.out run signoff/mti_top.toml --early build/synth/mti_top/1_synth.v --out build/signoff-ci/top-early
-step floorplan-check make check-floorplan
-step floorplan-check-selftest make check-floorplan-selftest
+step floorplan-check-selftest env CHECK_DATABASES=mti_lane:build/ci/mti_lane/3_1_global.odb scripts/check_floorplan_selftest.sh
 
 echo "test: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
