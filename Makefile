@@ -19,7 +19,10 @@ LANE_VIEWS := $(LANE)/views/mti_lane.lef $(LANE)/views/mti_lane_ss.lib $(LANE)/v
 FLOW_COMMON := flow/lib/setup.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan_swap.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report_place.tcl
-SYNTH_SOURCES := $(wildcard rtl/*.sv) flow/lib/synth.tcl
+# Each level's synthesis depends on the RTL files that its design file lists
+design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_SOURCES := $(call design_files,designs/mti_lane.json) flow/lib/synth.tcl
+TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture top-synth top-floorplan top-place \
 	top-picture ci-flow check-floorplan check-floorplan-selftest test FORCE
@@ -45,7 +48,7 @@ define run_stage
 endef
 
 # Synthesis
-build/stamps/synth_mti_lane.sha256: $(SYNTH_SOURCES) $(wildcard flow/mti_lane/synth.tcl designs/mti_lane.json) FORCE
+build/stamps/synth_mti_lane.sha256: $(LANE_SOURCES) $(wildcard flow/mti_lane/synth.tcl designs/mti_lane.json) FORCE
 	$(call stamp,)
 build/synth/mti_lane/1_synth.v: build/stamps/synth_mti_lane.sha256
 	@mkdir -p $(@D)
@@ -53,7 +56,7 @@ build/synth/mti_lane/1_synth.v: build/stamps/synth_mti_lane.sha256
 	DESIGN=mti_lane BLOCK=mti_lane $(YOSYS) -c flow/lib/synth.tcl > $(@D)/synth.log 2>&1
 lane-synth: build/synth/mti_lane/1_synth.v
 
-build/stamps/synth_mti_top.sha256: $(SYNTH_SOURCES) $(wildcard flow/mti_top/synth.tcl designs/mti_top.json) FORCE
+build/stamps/synth_mti_top.sha256: $(TOP_SOURCES) $(wildcard flow/mti_top/synth.tcl designs/mti_top.json) FORCE
 	$(call stamp,)
 build/synth/mti_top/1_synth.v: build/stamps/synth_mti_top.sha256
 	@mkdir -p $(@D)

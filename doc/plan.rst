@@ -352,7 +352,7 @@ symbol holds 1,536 bins, as the specification accepts.
 Floorplan
 ---------
 
-The top is eight rows, one per lane pair ``p``, from south to north::
+The top is six rows, one per lane pair ``p``, from south to north::
 
    west band | tile 2p (R0) | gap | factor SRAM (R0, pins west) | history SRAM (MY, pins east) | gap | tile 2p+1 (MY) | east band
 
@@ -361,10 +361,15 @@ in a band along the south edge with the register port. Tile ``2p+1`` is mirrored
 memory buses and the bands with their sample and result pins. The pair access logic sits in the gaps beside the SRAM
 pins. The far tile's buses cross the two SRAMs on M6. Rows are separated by plain channels of at most 10 um.
 
-The tile is as tall as an SRAM (84 um). Its core is sized so that the final placed cell area, with scan flops, the clock
-tree and repair buffers, is 62% of it. Scan flops add about 12% to the synthesized area, and the tree and repair another
-8 to 24%. The core is therefore sized for the top of that range, 1.36 times the synthesized area, until a routed tile
-gives the real figure. The final outline is fixed at RTL freeze.
+The tile is sized so that the final placed cell area, with scan flops, the clock tree and repair buffers, is 62% of
+its core. Scan flops add about 12% to the synthesized area, and the tree and repair another 8 to 24%. The core is
+therefore sized for the top of that range, 1.36 times the synthesized area, until a routed tile gives the real figure.
+With 5,815 um2 synthesized that is 12,755 um2. At the tile's size it can no longer be as tall as an SRAM (84 um) within
+the 1.3:1 aspect ratio, so its core is 415 rows (112.05 um) tall and 113.8 um wide, an aspect ratio of 1.02, and the die
+is 114.9 x 112.1 um. Each SRAM stands centred in its row, 14.016 um above the tile's lower edge (73 steps of the
+0.192 um grid that the M4 and M6 pin tracks share). Each factor pin of the tile takes the M4 track of its SRAM pin, and
+each history pin the nearest free M6 track, so the near tile meets its SRAM with straight wires. The row pitch of the top
+is 121.92 um, which leaves channels of 9.84 um. The final outline is fixed at RTL freeze.
 
 Power
 -----

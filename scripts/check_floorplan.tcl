@@ -3,7 +3,7 @@
 # Targets from the requirements (Targets) and the plan (Floorplan, Clocks, resets and modes)
 set targets {
   mti_lane {
-    utilization 0.62 max_aspect 1.3 die_height 84.000 chain_length 2000 chains 4 limits signoff/mti_lane.limits.toml
+    utilization 0.62 max_aspect 1.3 die_height 112.080 chain_length 2000 chains 4 limits signoff/mti_lane.limits.toml
     sides {
       west {bin_valid bin_ready bin_i bin_q bin_addr res_valid res_ready res_i res_q res_power ctl_k ctl_enable sts_sat
         core_rst_n scan_en scan_in scan_out}
@@ -195,7 +195,7 @@ proc check_block {block database} {
     verdict $block "aspect ratio" [expr {$aspect <= $limit}] \
       [format "die %.3f x %.3f um, %.2f:1, limit %.1f:1" $die_width $die_height $aspect $limit]
     verdict $block height [expr {abs($die_height - [dict get $target die_height]) < 0.001}] \
-      [format "die height %.3f um, SRAM height %.3f um" $die_height [dict get $target die_height]]
+      [format "die height %.3f um, tile row height %.3f um" $die_height [dict get $target die_height]]
   }
 
   # Keep-outs and legal macros

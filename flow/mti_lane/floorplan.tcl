@@ -13,6 +13,7 @@ if {[info exists ::env(LANE_CELL_AREA)]} {
 }
 set site_width [site_width $site]
 set core_height [expr {$core_rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_area [expr {$area_growth * $cell_area / $target_utilization}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -25,7 +26,7 @@ set core_box [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_w
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
 
 # Redraw the rows 15 nm above the die's edge
-# initialize_floorplan snaps the core to whole rows from the die's origin, which leaves 310 rows in 84 um.
+# initialize_floorplan snaps the core to whole rows counted from the die's origin, which drops a row.
 set dbu [$chip_block getDbUnitsPerMicron]
 set site_object [[lindex [$chip_block getRows] 0] getSite]
 foreach row [$chip_block getRows] {
@@ -49,10 +50,21 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
 source flow/lib/pdn.tcl
 
+# Centre the SRAMs on the tile
+# The top stands both SRAMs in the tile's row, centred on it. Their offset is rounded to the top's macro grid, which
+# is a whole number of M4 and M6 tracks, so that the SRAM pins stay on the tracks that the tile pins take.
+set sram_height [expr {[[$db findMaster $factor_ram] getHeight] / double($dbu)}]
+if {[[$db findMaster $history_ram] getHeight] != [[$db findMaster $factor_ram] getHeight]} {
+  error "$factor_ram and $history_ram differ in height"
+}
+set sram_offset [expr {round(($die_height - $sram_height) / 2 / $macro_grid) * $macro_grid}]
+puts [format "Floorplan: SRAM origin %.3f um above the tile's, %d steps of %.3f um" \
+  $sram_offset [expr {round($sram_offset / $macro_grid)}] $macro_grid]
+
 # Face the memory pins to the SRAMs
-# Both SRAMs stand at the tile's height in the top's row with their pins on M4. Each factor pin takes the M4 track of
-# its SRAM pin, so a tile placed beside the factor SRAM meets it with straight wires. History pins take the nearest
-# free M6 track to their SRAM pin, the layer on which they cross the SRAMs to a mirrored tile.
+# Each factor pin takes the M4 track of its SRAM pin, so a tile placed beside the factor SRAM meets it with straight
+# wires. History pins take the nearest free M6 track to their SRAM pin, the layer on which they cross the SRAMs to a
+# mirrored tile.
 set pin_slots [dict create]
 reserve_pin_slot east M6 [expr {$die_height / 2}] core_clk 2
 
@@ -78,7 +90,7 @@ foreach {ram layer pin_map} [list $factor_ram M4 $factor_pins $history_ram M6 $h
     foreach port [bus_ports $tile_bus] {
       set index [port_index $port]
       set ram_name [expr {$index eq "" ? $ram_pin : "$ram_pin\[$index\]"}]
-      reserve_pin_slot east $layer [master_pin_y $master $ram_name] $port 1
+      reserve_pin_slot east $layer [expr {$sram_offset + [master_pin_y $master $ram_name]}] $port 1
     }
   }
 }

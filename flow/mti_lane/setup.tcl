@@ -1,11 +1,10 @@
 # Lane tile settings
 
 # Outline
-# The die is exactly as tall as the SRAMs (84.000 um), so that tiles and SRAMs share one row height at the top. 311 rows
-# (83.970 um) fit inside it with 15 nm above and below, which keeps the 18 nm rails on the outer row edges inside the
-# die; 312 rows would need 84.240 um.
-set die_height 84.000
-set core_rows 311
+# The core is 415 rows (112.050 um) tall, so that the width from the area rule below gives an aspect ratio near 1.0.
+# The die (112.080 um) keeps 15 nm above and below the core, which holds the 18 nm rails on the outer row edges
+# inside it.
+set core_rows 415
 set core_margin_y 0.015
 set core_margin_x 0.540
 set area_growth 1.36
@@ -23,8 +22,10 @@ set top_signal_layer M6
 set pin_layers {M4 M6}
 
 # SRAMs that the memory pins face
+# In the top's row the SRAMs stand centred beside the tile, with their origin on the top's 0.192 um macro grid.
 set factor_ram fakeram7_256x256
 set history_ram fakeram_256x128
+set macro_grid 0.192
 set macro_lefs [list $platform_dir/lef/$factor_ram.lef $platform_dir/lef/$history_ram.lef]
 
 # Power grid
