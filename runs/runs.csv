@@ -1,4 +1,4 @@
 run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
 001,mti_lane,00b3364,detailed placement,0.4,0.0,not timed,not routed,not routed,6143.3,48.0,core 151.9 x 84.0 um (aspect 1.81)
-002,mti_lane,pending,detailed placement,65.8,0.0,not timed,not routed,not routed,6105.2,47.9,core 113.8 x 112.1 um (aspect 1.02); SRAM origin 14.016 um above the tile
+002,mti_lane,b2f90a8,detailed placement,65.8,0.0,not timed,not routed,not routed,6105.2,47.9,core 113.8 x 112.1 um (aspect 1.02); SRAM origin 14.016 um above the tile
 003,mti_top,00b3364,detailed placement,-2177.7,-110997.3,not timed,495532 (global route estimate),not routed,3889.5,8.3,12 tiles with the 84 um outline; 15739 repair buffers
