@@ -267,7 +267,7 @@ proc check_block {block database} {
         if {$previous_x ne "" && [$box xMin] < $previous_x} {
           lappend faults "[$inst getName] is out of the west-to-east order"
         }
-        if {[$box yMin] != $row_y} {
+        if {[$box yMin] < $row_y || [$box yMax] > [[$west getBBox] yMax]} {
           lappend faults "[$inst getName] is off its row"
         }
         set previous_x [$box xMax]

@@ -75,7 +75,12 @@ set factor_x [snap [expr {$west_tile_x + $tile_width + $gap_width}] $site_step]
 set history_x [expr {$factor_x + $factor_width}]
 set east_tile_x [snap [expr {$history_x + $history_width + $gap_width}] $site_step]
 set die_width [snap [expr {$east_tile_x + $tile_width + $band_width}] $site_step]
-set row_pitch [expr {$tile_height + $channel_height}]
+set row_pitch [expr {floor(($tile_height + $max_channel) / $macro_grid + 1e-6) * $macro_grid}]
+set channel_height [expr {$row_pitch - $tile_height}]
+
+# Centre each SRAM in its row on the macro grid, where the tile's memory pins expect it
+set sram_offset [expr {round(($tile_height - $row_height_macro) / 2.0 / $macro_grid) * $macro_grid}]
+puts [format "Top: SRAM origin %.3f um above the tile's" $sram_offset]
 set die_height [expr {$register_band_height + $pairs * $row_pitch}]
 puts [format "Top: die %.3f x %.3f um, row pitch %.3f um, channel %.3f um" \
   $die_width $die_height $row_pitch $channel_height]
@@ -93,8 +98,8 @@ foreach row $rows {
   lassign $row west_tile factor history east_tile
   set y [expr {$register_band_height + $row_index * $row_pitch}]
   place_macro -macro_name [$west_tile getName] -location [list $west_tile_x $y] -orientation R0
-  place_macro -macro_name [$factor getName] -location [list $factor_x $y] -orientation R0
-  place_macro -macro_name [$history getName] -location [list $history_x $y] -orientation MY
+  place_macro -macro_name [$factor getName] -location [list $factor_x [expr {$y + $sram_offset}]] -orientation R0
+  place_macro -macro_name [$history getName] -location [list $history_x [expr {$y + $sram_offset}]] -orientation MY
   place_macro -macro_name [$east_tile getName] -location [list $east_tile_x $y] -orientation MY
   incr row_index
 }

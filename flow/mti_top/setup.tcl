@@ -12,10 +12,10 @@ set macro_libs [list $tile_views/${tile_master}_%CORNER%.lib $platform_dir/lib/N
 
 # Outline
 # Macro origins stand on a 0.192 um grid, the common pitch of the M4 and M6 tracks that carry the tile and SRAM pins.
-# A row pitch of 93.888 um (489 steps) leaves channels of 9.888 um, within the 10 um limit.
+# The row pitch is the largest multiple of the grid that leaves a channel of at most 10 um above each tile.
 set macro_grid 0.192
 set register_band_height 9.984
-set channel_height 9.888
+set max_channel 10.0
 set band_width 10.044
 set gap_width 10.044
 set core_margin 0.540
