@@ -270,7 +270,7 @@ Top
 ``mti_dispatch``
    An input register at the west edge takes the input into a 4-sample queue behind a credit count. The lane is
    ``b mod LANES`` and the word ``b div LANES``, from a constant divider (a multiply by ``ceil(2^15 / LANES)`` and a
-   shift, over two register stages, exact for every 11-bit index). A sample is sent on a pipelined broadcast along the west band and the row channels to the
+   shift, over three register stages, exact for every 11-bit index). A sample is sent on a pipelined broadcast along the west band and the row channels to the
    lane's ``bin_*`` pins. The dispatch sends to a lane only when the latest ``bin_ready`` that it sees from that lane is
    high and at least 8 cycles have passed since its previous send to that lane. That view is then newer than the
    lane's answer to the previous sample, so a lane never receives a sample for which it has no room. The dispatch also

@@ -33,6 +33,15 @@ module mti_clear_control #(
     DRAIN
   } state_t;
 
+  // Register the reset at the sequence
+  // Keep this copy apart from the other modules' copies, which synthesis would otherwise merge into one flop.
+  logic reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   state_t     state;
   logic [5:0] count;
   logic       clearing;
@@ -47,7 +56,7 @@ module mti_clear_control #(
   logic [PAIRS-1:0] sweep_busy_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       dispatch_idle_q <= 1'b0;
       merge_idle_q    <= 1'b0;
       memory_active_q <= '0;
@@ -60,12 +69,20 @@ module mti_clear_control #(
     end
   end
 
-  assign memory_quiet = dispatch_idle_q && merge_idle_q && (memory_active_q == '0);
-  assign sweeping     = (sweep_busy_q != '0);
+  // Combine the traffic state a cycle later, away from the long wires
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      memory_quiet <= 1'b0;
+      sweeping     <= 1'b0;
+    end else begin
+      memory_quiet <= dispatch_idle_q && merge_idle_q && (memory_active_q == '0);
+      sweeping     <= (sweep_busy_q != '0);
+    end
+  end
 
   // Step the sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state         <= START;
       count         <= 6'd0;
       clearing      <= 1'b0;

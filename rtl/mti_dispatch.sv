@@ -53,6 +53,20 @@ module mti_dispatch #(
   localparam int HOLD_OFF = 8;
   localparam int ENTRY_WIDTH = 1 + 4 + 7 + 16 + 16;
 
+  // Register the reset in the west band
+  // Keep this copy apart from the other modules' copies, which synthesis would otherwise merge into one flop.
+  logic reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // Gate the input handshake with the synchronized reset, which falls as soon as the reset is asserted
+  logic queue_ready;
+
+  assign in_ready = queue_ready && rst_n;
+
   // Input register
   logic        accept;
   logic        input_valid;
@@ -63,7 +77,7 @@ module mti_dispatch #(
   assign accept = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= accept;
@@ -88,7 +102,7 @@ module mti_dispatch #(
   assign in_range = ({1'b0, input_bin} < 12'(BIN_LIMIT));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       previous_valid <= 1'b0;
     end else if (input_valid) begin
       previous_valid <= 1'b1;
@@ -101,7 +115,40 @@ module mti_dispatch #(
     end
   end
 
-  // Divide by LANES with the rounded-up reciprocal, exact for every bin below 2048
+  // Multiply by the two halves of the rounded-up reciprocal
+  localparam int RECIPROCAL_HIGH = RECIPROCAL >> 6;
+  localparam int RECIPROCAL_LOW = RECIPROCAL & 63;
+
+  logic        partial_valid;
+  logic [15:0] partial_i;
+  logic [15:0] partial_q;
+  logic [10:0] partial_bin;
+  logic [16:0] partial_high;
+  logic [16:0] partial_low;
+  logic        partial_null;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      partial_valid <= 1'b0;
+      order_event   <= 1'b0;
+      range_event   <= 1'b0;
+    end else begin
+      partial_valid <= input_valid;
+      order_event   <= input_valid && !in_order;
+      range_event   <= input_valid && !in_range;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_i    <= input_i;
+    partial_q    <= input_q;
+    partial_bin  <= input_bin;
+    partial_high <= 17'(input_bin) * 17'(RECIPROCAL_HIGH);
+    partial_low  <= 17'(input_bin) * 17'(RECIPROCAL_LOW);
+    partial_null <= !in_range;
+  end
+
+  // Add the halves and shift, exact for every bin below 2048
   logic [7:0]  quotient_next;
   logic        product_valid;
   logic [15:0] product_i;
@@ -110,26 +157,22 @@ module mti_dispatch #(
   logic [7:0]  quotient;
   logic        product_null;
 
-  assign quotient_next = 8'((23'(input_bin) * 23'(RECIPROCAL)) >> QUOTIENT_SHIFT);
+  assign quotient_next = 8'(((23'(partial_high) << 6) + 23'(partial_low)) >> QUOTIENT_SHIFT);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       product_valid <= 1'b0;
-      order_event   <= 1'b0;
-      range_event   <= 1'b0;
     end else begin
-      product_valid <= input_valid;
-      order_event   <= input_valid && !in_order;
-      range_event   <= input_valid && !in_range;
+      product_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_i    <= input_i;
-    product_q    <= input_q;
-    product_bin  <= input_bin;
+    product_i    <= partial_i;
+    product_q    <= partial_q;
+    product_bin  <= partial_bin;
     quotient     <= quotient_next;
-    product_null <= !in_range;
+    product_null <= partial_null;
   end
 
   assign accept_event = input_valid;
@@ -146,7 +189,7 @@ module mti_dispatch #(
   assign remainder = product_bin - 11'(quotient) * 11'(LANES);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       split_valid <= 1'b0;
     end else begin
       split_valid <= product_valid;
@@ -176,7 +219,7 @@ module mti_dispatch #(
     .POINTER_BITS (QUEUE_BITS)
   ) u_queue (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .push      (split_valid),
     .push_data ({split_null, split_lane, split_word, split_q, split_i}),
     .pop       (dispatched),
@@ -193,44 +236,49 @@ module mti_dispatch #(
   assign occupancy_next = occupancy + {{QUEUE_BITS{1'b0}}, accept} - {{QUEUE_BITS{1'b0}}, dispatched};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      occupancy <= '0;
-      in_ready  <= 1'b0;
+    if (!reset_n) begin
+      occupancy   <= '0;
+      queue_ready <= 1'b0;
     end else begin
-      occupancy <= occupancy_next;
-      in_ready  <= input_enable && (occupancy_next < (QUEUE_BITS + 1)'(QUEUE_DEPTH));
+      occupancy   <= occupancy_next;
+      queue_ready <= input_enable && (occupancy_next < (QUEUE_BITS + 1)'(QUEUE_DEPTH));
     end
   end
 
   // Lane state seen from the dispatch
+  // Each open flag is computed from the sampled ready pin and the hold-off a cycle ahead, so the send decision starts
+  // from flops.
   logic [LANES-1:0]      ready_row;
-  logic [LANES-1:0]      ready_view;
   logic [LANES-1:0][2:0] hold_off;
   logic [15:0]           lane_open;
-
-  always_comb begin
-    lane_open = '0;
-    for (int n = 0; n < LANES; n++) begin
-      lane_open[n] = ready_view[n] && (hold_off[n] == 3'd0);
-    end
-  end
+  logic [LANES-1:0]      lane_send;
 
   // Decide the send
   logic [ORDER_BITS:0] outstanding;
-  logic       credit;
-  logic       send;
+  logic                credit;
+  logic                send;
+  logic                pop_returned;
 
   assign credit     = (outstanding < (ORDER_BITS + 1)'(ORDER_DEPTH));
   assign dispatched = head_valid && credit && (head_null || lane_open[head_lane]);
   assign send       = dispatched && !head_null;
 
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      lane_send[n] = send && (head_lane == 4'(n));
+    end
+  end
+
+  // Register the merge's pops in the west band before they return the credit
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outstanding <= '0;
-      order_push  <= 1'b0;
+    if (!reset_n) begin
+      pop_returned <= 1'b0;
+      outstanding  <= '0;
+      order_push   <= 1'b0;
     end else begin
-      outstanding <= outstanding + {{ORDER_BITS{1'b0}}, dispatched} - {{ORDER_BITS{1'b0}}, order_pop};
-      order_push  <= dispatched;
+      pop_returned <= order_pop;
+      outstanding  <= outstanding + {{ORDER_BITS{1'b0}}, dispatched} - {{ORDER_BITS{1'b0}}, pop_returned};
+      order_push   <= dispatched;
     end
   end
 
@@ -248,17 +296,19 @@ module mti_dispatch #(
   logic             send_enable;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       send_valid <= '0;
       hold_off   <= '0;
+      lane_open  <= '0;
     end else begin
       for (int n = 0; n < LANES; n++) begin
-        send_valid[n] <= send && (head_lane == 4'(n));
-        if (send && (head_lane == 4'(n))) begin
+        send_valid[n] <= lane_send[n];
+        if (lane_send[n]) begin
           hold_off[n] <= 3'(HOLD_OFF - 1);
         end else if (hold_off[n] != 3'd0) begin
           hold_off[n] <= hold_off[n] - 3'd1;
         end
+        lane_open[n] <= ready_row[n] && !lane_send[n] && (hold_off[n] <= 3'd1);
       end
     end
   end
@@ -304,14 +354,12 @@ module mti_dispatch #(
 
   // Return the ready pins through the rows
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       row_valid  <= '0;
       ready_row  <= '0;
-      ready_view <= '0;
     end else begin
       row_valid  <= send_valid;
       ready_row  <= bin_ready;
-      ready_view <= ready_row;
     end
   end
 
@@ -329,7 +377,7 @@ module mti_dispatch #(
 
   // Report idle to the clear sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       idle <= 1'b0;
     end else begin
       idle <= (occupancy == '0) && !order_push;

@@ -15,40 +15,43 @@ module mti_fifo #(
 
   localparam int DEPTH = 1 << POINTER_BITS;
 
-  logic [WIDTH-1:0]        entries [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
-  logic [POINTER_BITS:0]   count_next;
+  // Entries shift towards slot 0, so the head comes straight from flops
+  logic [WIDTH-1:0]      slots [DEPTH];
+  logic [POINTER_BITS:0] count;
+  logic [POINTER_BITS:0] count_next;
+  logic [DEPTH-1:0]      load;
+
+  // Write behind the last entry that stays
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      load[k] = push && (pop ? (count == (POINTER_BITS + 1)'(k + 1)) : (count == (POINTER_BITS + 1)'(k)));
+    end
+  end
 
   // Store without reset
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (load[k]) begin
+        slots[k] <= push_data;
+      end else if (pop && (k + 1 < DEPTH)) begin
+        slots[k] <= slots[(k + 1) % DEPTH];
+      end
     end
   end
 
   assign count_next = count + {{POINTER_BITS{1'b0}}, push} - {{POINTER_BITS{1'b0}}, pop};
 
-  // Move the pointers
+  // Count the entries
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-      not_empty     <= 1'b0;
+      count     <= '0;
+      not_empty <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
       count     <= count_next;
       not_empty <= (count_next != '0);
     end
   end
 
-  assign head_data = entries[read_pointer];
+  assign head_data = slots[0];
 
 endmodule

@@ -6,6 +6,8 @@ module mti_merge #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   async_rst_n,
+  input  logic                   test_mode,
 
   // Order queue
   input  logic                   order_push,
@@ -36,6 +38,40 @@ module mti_merge #(
   localparam int OUTPUT_BITS = 2;
   localparam int OUTPUT_DEPTH = 1 << OUTPUT_BITS;
   localparam int HOLD_OFF = 8;
+  localparam int ORDER_DEPTH = 1 << ORDER_BITS;
+  localparam int GROUP_BITS = 4;
+  localparam int GROUPS = ORDER_DEPTH >> GROUP_BITS;
+  localparam int HEAD_BITS = 2;
+  localparam int HEAD_DEPTH = 1 << HEAD_BITS;
+
+  // Register the reset in the east band
+  // Keep this copy apart from the other modules' copies, which synthesis would otherwise merge into one flop.
+  logic reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // Gate the output handshake with a synchronizer of its own at the east edge
+  logic gate_sync_n;
+  logic gate_n;
+  logic queue_out_valid;
+
+  // Take the reset through an OR with test_mode, which is 0 in functional mode, so that synthesis keeps this
+  // synchronizer apart from the top's. In test mode the gate takes the reset pin directly.
+  logic gate_reset_n;
+
+  assign gate_reset_n = async_rst_n || test_mode;
+
+  mti_reset_sync u_gate_reset_sync (
+    .clk         (clk),
+    .async_rst_n (gate_reset_n),
+    .rst_n       (gate_sync_n)
+  );
+
+  assign gate_n = test_mode ? async_rst_n : gate_sync_n;
+  assign out_valid = queue_out_valid && gate_n;
 
   // Entry register in the east band
   logic       entry_valid;
@@ -43,7 +79,7 @@ module mti_merge #(
   logic       entry_null;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       entry_valid <= 1'b0;
     end else begin
       entry_valid <= order_push;
@@ -55,60 +91,116 @@ module mti_merge #(
     entry_null <= order_null;
   end
 
-  // Order queue
-  logic       queue_valid;
-  logic [4:0] queue_head;
-  logic       queue_pop;
-  logic       issue;
+  // Order queue storage
+  logic [4:0]            order_entries [ORDER_DEPTH];
+  logic [ORDER_BITS-1:0] write_pointer;
+  logic [ORDER_BITS-1:0] read_pointer;
+  logic [ORDER_BITS:0]   queue_count;
+  logic [ORDER_BITS:0]   queue_count_next;
+  logic                  queue_valid;
+  logic                  fetch;
 
-  mti_fifo #(
-    .WIDTH        (5),
-    .POINTER_BITS (ORDER_BITS)
-  ) u_order_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (entry_valid),
-    .push_data ({entry_null, entry_lane}),
-    .pop       (queue_pop),
-    .head_data (queue_head),
-    .not_empty (queue_valid)
-  );
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      order_entries[write_pointer] <= {entry_null, entry_lane};
+    end
+  end
 
-  // Head register, so that the issue decision starts from flops
+  assign queue_count_next = queue_count + {{ORDER_BITS{1'b0}}, entry_valid} - {{ORDER_BITS{1'b0}}, fetch};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      queue_count   <= '0;
+      queue_valid   <= 1'b0;
+    end else begin
+      if (entry_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (fetch) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      queue_count <= queue_count_next;
+      queue_valid <= (queue_count_next != '0);
+    end
+  end
+
+  // Fetch ahead into the head queue while it has a free slot
+  // The fetch depends only on flops, so the issue decision below never reaches the 128 entries. Slots are reserved
+  // at the fetch, two cycles before the entry arrives.
+  logic [HEAD_BITS:0] reserved;
+  logic               issue;
+
+  assign fetch = queue_valid && (reserved < (HEAD_BITS + 1)'(HEAD_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + {{HEAD_BITS{1'b0}}, fetch} - {{HEAD_BITS{1'b0}}, issue};
+    end
+  end
+
+  // Read the fetched entry in two steps, one group of 16 entries, then the group
+  logic                             group_valid;
+  logic [GROUPS-1:0][4:0]           group_entry;
+  logic [ORDER_BITS-GROUP_BITS-1:0] group_select;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_entry[g] <= order_entries[{(ORDER_BITS - GROUP_BITS)'(g), read_pointer[GROUP_BITS-1:0]}];
+      end
+      group_select <= read_pointer[ORDER_BITS-1:GROUP_BITS];
+    end
+  end
+
+  // Head queue next to the issue logic
   logic       head_valid;
+  logic [4:0] head_entry;
   logic [3:0] head_lane;
   logic       head_null;
 
-  assign queue_pop = queue_valid && (!head_valid || issue);
+  mti_fifo #(
+    .WIDTH        (5),
+    .POINTER_BITS (HEAD_BITS)
+  ) u_head_queue (
+    .clk       (clk),
+    .rst_n     (reset_n),
+    .push      (group_valid),
+    .push_data (group_entry[group_select]),
+    .pop       (issue),
+    .head_data (head_entry),
+    .not_empty (head_valid)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (!head_valid || issue) begin
-      head_valid <= queue_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      {head_null, head_lane} <= queue_head;
-    end
-  end
+  assign {head_null, head_lane} = head_entry;
 
   // Lane state seen from the merge
+  // Each open flag is computed from the sampled valid pin and the hold-off a cycle ahead, so the issue starts from
+  // flops.
   logic [LANES-1:0]      row_valid;
-  logic [LANES-1:0]      view_valid;
   logic [LANES-1:0][2:0] hold_off;
   logic [15:0]           lane_open;
+  logic [LANES-1:0]      lane_issue;
 
   always_comb begin
-    lane_open = '0;
     for (int n = 0; n < LANES; n++) begin
-      lane_open[n] = view_valid[n] && (hold_off[n] == 3'd0);
+      lane_issue[n] = issue && !head_null && (head_lane == 4'(n));
     end
   end
 
   // Decide the issue
+  // A delivery returns its output slot a cycle late, through deliver_event, to keep out_ready off the issue logic.
   logic [OUTPUT_BITS:0] pending;
   logic                 credit;
   logic                 deliver;
@@ -118,43 +210,44 @@ module mti_merge #(
   assign deliver = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pending       <= '0;
       order_pop     <= 1'b0;
       deliver_event <= 1'b0;
       row_valid     <= '0;
-      view_valid    <= '0;
       hold_off      <= '0;
+      lane_open     <= '0;
     end else begin
-      pending       <= pending + {{OUTPUT_BITS{1'b0}}, issue} - {{OUTPUT_BITS{1'b0}}, deliver};
+      pending       <= pending + {{OUTPUT_BITS{1'b0}}, issue} - {{OUTPUT_BITS{1'b0}}, deliver_event};
       order_pop     <= issue;
       deliver_event <= deliver;
       row_valid     <= res_valid;
-      view_valid    <= row_valid;
       for (int n = 0; n < LANES; n++) begin
-        if (issue && !head_null && (head_lane == 4'(n))) begin
+        if (lane_issue[n]) begin
           hold_off[n] <= 3'(HOLD_OFF - 1);
         end else if (hold_off[n] != 3'd0) begin
           hold_off[n] <= hold_off[n] - 3'd1;
         end
+        lane_open[n] <= row_valid[n] && !lane_issue[n] && (hold_off[n] <= 3'd1);
       end
     end
   end
 
-  // First token stage
-  logic       first_valid;
-  logic       first_null;
-  logic [3:0] first_lane;
+  // First token stage, decoded per lane at the issue
+  logic             first_valid;
+  logic             first_null;
+  logic [3:0]       first_lane;
+  logic [LANES-1:0] first_token;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       first_valid <= 1'b0;
+      first_token <= '0;
       res_ready   <= '0;
     end else begin
       first_valid <= issue;
-      for (int n = 0; n < LANES; n++) begin
-        res_ready[n] <= first_valid && !first_null && (first_lane == 4'(n));
-      end
+      first_token <= lane_issue;
+      res_ready   <= first_token;
     end
   end
 
@@ -168,12 +261,10 @@ module mti_merge #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < ROWS; p++) begin
-      if (first_valid && !first_null && (first_lane[3:1] == 3'(p))) begin
-        if (first_lane[0] && (2 * p + 1 < LANES)) begin
-          row_result[p] <= {res_power[(2 * p + 1) % LANES], res_q[(2 * p + 1) % LANES], res_i[(2 * p + 1) % LANES]};
-        end else begin
-          row_result[p] <= {res_power[2 * p], res_q[2 * p], res_i[2 * p]};
-        end
+      if ((2 * p + 1 < LANES) && first_token[(2 * p + 1) % LANES]) begin
+        row_result[p] <= {res_power[(2 * p + 1) % LANES], res_q[(2 * p + 1) % LANES], res_i[(2 * p + 1) % LANES]};
+      end else if (first_token[2 * p]) begin
+        row_result[p] <= {res_power[2 * p], res_q[2 * p], res_i[2 * p]};
       end
     end
   end
@@ -184,7 +275,7 @@ module mti_merge #(
   logic [2:0] second_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       second_valid <= 1'b0;
     end else begin
       second_valid <= first_valid;
@@ -211,7 +302,7 @@ module mti_merge #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= second_valid;
@@ -228,20 +319,20 @@ module mti_merge #(
     .POINTER_BITS (OUTPUT_BITS)
   ) u_output (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .push      (result_valid),
     .push_data (result),
     .pop       (deliver),
     .head_data ({out_power, out_q, out_i}),
-    .not_empty (out_valid)
+    .not_empty (queue_out_valid)
   );
 
   // Report idle to the clear sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !entry_valid && !queue_valid && !head_valid && (pending == '0);
+      idle <= !entry_valid && !queue_valid && !group_valid && !head_valid && (pending == '0);
     end
   end
 

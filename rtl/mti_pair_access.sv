@@ -36,6 +36,15 @@ module mti_pair_access (
   output logic [97:0]       history_write_data
 );
 
+  // Register the reset in the pair
+  // Keep this copy apart from the other modules' copies, which synthesis would otherwise merge into one flop.
+  logic reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Run the sweep over all 256 words
   logic       start;
   logic       sweep_active;
@@ -43,7 +52,7 @@ module mti_pair_access (
   logic       sweep_hold;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       start         <= 1'b0;
       sweep_active  <= 1'b0;
       sweep_address <= 8'd0;
@@ -70,7 +79,7 @@ module mti_pair_access (
     .WIDTH (256)
   ) u_factor_port (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .sweep_hold      (sweep_hold),
     .sweep_active    (sweep_active),
     .sweep_address   (sweep_address),
@@ -93,7 +102,7 @@ module mti_pair_access (
     .WIDTH (98)
   ) u_history_port (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .sweep_hold      (sweep_hold),
     .sweep_active    (sweep_active),
     .sweep_address   (sweep_address),
@@ -111,7 +120,7 @@ module mti_pair_access (
 
   // Report the sweep and memory traffic
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sweep_busy    <= 1'b0;
       memory_active <= 1'b0;
     end else begin

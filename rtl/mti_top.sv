@@ -112,7 +112,6 @@ module mti_top #(
   logic [PAIRS-1:0] memory_active;
 
   // Dispatch
-  logic       dispatch_in_ready;
   logic       order_push;
   logic [3:0] order_lane;
   logic       order_null;
@@ -128,7 +127,7 @@ module mti_top #(
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .in_valid     (in_valid),
-    .in_ready     (dispatch_in_ready),
+    .in_ready     (in_ready),
     .in_i         (in_i),
     .in_q         (in_q),
     .in_bin       (in_bin),
@@ -152,10 +151,7 @@ module mti_top #(
     .range_event  (range_event)
   );
 
-  assign in_ready = dispatch_in_ready && core_reset_n;
-
   // Merge
-  logic merge_out_valid;
   logic deliver_event;
 
   mti_merge #(
@@ -164,6 +160,8 @@ module mti_top #(
   ) u_merge (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .async_rst_n   (core_rst_n),
+    .test_mode     (test_mode),
     .order_push    (order_push),
     .order_lane    (order_lane),
     .order_null    (order_null),
@@ -173,7 +171,7 @@ module mti_top #(
     .res_i         (lane_res_i),
     .res_q         (lane_res_q),
     .res_power     (lane_res_power),
-    .out_valid     (merge_out_valid),
+    .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_i         (out_i),
     .out_q         (out_q),
@@ -181,8 +179,6 @@ module mti_top #(
     .idle          (merge_idle),
     .deliver_event (deliver_event)
   );
-
-  assign out_valid = merge_out_valid && core_reset_n;
 
   // Clear and reset sweep sequence
   mti_clear_control #(
