@@ -27,7 +27,7 @@ set macro_halo 1.080
 set module_bands {
   west     {u_dispatch}
   east     {u_merge}
-  south    {u_regs u_cfg_cdc u_status u_cfg_reset_sync}
+  south    {u_regs u_cfg_cdc u_status u_cfg_reset_sync u_clear_control}
 }
 set pair_module_prefix u_pair_access_
 
