@@ -83,7 +83,10 @@ set global_placement_options {}
 # their band or gap from wherever global placement left them, and the repair buffers out from over the tiles, which
 # are up to 153 um wide.
 set detailed_placement_options {-max_displacement {300 100}}
-set fence_groups 1
+# Leave the modules unfenced after global placement
+# With the groups fenced into 10 um bands the merge and the output queue stretch along the whole east edge, and setup
+# at SS was -1109 ps against -462 ps unfenced on the same global placement (runs 004 and 005).
+set fence_groups 0
 
 # Repair splits every wire longer than 160 um. Without a bound it left 300 um nets into the tiles' pins unbuffered,
 # because the tiles' views set no slew limit on their inputs.

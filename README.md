@@ -26,13 +26,14 @@ levels, which gives `SIGNOFF PARTIAL`. What is open is listed below and in `sign
 | Tile utilization 62% | 47.9% at placement, sized for 1.36 growth | run 002 |
 | Tile setup at SS, 1.0 GHz, 5% OCV, 30 ps | +65.8 ps at placement, ideal clock | run 002 |
 | Micro-rotation loop meets 1.0 GHz | +117.8 ps in the placed tile; flat timing per instance not run | run 002 |
-| SLVT at most 25% of cells | 0% at both levels | runs 002 and 004 |
-| Channels between rows at most 10 um | TOP_CHANNEL | run 004 |
-| Top setup at SS | TOP_WNS | run 004 |
+| SLVT at most 25% of cells | 0% at both levels | runs 002 and 005 |
+| Channels between rows at most 10 um | 9.84 um | run 004 |
+| Top setup at SS within 5% of the period | -462.4 ps at placement, ideal clock (not met) | run 005 |
 | Hold at FF, IR drop within 3%, DRC, LVS, antennas | not run | |
 
 Open items:
-- The top's placed timing is not within 5% of the period (run 004).
+- The top's placed timing is not within 5% of the period (run 005: -462.4 ps on the merge's credit counters, register
+  read data and scan inputs).
 - Clock trees, routing, GDS, the hand-off views of the top and a whole `signoff` run at both levels.
 - Flat timing across the hierarchy and the loop-slack report per instance, the scan shift simulation, the four-state
   reset simulation, IR drop and power.
