@@ -1,6 +1,6 @@
 # Floorplan and scan check
 
-# Targets from the requirements (Targets) and the plan (Floorplan, Clocks, resets and modes)
+# Targets from the specification (Targets) and the design plan (Floorplan; Clocks, resets and modes)
 set targets {
   mti_lane {
     utilization 0.62 max_aspect 1.3 die_height 112.080 chain_length 2000 chains 4 limits signoff/mti_lane.limits.toml
