@@ -25,7 +25,7 @@ LANE_SOURCES := $(call design_files,designs/mti_lane.json) flow/lib/synth.tcl
 TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture top-synth top-floorplan top-place \
-	top-picture ci-flow check-floorplan check-floorplan-selftest test FORCE
+	top-picture lane-cts lane-route lane-gds top-cts top-route top-gds ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -43,7 +43,7 @@ define run_stage
 	@mkdir -p build/$(1)/logs
 	@echo "Running $(2) for $(1), log build/$(1)/logs/$(3).log"
 	@BLOCK=$(1) $(4) $(OPENROAD) -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1; status=$$?; \
-		grep -E '^(Cell area|Scan|Not scanned|SDC|check_setup|Supplies|Placed|Micro|Global|Detailed|Floorplan|Removing|Views|Top|Check|Macros|Repair buffers|\[ERROR|Error)' \
+		grep -E '^(Cell area|Scan|Not scanned|SDC|check_setup|Supplies|Placed|Micro|Global|Detailed|Floorplan|Removing|Views|Top|Check|Macros|Repair buffers|Clock|Final|Design area|\[ERROR|Error)' \
 		build/$(1)/logs/$(3).log; exit $$status
 endef
 
@@ -80,12 +80,17 @@ $(LANE)/3_place.odb: $(LANE)/stamps/place.sha256
 	$(call run_stage,mti_lane,flow/lib/place.tcl,3_place,SDC=$(LANE_SDC) PLACE_STEP=detail)
 lane-place: $(LANE)/3_place.odb $(LANE)/3_place.png
 
-$(LANE)/stamps/views.sha256: $(LANE)/3_place.odb $(LANE_SDC) $(FLOW_COMMON) flow/lib/views.tcl FORCE
-	$(call stamp,)
+# The top reads the routed tile's views. LANE_VIEW_STAGE=3_place gives early views from the placed tile.
+LANE_VIEW_STAGE ?= 6_final
+$(LANE)/stamps/views.sha256: $(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) $(FLOW_COMMON) flow/lib/views.tcl FORCE
+	$(call stamp,$(LANE_VIEW_STAGE))
 $(LANE)/views/mti_lane_%.lib: $(LANE)/stamps/views.sha256
-	$(call run_stage,mti_lane,flow/lib/views.tcl,views_$*,SDC=$(LANE_SDC) CORNER=$(shell echo $* | tr a-z A-Z))
+	$(call run_stage,mti_lane,flow/lib/views.tcl,views_$*,SDC=$(LANE_SDC) VIEW_STAGE=$(LANE_VIEW_STAGE) \
+		CORNER=$(shell echo $* | tr a-z A-Z))
 $(LANE)/views/mti_lane.lef: $(LANE)/views/mti_lane_ss.lib
-lane-views: $(LANE_VIEWS)
+$(LANE)/views/mti_lane.gds: $(LANE)/6_final.gds
+	cp $< $@
+lane-views: $(LANE_VIEWS) $(LANE)/views/mti_lane.gds
 
 $(LANE)/3_place.png: $(LANE)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
 	BLOCK=mti_lane $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(LANE)/logs/picture.log 2>&1
@@ -111,6 +116,41 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
 	BLOCK=mti_top $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(TOP)/logs/picture.log 2>&1
 	$(PYTHON_EXE) flow/lib/picture.py $(TOP)/3_place.boxes $@
 top-picture: $(TOP)/3_place.png
+
+# Clock tree, routing, fill and GDS of one level
+# later_stages(block, build folder, SDC, macro LEFs, macro GDS)
+CTS_SCRIPTS := $(FLOW_COMMON) flow/lib/corners.tcl flow/lib/cts.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/lib/corners.tcl flow/lib/route.tcl
+define later_stages
+$(2)/stamps/cts.sha256: $(2)/3_place.odb $(3) $(CTS_SCRIPTS) flow/$(1)/clock.tcl flow/$(1)/setup.tcl FORCE
+	$$(call stamp,)
+$(2)/4_cts.odb: $(2)/stamps/cts.sha256
+	$$(call run_stage,$(1),flow/lib/cts.tcl,4_cts,SDC=$(3))
+
+$(2)/stamps/route.sha256: $(2)/4_cts.odb $(3) $(ROUTE_SCRIPTS) flow/$(1)/clock.tcl flow/$(1)/route.tcl \
+		flow/$(1)/setup.tcl FORCE
+	$$(call stamp,)
+$(2)/5_route.odb: $(2)/stamps/route.sha256
+	$$(call run_stage,$(1),flow/lib/route.tcl,5_1_grt,SDC=$(3) ROUTE_STEP=global)
+	$$(call run_stage,$(1),flow/lib/route.tcl,5_2_route,SDC=$(3) ROUTE_STEP=detail)
+
+$(2)/stamps/final.sha256: $(2)/5_route.odb $(3) $(FLOW_COMMON) flow/lib/finish.tcl FORCE
+	$$(call stamp,)
+$(2)/6_final.odb: $(2)/stamps/final.sha256
+	$$(call run_stage,$(1),flow/lib/finish.tcl,6_final,SDC=$(3))
+
+$(2)/6_final.gds: $(2)/6_final.odb flow/lib/gds.sh $(5)
+	BUILD_DIR=$(2) flow/lib/gds.sh $(1) $(2) $(4) -- $(5)
+endef
+$(eval $(call later_stages,mti_lane,$(LANE),$(LANE_SDC),,))
+$(eval $(call later_stages,mti_top,$(TOP),$(TOP_SDC),$(LANE)/views/mti_lane.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,$(LANE)/views/mti_lane.gds))
+
+lane-cts: $(LANE)/4_cts.odb
+lane-route: $(LANE)/5_route.odb
+lane-gds: $(LANE)/6_final.gds
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-gds: $(TOP)/6_final.gds
 
 # Floorplan and scan targets
 check-floorplan: $(LANE)/3_place.odb $(TOP)/3_place.odb

@@ -39,6 +39,8 @@ signoff_step() {
 step model-tests python3 -m pytest -q model
 step lane-function signoff_step build/test/lane-function.out run signoff/mti_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci/lane-function
 step top-function signoff_step build/test/top-function.out run signoff/mti_top.toml --only lock,design,bench,mutants -j 12 --out build/signoff-ci/top-function
+step lane-coverage signoff_step build/test/lane-coverage.out run signoff/mti_lane.toml --only coverage -j 8 --out build/signoff-ci/lane-coverage
+step top-coverage signoff_step build/test/top-coverage.out run signoff/mti_top.toml --only coverage -j 12 --out build/signoff-ci/top-coverage
 step lane-flow make ci-flow
 step lane-early signoff_step build/test/lane-early.out run signoff/mti_lane.toml --early build/ci/mti_lane/3_1_global.odb --out build/signoff-ci/lane-early
 step top-synth make top-synth

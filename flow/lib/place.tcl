@@ -111,6 +111,12 @@ foreach inst [$chip_block getInsts] {
 }
 puts "Repair buffers moved off the macros: $moved"
 
+# Repair setup where the block asks for it
+# The top's long nets between the bands and the tiles need sizing and buffering for timing, not only for slew.
+if {[info exists place_repair_timing] && $place_repair_timing} {
+  repair_timing -setup -repair_tns 100 -max_passes 100
+}
+
 # Legalize the repair buffers
 detailed_placement {*}$detailed_placement_options
 optimize_mirroring

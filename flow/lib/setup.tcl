@@ -7,7 +7,7 @@ file mkdir $build_dir/reports
 
 # Pin the thread count
 # The machine is shared, so every run takes the same fixed share.
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Kit views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

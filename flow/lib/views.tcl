@@ -5,7 +5,9 @@ set corner $::env(CORNER)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-load_design $build_dir/3_place.odb $corner
+# Take the routed tile with its extracted parasitics, or the placed one with estimates for an early top
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+load_design $build_dir/$stage.odb $corner
 
 # Read the constraints without driving cells
 # write_timing_model would count the clock port's driver into every arc (about 25 ps on ASAP7), which the top then
@@ -17,8 +19,14 @@ if {![string match *sdc_for_views* $text]} {
   error "$::env(SDC) has no switch for views without driving cells"
 }
 set ::sdc_for_views 1
-read_constraints $::env(SDC)
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  read_spef $build_dir/6_final.spef
+} else {
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
+}
 
 # Write the Liberty view of this corner
 # Only this corner is loaded, so its clock-to-output arcs are its own.

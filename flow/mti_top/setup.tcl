@@ -91,6 +91,7 @@ set fence_groups 0
 # Repair splits every wire longer than 160 um. Without a bound it left 300 um nets into the tiles' pins unbuffered,
 # because the tiles' views set no slew limit on their inputs.
 set repair_design_options {-max_wire_length 160}
+set place_repair_timing 1
 
 # Micro-rotation loop
 # The loop lies inside the tiles, so the top reports none of its own.

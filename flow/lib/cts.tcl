@@ -1,0 +1,49 @@
+# Clock tree stage
+
+source flow/lib/setup.tcl
+source flow/lib/corners.tcl
+source flow/$block/clock.tcl
+set start [clock seconds]
+
+# Time setup at SS and hold at FF
+load_design_corners $build_dir/3_place.odb {SS FF}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer the test pins' nets
+# Placement held the test pins constant, so their nets are still unbuffered. They are freed for this repair only:
+# timed as inputs at the functional period, scan_en would draw setup repair that the shift period never needs. The
+# scan flops' hold check on SI has no condition, so hold repair covers the shift paths with the pins held.
+set ::sdc_test_pins_free 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+repair_design {*}$repair_design_options
+detailed_placement {*}$detailed_placement_options
+set ::sdc_test_pins_free 0
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+corner_summary "Placed, ideal clock"
+
+# Build the tree
+build_clock_tree
+
+# Read the constraints again with the clock propagated
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_dont_use $dont_use_cells
+detailed_placement {*}$detailed_placement_options
+estimate_parasitics -placement
+corner_summary "Clock tree"
+tee -file $build_dir/reports/4_clock_skew.txt {report_clock_skew -setup}
+tee -append -file $build_dir/reports/4_clock_skew.txt {report_clock_skew -hold}
+
+# Repair setup, then hold at FF with a margin
+repair_setup_and_hold -placement
+detailed_placement {*}$detailed_placement_options
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+corner_summary "Clock tree repaired"
+report_design_area
+write_db $build_dir/4_cts.odb
+puts [format "Clock tree: %d s" [expr {[clock seconds] - $start}]]

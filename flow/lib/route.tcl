@@ -1,0 +1,60 @@
+# Routing stage
+
+# The stage runs in two sessions (ROUTE_STEP global, then detail), each saving its database.
+source flow/lib/setup.tcl
+source flow/lib/corners.tcl
+source flow/$block/clock.tcl
+source flow/$block/route.tcl
+set start [clock seconds]
+set step $::env(ROUTE_STEP)
+set ::clock_tree_built 1
+
+if {$step eq "global"} {
+  load_design_corners $build_dir/4_cts.odb {SS FF}
+  read_constraints $::env(SDC)
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Route globally with the block's layer adjustments
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  corner_summary "Global route"
+
+  # Repair on the routed estimates
+  repair_design {*}$repair_design_options
+  global_route -start_incremental
+  detailed_placement {*}$detailed_placement_options
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_setup_and_hold -global_routing
+  global_route -start_incremental
+  detailed_placement {*}$detailed_placement_options
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_timing.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  corner_summary "Global route repaired"
+  report_design_area
+  write_db $build_dir/5_1_grt.odb
+  puts [format "Global route: %d s" [expr {[clock seconds] - $start}]]
+  exit
+}
+
+load_design_corners $build_dir/5_1_grt.odb {SS FF}
+read_constraints $::env(SDC)
+if {![grt::have_routes]} {
+  error "the database has no global routes"
+}
+
+# Route in detail
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $top_signal_layer -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+check_antennas -report_file $build_dir/reports/5_antennas.txt
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+write_db $build_dir/5_route.odb
+puts [format "Detailed route: %d s" [expr {[clock seconds] - $start}]]
