@@ -40,9 +40,11 @@ module mti_merge #(
   localparam int HOLD_OFF = 8;
   localparam int ORDER_DEPTH = 1 << ORDER_BITS;
   localparam int GROUP_BITS = 4;
+  localparam int GROUP_SIZE = 1 << GROUP_BITS;
   localparam int GROUPS = ORDER_DEPTH >> GROUP_BITS;
   localparam int HEAD_BITS = 2;
   localparam int HEAD_DEPTH = 1 << HEAD_BITS;
+  localparam int HALF_ROWS = (ROWS + 1) / 2;
 
   // Register the reset in the east band
   // Keep this copy apart from the other modules' copies, which synthesis would otherwise merge into one flop.
@@ -92,13 +94,15 @@ module mti_merge #(
   end
 
   // Order queue storage
-  logic [4:0]            order_entries [ORDER_DEPTH];
-  logic [ORDER_BITS-1:0] write_pointer;
-  logic [ORDER_BITS-1:0] read_pointer;
-  logic [ORDER_BITS:0]   queue_count;
-  logic [ORDER_BITS:0]   queue_count_next;
-  logic                  queue_valid;
-  logic                  fetch;
+  logic [4:0]                       order_entries [ORDER_DEPTH];
+  logic [ORDER_BITS-1:0]            write_pointer;
+  logic [ORDER_BITS-GROUP_BITS-1:0] read_group;
+  logic [GROUP_SIZE-1:0]            read_slot;
+  logic [ORDER_BITS:0]              queue_count;
+  logic [ORDER_BITS:0]              queue_count_next;
+  logic                             queue_many;
+  logic                             queue_valid;
+  logic                             fetch;
 
   always_ff @(posedge clk) begin
     if (entry_valid) begin
@@ -108,21 +112,37 @@ module mti_merge #(
 
   assign queue_count_next = queue_count + {{ORDER_BITS{1'b0}}, entry_valid} - {{ORDER_BITS{1'b0}}, fetch};
 
+  // Find more than one entry from the count alone
+  // The queue stays valid with a new entry, with more than one entry, or with one entry that is not fetched, so the
+  // fetch reaches queue_valid in its last gate and not through the count's adder.
+  assign queue_many = (queue_count[ORDER_BITS:1] != '0);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
       queue_count   <= '0;
       queue_valid   <= 1'b0;
     end else begin
       if (entry_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (fetch) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
       queue_count <= queue_count_next;
-      queue_valid <= (queue_count_next != '0);
+      queue_valid <= entry_valid || queue_many || (queue_valid && !fetch);
+    end
+  end
+
+  // Step the read position
+  // The slot within a group is kept one-hot and rotates at each fetch, so the read below is an AND-OR from flops
+  // and no pointer bit decodes into the 128 entries.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_group <= '0;
+      read_slot  <= GROUP_SIZE'(1);
+    end else if (fetch) begin
+      if (read_slot[GROUP_SIZE-1]) begin
+        read_group <= read_group + 1'b1;
+      end
+      read_slot <= {read_slot[GROUP_SIZE-2:0], read_slot[GROUP_SIZE-1]};
     end
   end
 
@@ -143,9 +163,27 @@ module mti_merge #(
   end
 
   // Read the fetched entry in two steps, one group of 16 entries, then the group
-  logic                             group_valid;
-  logic [GROUPS-1:0][4:0]           group_entry;
-  logic [ORDER_BITS-GROUP_BITS-1:0] group_select;
+  // The slot of every group is taken in every cycle and used only in the cycle after a fetch, which keeps the fetch
+  // off the 40 entry flops.
+  logic                                   group_valid;
+  logic [GROUPS-1:0][4:0][GROUP_SIZE-1:0] slot_column;
+  logic [GROUPS-1:0][4:0]                 slot_entry;
+  logic [GROUPS-1:0][4:0]                 group_entry;
+  logic [ORDER_BITS-GROUP_BITS-1:0]       group_select;
+
+  // Reduce each bit of a group as a tree
+  // Written as a running OR, the read was mapped as a chain of 14 gates, because synthesis shortens paths only down
+  // to its 600 ps target.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int b = 0; b < 5; b++) begin
+        for (int i = 0; i < GROUP_SIZE; i++) begin
+          slot_column[g][b][i] = order_entries[g * GROUP_SIZE + i][b];
+        end
+        slot_entry[g][b] = |(slot_column[g][b] & read_slot);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -156,12 +194,8 @@ module mti_merge #(
   end
 
   always_ff @(posedge clk) begin
-    if (fetch) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_entry[g] <= order_entries[{(ORDER_BITS - GROUP_BITS)'(g), read_pointer[GROUP_BITS-1:0]}];
-      end
-      group_select <= read_pointer[ORDER_BITS-1:GROUP_BITS];
-    end
+    group_entry  <= slot_entry;
+    group_select <= read_group;
   end
 
   // Head queue next to the issue logic
@@ -235,8 +269,6 @@ module mti_merge #(
 
   // First token stage, decoded per lane at the issue
   logic             first_valid;
-  logic             first_null;
-  logic [3:0]       first_lane;
   logic [LANES-1:0] first_token;
 
   always_ff @(posedge clk) begin
@@ -249,11 +281,6 @@ module mti_merge #(
       first_token <= lane_issue;
       res_ready   <= first_token;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    first_null <= head_null;
-    first_lane <= head_lane;
   end
 
   // Capture the head result at the row
@@ -269,49 +296,51 @@ module mti_merge #(
     end
   end
 
-  // Second token stage
-  logic       second_valid;
-  logic       second_null;
-  logic [2:0] second_row;
+  // Second token stage, one select per row
+  // A null entry has no token, so its row select is all zero and the result below is zero.
+  logic            second_valid;
+  logic [ROWS-1:0] second_select;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      second_valid <= 1'b0;
+      second_valid  <= 1'b0;
+      second_select <= '0;
     end else begin
       second_valid <= first_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    second_null <= first_null;
-    second_row  <= first_lane[3:1];
-  end
-
-  // Select the row in the east band
-  logic [47:0] row_selected;
-  logic        result_valid;
-  logic [47:0] result;
-
-  always_comb begin
-    row_selected = '0;
-    for (int p = 0; p < ROWS; p++) begin
-      if (second_row == 3'(p)) begin
-        row_selected = row_result[p];
+      for (int p = 0; p < ROWS; p++) begin
+        second_select[p] <= first_token[2 * p] || ((2 * p + 1 < LANES) && first_token[(2 * p + 1) % LANES]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= second_valid;
+  // Select the row within each half of the east band
+  // Rows 0 to 2 and rows 3 to 5 each have a register of their own, so the wire from the far rows to the east edge
+  // is cut in two. The halves are ORed into the output buffer, which takes the place of a result register.
+  logic [1:0][47:0] half_selected;
+  logic             half_valid;
+  logic [1:0][47:0] half_result;
+  logic [47:0]      result;
+
+  always_comb begin
+    half_selected = '0;
+    for (int p = 0; p < ROWS; p++) begin
+      half_selected[p / HALF_ROWS] = half_selected[p / HALF_ROWS] | (row_result[p] & {48{second_select[p]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    result <= second_null ? 48'd0 : row_selected;
+    if (!reset_n) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= second_valid;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    half_result <= half_selected;
+  end
+
+  assign result = half_result[0] | half_result[1];
 
   // Output buffer at the east edge
   mti_fifo #(
@@ -320,7 +349,7 @@ module mti_merge #(
   ) u_output (
     .clk       (clk),
     .rst_n     (reset_n),
-    .push      (result_valid),
+    .push      (half_valid),
     .push_data (result),
     .pop       (deliver),
     .head_data ({out_power, out_q, out_i}),

@@ -50,8 +50,8 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer $top_signal_layer -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build_dir/reports/5_antennas.txt
 if {![design_is_routed]} {
   error "the design has unrouted nets"

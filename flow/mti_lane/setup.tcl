@@ -16,10 +16,13 @@ set max_aspect_ratio 1.3
 set frozen_cell_area {}
 
 # Layers
-set signal_layers M2-M6
-set clock_layers M4-M6
-set top_signal_layer M6
+# Signals stay below M6, which carries only the supply straps and the edge pins. The abstract leaves M6 open between
+# the straps, so that the top can route across the tiles horizontally: its channels alone overflowed (run 006).
+set signal_layers M2-M5
+set clock_layers M4-M5
+set top_signal_layer M5
 set pin_layers {M4 M6}
+set open_layers {M6}
 
 # SRAMs that the memory pins face
 # In the top's row the SRAMs stand centred beside the tile, with their origin on the top's 0.192 um macro grid.

@@ -11,10 +11,15 @@ set sram_clock_lead 70
 set sram_masters {fakeram7_256x256 fakeram_256x128}
 
 # Give the latest rising clock arrival at a pin in ps
+# The timer keeps arrivals only after a search, which the slack query starts when the timing is stale.
 proc clock_arrival {pin} {
+  sta::worst_slack -max
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  return [$path arrival]
+  if {$path eq "NULL"} {
+    error "no clock arrival at $pin"
+  }
+  return [expr {[$path arrival] * 1e12}]
 }
 
 # Build the tree
@@ -48,7 +53,7 @@ proc build_clock_tree {} {
 
 # Hang each SRAM clock pin on the tree
 # The SRAM takes the output net of the tree buffer within 60 um whose arrival is nearest to the lead below the mean
-# arrival at its pair access's registers.
+# arrival at its pair access's registers. Pair N's access is u_pair_access_N, beside u_factor_ram_N and u_history_ram_N.
 proc hang_sram_clocks {srams} {
   global sram_clock_lead
   set chip_block [ord::get_db_block]
@@ -60,24 +65,29 @@ proc hang_sram_clocks {srams} {
     if {![string match clkbuf* [$inst getName]]} {
       continue
     }
-    set output [[$inst getMaster] findMTerm Y]
-    set net [[$inst getITerm $output] getNet]
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
     set box [$inst getBBox]
     lappend buffers [list $net [clock_arrival [$inst getName]/Y] [expr {([$box xMin] + [$box xMax]) / 2}] \
       [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
   foreach sram $srams {
-    # Find the SRAM's pair access from the net on its chip enable
-    set driver [[[$sram findITerm ce_in] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(u_pair_access_\d+)\.} [[$driver getInst] getName] -> module]} {
-      error "no pair access drives [$sram getName]/ce_in"
+    # Find the SRAM's pair access from its wrapper's pair number
+    if {![regexp {^u_(factor|history)_ram_(\d+)\.} [$sram getName] -> kind pair]} {
+      error "[$sram getName] is in no pair's wrapper"
     }
+    set module u_pair_access_$pair
     set arrivals {}
     foreach pin [sta::all_registers -clock_pins] {
       if {[string match $module.* [get_full_name [$pin instance]]]} {
         lappend arrivals [clock_arrival [get_full_name $pin]]
       }
+    }
+    if {![llength $arrivals]} {
+      error "$module has no registers"
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set target [expr {$mean - $sram_clock_lead}]

@@ -246,3 +246,35 @@ foreach bus $south_pins {
   }
 }
 place_reserved_pins $die_width $die_height
+
+# Fix the output gate's reset synchronizer next to out_valid
+# out_valid is gated by the merge's own reset synchronizer. The synchronizer's reset comes from the west edge, and
+# left to the placer its output crossed the die to the east pin (-149 ps at placement). Its flops stand fixed in the
+# east band, in the rows beside the pin.
+set pin_box [lindex [[lindex [[$chip_block findBTerm out_valid] getBPins] 0] getBoxes] 0]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set site_dbu [expr {round($site_step * $dbu)}]
+set flop_x [expr {[$core xMax] - round(6.0 * $dbu) / $site_dbu * $site_dbu}]
+set placed_flops 0
+foreach row [$chip_block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] > $pin_y || [$row_box yMax] <= $pin_y || [$row_box xMax] < [$core xMax] - round(8.0 * $dbu)} {
+    continue
+  }
+  set row_y [$row_box yMin]
+  set x [expr {[$row_box xMin] + ($flop_x - [$row_box xMin]) / $site_dbu * $site_dbu}]
+  foreach inst [$chip_block getInsts] {
+    if {![string match u_merge.u_gate_reset_sync.* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x - [[$inst getMaster] getWidth] - $site_dbu}]
+    incr placed_flops
+  }
+}
+if {$placed_flops != 2} {
+  error "placed $placed_flops flops of the merge's reset synchronizer beside out_valid, expected 2"
+}
+puts "Top: merge reset synchronizer fixed beside out_valid"
