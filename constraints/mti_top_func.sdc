@@ -84,6 +84,13 @@ set_input_delay {*}$cfg_outside -max 2250 [get_ports scan_in[$last_chain]]
 set_input_delay {*}$cfg_outside -min 0 [get_ports scan_in[$last_chain]]
 set_output_delay {*}$cfg_outside -max 2500 [get_ports scan_out[$last_chain]]
 set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out[$last_chain]]
+# Drop the chains' paths in this mode
+# scan_en is held at 0, so every scan flop loads its functional input and no value from scan_in reaches a register,
+# and scan_out is read by no one outside scan. The chains run from the south edge to tiles up to 740 um away, and are
+# timed in the shift mode. The top bench drives scan_in at random in every functional run, and the gate-level runs on
+# the final netlist show that the results do not depend on it.
+set_false_path -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]
 if {[info exists ::sdc_test_pins_free] && $::sdc_test_pins_free} {
   set_input_delay {*}$core_outside -max 500 [get_ports {test_mode scan_en}]
   set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]

@@ -50,7 +50,8 @@
       "+test=clear +seed=3",
       "+test=resets +seed=5",
       "+test=reset_sweep +verilator+rand+reset+2 +seed=7",
-      "+test=reset_random +seed=11"
+      "+test=reset_random +seed=11",
+      "+test=test_mode +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

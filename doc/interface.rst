@@ -167,6 +167,17 @@ Minimum reset lengths
    reset synchronizer, ``reg_ack`` then rises at most 3 ``cfg_clk`` cycles after ``reg_req``, and ``in_valid`` waits
    for ``in_ready``.
 
+Test mode
+   With ``test_mode`` = 1 the top's two reset synchronizers are bypassed, so that a scan tester controls the reset of
+   the top's logic directly from ``core_rst_n`` and ``cfg_rst_n``. The logic enters reset as in functional mode and
+   leaves it two cycles of its clock sooner. After the release of ``core_rst_n`` the sweep runs as usual, and
+   ``in_ready`` rises exactly 2 ``core_clk`` cycles sooner than in functional mode. The first access after the
+   release of ``cfg_rst_n`` is acknowledged in the cycle after ``reg_req``, like any other access. ``in_ready`` and
+   ``out_valid`` are low while ``core_rst_n`` is low, and ``reg_ack`` while ``cfg_rst_n`` is low, because the pins
+   themselves gate them. The lane tiles have no ``test_mode`` pin and keep their own synchronizers, and the minimum
+   reset lengths are those of functional mode. With ``scan_en`` = 0 the block otherwise works as in functional mode.
+   Change ``test_mode`` only while both resets are asserted.
+
 Lane tile pins
 --------------
 

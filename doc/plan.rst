@@ -335,6 +335,21 @@ Scan is full. Each clock domain has its own chains and no chain is longer than 2
 enable is driven by ``scan_en``. The tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings every
 tile chain and its own chains to its ``scan_in`` and ``scan_out`` buses.
 
+Clock trees
+-----------
+
+The tile's tree is LVT, from the clock pin in the middle of the east edge. One tree feeds the free registers and one
+the 18 CORDIC clock gates, each of which drives its own unit's subtree. Its wires are estimated on M5, whose resistance
+is about a third of the kit's default clock wire. Hold is repaired at FF with a 10 ps margin, because flat timing reads
+hold inside a tile a few ps worse than the tile alone.
+
+At the top the tree starts at ``core_clk`` in the middle of the west edge. Each tile clock pin counts with the tile's
+insertion delay from its Liberty view, so the tile's registers, the SRAM clock pins and the top's registers are balanced
+together. The SRAM clock pins are taken off the net before the tree is built and then hung on the tree buffer nearby
+whose arrival is nearest to 70 ps before the mean arrival at their pair access's registers, so that their inputs, which
+need 50 ps of hold, meet it without delay cells. The planned trunk to a spine in the SRAM column is built by the tree
+builder's own topology from the west pin, not by hand.
+
 Size
 ----
 
@@ -361,6 +376,12 @@ in a band along the south edge with the register port. Tile ``2p+1`` is mirrored
 memory buses and the bands with their sample and result pins. The pair access logic sits in the gaps beside the SRAM
 pins. The far tile's buses cross the two SRAMs on M6. Rows are separated by plain channels of at most 10 um.
 
+The nets that cross a row (the east tile's samples from the west band, the west tile's results to the east band, and
+the control, status and scan nets) do not fit in a 9.84 um channel, as a trial global route showed. The tile therefore
+routes its signals on M1 to M5 only, and M6 carries only its supply straps and its edge pins. Its abstract obstructs M6
+just under the straps, which leaves about nine in ten M6 tracks over every tile to the top's horizontal wiring, and M7
+to its vertical wiring.
+
 The tile is sized so that the final placed cell area, with scan flops, the clock tree and repair buffers, is 62% of
 its core. Scan flops add about 12% to the synthesized area, and the tree and repair another 8 to 24%. The core is
 therefore sized for the top of that range, 1.36 times the synthesized area, until a routed tile gives the real figure.
@@ -383,7 +404,9 @@ mti_top    rails and straps up to M7, M8 and M9 mesh,        2.5%
 =========  ================================================  ======================
 
 The shares add to the specification's 3% per rail. The top's drop is analysed with source points spread across each
-bump pad of a 50 um bump array of each rail on M9. The SRAMs count as 1.5 mW (256x256) and 1.0 mW (256x128), the
+bump pad of a 50 um bump array of each rail on M9. VSS bumps stand at (25 + 50 i, 25 + 50 j) um and VDD bumps at
+(50 + 50 i, 50 + 50 j) um, and the M9 straps of each rail run at a 50 um pitch under its bump columns, so that every
+bump inside the die lands on a strap of its own rail. M8 runs across them at a 21.6 um pitch. The SRAMs count as 1.5 mW (256x256) and 1.0 mW (256x128), the
 specification's estimates.
 
 Budgets

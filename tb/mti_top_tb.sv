@@ -75,6 +75,8 @@ module mti_top_tb;
   logic [31:0] reg_wdata;
   logic reg_ack;
   logic [31:0] reg_rdata;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
@@ -99,8 +101,8 @@ module mti_top_tb;
     .reg_wdata  (reg_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
-    .test_mode  (1'b0),
-    .scan_en    (1'b0),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -122,6 +124,7 @@ module mti_top_tb;
   bit started = 1'b0;
   bit checks_armed = 1'b0;
   bit request_pending = 1'b0;
+  bit test_mode_run = 1'b0;
 
   // Bench state
   int errors;
@@ -130,6 +133,7 @@ module mti_top_tb;
   longint cfg_cycle;
   real last_cfg_edge;
   int unsigned random_state;
+  int unsigned scan_state;
   longint results_total;
   longint reads_total;
   longint last_progress_cycle;
@@ -209,6 +213,48 @@ module mti_top_tb;
     end
   endtask
 
+  // Scan inputs
+  // Drive every scan_in bit with a fresh random value in every core cycle, from a generator of its own so that the
+  // source and sink draws stay as they are. With scan_en at 0 the values must never reach a result, which backs the
+  // false paths that the functional-mode constraints set on the chains.
+  function automatic logic [SCAN_CHAINS-1:0] scan_random();
+    logic [63:0] bits;
+    for (int half = 0; half < 2; half++) begin
+      scan_state ^= scan_state << 13;
+      scan_state ^= scan_state >> 17;
+      scan_state ^= scan_state << 5;
+      bits[32 * half +: 32] = scan_state;
+    end
+    return bits[SCAN_CHAINS-1:0];
+  endfunction
+
+  always begin : scan_driver
+    @(negedge core_clk);
+    scan_in = scan_random();
+  end
+
+  // Check the test pins at every edge of both clocks
+  // scan_en is 0 in every run, and test_mode is 0 in every run but the test-mode run.
+  always begin : test_pin_check
+    @(posedge core_clk or posedge cfg_clk);
+    if (started) begin
+      assert (scan_en === 1'b0)
+        else fail($sformatf("scan_en is %b, the bench runs with scan_en 0", scan_en), "test pins");
+      assert (test_mode === 1'b0 || test_mode_run)
+        else fail($sformatf("test_mode is %b in a functional run", test_mode), "test pins");
+    end
+  end
+
+  // Check that test_mode changes only while both resets are asserted
+  always begin : test_mode_change_check
+    @(test_mode);
+    if (started) begin
+      assert (core_rst_n === 1'b0 && cfg_rst_n === 1'b0)
+        else fail($sformatf("test_mode changed to %b with core_rst_n %b and cfg_rst_n %b", test_mode, core_rst_n,
+                            cfg_rst_n), "test pins");
+    end
+  end
+
   // Case memory
   logic [15:0] case_words [0:MAX_SAMPLES*LINE_WORDS-1];
   string case_name;
@@ -266,6 +312,7 @@ module mti_top_tb;
   real core_release_time;
   real bins_in_times [longint];
   bit awaiting_ready;
+  int release_to_ready;
   int dropped_total;
   bit hold_pending;
   logic [47:0] hold_data;
@@ -281,6 +328,7 @@ module mti_top_tb;
   real cfg_release_edge;
   bit first_access_window;
   int first_access_deadline;
+  int first_ack_delay;
   bit access_write;
   longint ack_edge_cycle;
   bit previous_req;
@@ -497,6 +545,7 @@ module mti_top_tb;
     // Check the sweep before in_ready rises
     if (awaiting_ready && in_ready) begin
       awaiting_ready = 1'b0;
+      release_to_ready = int'(core_cycle - core_release_cycle);
       if (core_cycle - core_release_cycle < SWEEP_CYCLES) begin
         fail($sformatf("in_ready rose %0d cycles after the core reset was released, before the %0d-cycle sweep",
                        core_cycle - core_release_cycle, SWEEP_CYCLES));
@@ -594,6 +643,7 @@ module mti_top_tb;
         end
         cfg_in_reset = 1'b1;
         first_access_window = 1'b0;
+        first_ack_delay = -1;
       end else begin
         cfg_in_reset = 1'b0;
 
@@ -603,19 +653,23 @@ module mti_top_tb;
           first_access_window = cfg_edges_since_release <= 1;
           first_access_deadline = cfg_edges_since_release + 3;
         end
-        late_ack_allowed = first_access_window && reg_req && previous_req && !reg_ack &&
+        late_ack_allowed = !test_mode && first_access_window && reg_req && previous_req && !reg_ack &&
                            cfg_edges_since_release < first_access_deadline;
         if (reg_ack) begin
           if (first_access_window) begin
+            first_ack_delay = cfg_edges_since_release - first_access_deadline + 3;
             $display("mti_top_tb: first access after the cfg reset acknowledged %0d cfg cycles after reg_req",
-                     cfg_edges_since_release - first_access_deadline + 3);
+                     first_ack_delay);
           end
           first_access_window = 1'b0;
         end
 
-        // Check that reg_ack follows reg_req
+        // Check that reg_ack follows reg_req, in test mode also for the first access after a cfg reset
         if (reg_ack != previous_req && !late_ack_allowed) begin
-          if (first_access_window && !reg_ack) begin
+          if (first_access_window && !reg_ack && test_mode) begin
+            fail("reg_ack did not rise in the cycle after the first request after a cfg reset in test mode",
+                 "reg_ack one cycle after the first request in test mode");
+          end else if (first_access_window && !reg_ack) begin
             fail("reg_ack did not rise within 3 cfg cycles of the first request after the cfg reset",
                  "reg_ack within 3 cycles of the first request after a cfg reset");
             first_access_window = 1'b0;
@@ -1829,6 +1883,125 @@ module mti_top_tb;
     end
   endtask
 
+  // Wait until in_ready rises after the last core reset and return the cycles from its release
+  task automatic wait_ready_after_reset(string what, output int cycles);
+    longint start;
+    start = core_cycle;
+    while (core_in_reset || awaiting_ready) begin
+      @(negedge core_clk);
+      if (core_cycle - start > HANG_CYCLES) begin
+        fail($sformatf("%s: in_ready did not rise within %0d cycles of the core reset", what, HANG_CYCLES));
+        finish_bench();
+      end
+    end
+    cycles = release_to_ready;
+    $display("mti_top_tb: %s: in_ready rose %0d core cycles after core_rst_n was released", what, cycles);
+  endtask
+
+  // Set test_mode while both resets are asserted, then release them
+  task automatic change_test_mode(bit value);
+    real phase;
+    phase = core_phase();
+    @(posedge core_clk);
+    #(phase);
+    assert_resets(1'b1, 1'b1);
+    wait_core(4);
+    test_mode = value;
+    $display("mti_top_tb: test_mode set to %b with both resets asserted", value);
+    fork
+      release_core_reset(12, phase - 0.01);
+      release_cfg_reset(4, cfg_phase());
+    join
+  endtask
+
+  // Read STATUS first after a cfg reset and return the cycles from reg_req to reg_ack
+  task automatic first_access_after_cfg_reset(string what, output int cycles);
+    check_status_after_cfg_reset(what, 1'b0);
+    cycles = first_ack_delay;
+    if (cycles < 0) begin
+      fail($sformatf("%s: the first access did not start in the first cycle after the cfg reset", what));
+    end
+  endtask
+
+  task automatic test_test_mode();
+    int functional_ready;
+    int functional_ack;
+    int test_ready;
+    int test_ack;
+    power_up(20, 5);
+    check_lanes();
+
+    // Measure both releases in functional mode
+    run_case("sweep_k2", 100, 100);
+    check_counters("functional mode before test mode");
+    core_reset(16);
+    wait_ready_after_reset("core reset in functional mode", functional_ready);
+    cfg_reset(4);
+    first_access_after_cfg_reset("cfg reset in functional mode", functional_ack);
+    wait_mirror_valid("cfg reset in functional mode", 20);
+
+    // Enter test mode, with both resets released at once
+    change_test_mode(1'b1);
+    wait_ready_after_reset("both resets in test mode", test_ready);
+    if (test_ready != functional_ready - 2) begin
+      fail($sformatf("test mode: in_ready rose %0d cycles after the release, %0d in functional mode; expected %0d",
+                     test_ready, functional_ready, functional_ready - 2), "reset bypass in test mode");
+    end
+    wait_mirror_valid("both resets in test mode", 100, 1'b1);
+    check_reg(ADDR_CTRL, 32'h1, 32'hFFFFFFFF, "CTRL after both resets in test mode");
+    check_reg(ADDR_FORGET, 32'h2, 32'hFFFFFFFF, "FORGET after both resets in test mode");
+
+    // Run traffic under back-pressure in test mode
+    start_case("after_both", 80, 60);
+    while (source_next < case_count) begin
+      wait_core(random_range(100, 600));
+      sink_stall_until = core_cycle + random_range(20, 200);
+    end
+    wait_done();
+    check_counters("traffic in test mode");
+
+    // Core reset alone in mid-traffic in test mode, from a cleared state
+    clear_idle("clear in test mode");
+    check_counters("after a clear in test mode");
+    start_case("random_fresh", 100, 70);
+    wait_accepted_count(200);
+    fork
+      core_reset(16);
+      restart_in_reset("sweep_k2", 100, 100);
+    join
+    wait_ready_after_reset("core reset alone in test mode", test_ready);
+    if (test_ready != functional_ready - 2) begin
+      fail($sformatf("test mode: in_ready rose %0d cycles after a core reset, %0d in functional mode; expected %0d",
+                     test_ready, functional_ready, functional_ready - 2), "reset bypass in test mode");
+    end
+
+    // cfg reset alone while the core runs in test mode
+    wait_accepted_count(64);
+    cfg_reset(4);
+    first_access_after_cfg_reset("cfg reset in test mode", test_ack);
+    $display("mti_top_tb: first access after a cfg reset acknowledged after %0d cfg cycles in functional mode, %0d %s",
+             functional_ack, test_ack, "in test mode");
+    if (test_ack != 1) begin
+      fail($sformatf("test mode: the first access after a cfg reset was acknowledged after %0d cfg cycles, not 1",
+                     test_ack), "reset bypass in test mode");
+    end
+    wait_mirror_valid("cfg reset in test mode", 20);
+    check_reg(ADDR_FORGET, 32'h2, 32'hFFFFFFFF, "FORGET after a cfg reset in test mode");
+    wait_done();
+    check_counters("after the resets in test mode");
+
+    // Return to functional mode
+    change_test_mode(1'b0);
+    wait_ready_after_reset("both resets back in functional mode", test_ready);
+    if (test_ready != functional_ready) begin
+      fail($sformatf("functional mode: in_ready rose %0d cycles after the release, %0d before test mode",
+                     test_ready, functional_ready), "reset bypass in test mode");
+    end
+    wait_mirror_valid("both resets back in functional mode", 100, 1'b1);
+    run_case("after_both", 100, 100);
+    check_counters("functional mode after test mode");
+  endtask
+
   // Watchdog on progress: some transfer on either port every HANG_CYCLES core cycles
   task automatic watchdog();
     forever begin
@@ -1886,7 +2059,12 @@ module mti_top_tb;
     cfg_clk = 1'b0;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    scan_in = '0;
+    scan_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
+    if (scan_state == 0) scan_state = 1;
+    test_mode_run = test_name == "test_mode";
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = scan_random();
     in_valid = 1'b0;
     in_bin = 11'h0;
     in_i = 16'h0;
@@ -1920,6 +2098,7 @@ module mti_top_tb;
     core_release_time = 0.0;
     bins_in_times.delete();
     awaiting_ready = 1'b0;
+    release_to_ready = 0;
     dropped_total = 0;
     hold_pending = 1'b0;
     hold_data = 48'h0;
@@ -1929,6 +2108,7 @@ module mti_top_tb;
     cfg_release_edge = 0.0;
     first_access_window = 1'b0;
     first_access_deadline = 0;
+    first_ack_delay = -1;
     access_write = 1'b0;
     ack_edge_cycle = 0;
     previous_req = 1'b0;
@@ -1986,7 +2166,7 @@ module mti_top_tb;
 
     case (test_name)
       "workload", "basic", "transient", "small_signal", "errors", "config", "clear", "resets", "reset_sweep",
-      "reset_random": started = 1'b1;
+      "reset_random", "test_mode": started = 1'b1;
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;
@@ -2072,6 +2252,14 @@ module mti_top_tb;
     wait (started);
     if (test_name == "reset_random") begin
       test_reset_random();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_test_mode
+    wait (started);
+    if (test_name == "test_mode") begin
+      test_test_mode();
       finish_bench();
     end
   end

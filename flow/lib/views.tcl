@@ -5,7 +5,7 @@ set corner $::env(CORNER)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-# Take the routed tile with its extracted parasitics, or the placed one with estimates for an early top
+# Take the routed tile with its extracted parasitics, or an earlier stage with estimates for an early top
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 load_design $build_dir/$stage.odb $corner
 
@@ -60,6 +60,7 @@ proc open_abstract_layers {lef_file layers} {
   close $file
 }
 
+
 # Read the constraints without driving cells
 # write_timing_model would count the clock port's driver into every arc (about 25 ps on ASAP7), which the top then
 # adds again. The SDC leaves set_driving_cell out when ::sdc_for_views is set.
@@ -70,12 +71,11 @@ if {![string match *sdc_for_views* $text]} {
   error "$::env(SDC) has no switch for views without driving cells"
 }
 set ::sdc_for_views 1
+set ::clock_tree_built [expr {$stage ne "3_place"}]
+read_constraints $::env(SDC)
 if {$stage eq "6_final"} {
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC)
   read_spef $build_dir/6_final.spef
 } else {
-  read_constraints $::env(SDC)
   estimate_parasitics -placement
 }
 

@@ -52,7 +52,7 @@ proc build_clock_tree {} {
 }
 
 # Hang each SRAM clock pin on the tree
-# The SRAM takes the output net of the tree buffer within 60 um whose arrival is nearest to the lead below the mean
+# The SRAM takes the output net of the tree buffer within 120 um whose arrival is nearest to the lead below the mean
 # arrival at its pair access's registers. Pair N's access is u_pair_access_N, beside u_factor_ram_N and u_history_ram_N.
 proc hang_sram_clocks {srams} {
   global sram_clock_lead
@@ -99,7 +99,7 @@ proc hang_sram_clocks {srams} {
     foreach buffer $buffers {
       lassign $buffer net arrival x y
       set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double($dbu)}]
-      if {$distance > 60} {
+      if {$distance > 120} {
         continue
       }
       set error [expr {abs($arrival - $target)}]
@@ -109,7 +109,7 @@ proc hang_sram_clocks {srams} {
       }
     }
     if {$best eq ""} {
-      error "no clock buffer within 60 um of [$sram getName]"
+      error "no clock buffer within 120 um of [$sram getName]"
     }
     [$sram findITerm clk] connect [lindex $best 0]
     puts [format "Clock tree: %s on %s, %.1f ps against a target of %.1f ps" [$sram getName] \
