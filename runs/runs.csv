@@ -4,3 +4,7 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 003,mti_top,00b3364,detailed placement,-2177.7,-110997.3,not timed,495532 (global route estimate),not routed,3889.5,8.3,12 tiles with the 84 um outline; 15739 repair buffers
 004,mti_top,8e84bdd,detailed placement,-1108.7,-194251.0,not timed,583343 (global route estimate),not routed,3905.6,6.9,pipelined top RTL; reshaped tiles; modules fenced into bands
 005,mti_top,2a72208,detailed placement,-462.4,-61596.0,not timed,not recorded,not routed,3777.3,6.7,as 004 from the same global placement with the modules unfenced
+006,mti_top,3af112d with the SDC of 754c1b1,detailed placement,-149.3,-888.6,not timed,not recorded,not routed,3782.3,6.7,setup repair at placement; scan paths false in the functional mode
+007,mti_lane,3af112d,global route,1.0,0.0,10.1,0,not routed,6442.0,50.5,clock tree and global route with signals on M2-M6; detailed route stopped for the layer change
+008,mti_top,3af112d with the SDC of 754c1b1,global route (trial),not timed,not timed,not timed,629580,not routed,3782.3,6.7,trial global route of run 006; 87% of the overflow over the tiles
+009,mti_top,754c1b1,detailed placement,-27.8,-144.6,not timed,not routed,not routed,3708.6,6.6,registered merge selects; gate synchronizer fixed at out_valid; M9 at a 50 um pitch
