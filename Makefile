@@ -25,7 +25,8 @@ LANE_SOURCES := $(call design_files,designs/mti_lane.json) flow/lib/synth.tcl
 TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture top-synth top-floorplan top-place \
-	top-picture lane-cts lane-route lane-gds top-cts top-route top-gds ci-flow check-floorplan check-floorplan-selftest test FORCE
+	top-picture lane-cts lane-route lane-gds top-cts top-route top-gds scan-shift reset-x \
+	scan-shift-selftest reset-x-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -159,6 +160,18 @@ check-floorplan: $(LANE)/3_place.odb $(TOP)/3_place.odb
 # Show that the check fails on a bad setting
 check-floorplan-selftest: $(LANE)/3_place.odb $(TOP)/3_place.odb
 	scripts/check_floorplan_selftest.sh
+
+# Scan shift through every chain, and the four-state reset run, on the final netlists
+scan-shift: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	$(PYTHON_EXE) scripts/scan_shift_sim.py --lane-netlist $(LANE)/6_final.v --top-netlist $(TOP)/6_final.v --jobs 2
+reset-x: $(LANE)/6_final.odb
+	$(PYTHON_EXE) scripts/reset_x_sim.py --lane-netlist $(LANE)/6_final.v
+
+# Show that both checks fail on a bad input
+scan-shift-selftest: $(LANE)/6_final.odb
+	scripts/scan_shift_sim_selftest.sh
+reset-x-selftest:
+	scripts/reset_x_sim_selftest.sh
 
 # Continuous integration
 # The lane tile from synthesis through global placement, with every SDC warning and check_setup finding an error,

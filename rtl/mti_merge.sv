@@ -174,14 +174,12 @@ module mti_merge #(
   // Reduce each bit of a group as a tree
   // Written as a running OR, the read was mapped as a chain of 14 gates, because synthesis shortens paths only down
   // to its 600 ps target.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int b = 0; b < 5; b++) begin
-        for (int i = 0; i < GROUP_SIZE; i++) begin
-          slot_column[g][b][i] = order_entries[g * GROUP_SIZE + i][b];
-        end
-        slot_entry[g][b] = |(slot_column[g][b] & read_slot);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    for (genvar b = 0; b < 5; b++) begin : g_bit
+      for (genvar i = 0; i < GROUP_SIZE; i++) begin : g_slot
+        assign slot_column[g][b][i] = order_entries[g * GROUP_SIZE + i][b];
       end
+      assign slot_entry[g][b] = |(slot_column[g][b] & read_slot);
     end
   end
 

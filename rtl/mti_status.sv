@@ -115,8 +115,8 @@ module mti_status #(
       lower_seen <= '0;
     end else begin
       for (int c = 0; c < COUNTERS; c++) begin
-        lower[c]      <= lower_sum[c][HALF-1:0];
-        carry[c]      <= lower_sum[c][HALF];
+        lower[c]      <= HALF'(lower_sum[c]);
+        carry[c]      <= 1'(lower_sum[c] >> HALF);
         upper[c]      <= upper[c] + {{(HALF - 1){1'b0}}, carry[c]};
         lower_seen[c] <= lower[c];
       end

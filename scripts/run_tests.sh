@@ -42,6 +42,9 @@ step top-function signoff_step build/test/top-function.out run signoff/mti_top.t
 step lane-coverage signoff_step build/test/lane-coverage.out run signoff/mti_lane.toml --only coverage -j 8 --out build/signoff-ci/lane-coverage
 step top-coverage signoff_step build/test/top-coverage.out run signoff/mti_top.toml --only coverage -j 12 --out build/signoff-ci/top-coverage
 step lane-flow make ci-flow
+step reset-x-rtl python3 scripts/reset_x_sim.py --runs mti_lane-rtl,mti_top-rtl --work build/test/reset_x
+step reset-x-selftest scripts/reset_x_sim_selftest.sh
+step lane-scan-shift python3 scripts/scan_shift_sim.py --level mti_lane --lane-netlist build/ci/mti_lane/3_1_global.odb --lane-chains build/ci/mti_lane/scan_chains.tsv --work build/test/scan_shift
 step lane-early signoff_step build/test/lane-early.out run signoff/mti_lane.toml --early build/ci/mti_lane/3_1_global.odb --out build/signoff-ci/lane-early
 step top-synth make top-synth
 step top-early signoff_step build/test/top-early.out run signoff/mti_top.toml --early build/synth/mti_top/1_synth.v --out build/signoff-ci/top-early

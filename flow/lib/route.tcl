@@ -20,7 +20,11 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   pin_access
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+  if {![info exists global_route_options]} {
+    set global_route_options {-congestion_iterations 50}
+  }
+  global_route {*}$global_route_options -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
+  set incremental_options [lsearch -all -inline $global_route_options -allow_congestion]
   estimate_parasitics -global_routing
   corner_summary "Global route"
 
@@ -28,12 +32,14 @@ if {$step eq "global"} {
   repair_design {*}$repair_design_options
   global_route -start_incremental
   detailed_placement {*}$detailed_placement_options
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_design.rpt
+  global_route -end_incremental {*}$incremental_options \
+    -congestion_report_file $build_dir/reports/5_congestion_repair_design.rpt
   estimate_parasitics -global_routing
   repair_setup_and_hold -global_routing
   global_route -start_incremental
   detailed_placement {*}$detailed_placement_options
-  global_route -end_incremental -congestion_report_file $build_dir/reports/5_congestion_repair_timing.rpt
+  global_route -end_incremental {*}$incremental_options \
+    -congestion_report_file $build_dir/reports/5_congestion_repair_timing.rpt
   check_placement -verbose
   estimate_parasitics -global_routing
   corner_summary "Global route repaired"
@@ -51,7 +57,11 @@ if {![grt::have_routes]} {
 
 # Route in detail
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+if {![info exists detailed_route_iterations]} {
+  set detailed_route_iterations 64
+}
+detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $detailed_route_iterations \
+  -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $build_dir/reports/5_antennas.txt
 if {![design_is_routed]} {
   error "the design has unrouted nets"
