@@ -1,5 +1,6 @@
 # Uberaba-MTI implementation flow
 
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -26,7 +27,7 @@ TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture top-synth top-floorplan top-place \
 	top-picture lane-cts lane-route lane-gds top-cts top-route top-gds scan-shift reset-x \
-	scan-shift-selftest reset-x-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
+	scan-shift-selftest reset-x-selftest signoff top-views ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -146,6 +147,16 @@ endef
 $(eval $(call later_stages,mti_lane,$(LANE),$(LANE_SDC),,))
 $(eval $(call later_stages,mti_top,$(TOP),$(TOP_SDC),$(LANE)/views/mti_lane.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,$(LANE)/views/mti_lane.gds))
 
+# Top views for the chip, from the routed top
+TOP_VIEWS := $(TOP)/views/mti_top.lef $(TOP)/views/mti_top_ss.lib $(TOP)/views/mti_top_tt.lib \
+	$(TOP)/views/mti_top_ff.lib
+$(TOP)/stamps/views.sha256: $(TOP)/6_final.odb $(TOP_SDC) $(FLOW_COMMON) flow/lib/views.tcl FORCE
+	$(call stamp,)
+$(TOP)/views/mti_top_%.lib: $(TOP)/stamps/views.sha256
+	$(call run_stage,mti_top,flow/lib/views.tcl,views_$*,SDC=$(TOP_SDC) CORNER=$(shell echo $* | tr a-z A-Z))
+$(TOP)/views/mti_top.lef: $(TOP)/views/mti_top_ss.lib
+top-views: $(TOP_VIEWS)
+
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
 lane-gds: $(LANE)/6_final.gds
@@ -172,6 +183,20 @@ scan-shift-selftest: $(LANE)/6_final.odb
 	scripts/scan_shift_sim_selftest.sh
 reset-x-selftest:
 	scripts/reset_x_sim_selftest.sh
+
+# Rebuild every level to GDS and sign it off
+# The tile goes first, since the top reads its routed views and its own sign-off run. Outside CI: it takes hours.
+signoff:
+	$(MAKE) lane-gds lane-views
+	signoff run signoff/mti_lane.toml -j 8
+	$(MAKE) top-gds top-views
+	BUMP_OUTPUT=$(TOP)/power.toml $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
+	@tail -n +3 $(TOP)/power.toml | cmp -s - <(tail -n +3 signoff/mti_top.power.toml) || \
+		{ echo "signoff/mti_top.power.toml differs from the routed top's straps: regenerate it"; exit 1; }
+	signoff run signoff/mti_top.toml -j 8
+	$(MAKE) scan-shift reset-x
+	CHECK_DATABASES="mti_lane:$(LANE)/6_final.odb mti_top:$(TOP)/6_final.odb" $(OPENROAD) -no_init -exit \
+		scripts/check_floorplan.tcl
 
 # Continuous integration
 # The lane tile from synthesis through global placement, with every SDC warning and check_setup finding an error,

@@ -7,7 +7,7 @@ set -u
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 cp -r flow/mti_lane flow/mti_top "$work"/
-sed -i 's/^set signal_layers M2-M6$/set signal_layers M2-M7/' "$work"/mti_lane/setup.tcl
+sed -i 's/^set signal_layers M2-M5$/set signal_layers M2-M7/' "$work"/mti_lane/setup.tcl
 if cmp -s flow/mti_lane/setup.tcl "$work"/mti_lane/setup.tcl; then
   echo "check_floorplan selftest: could not make the bad setting"
   exit 1
