@@ -5,8 +5,13 @@ set start [clock seconds]
 load_design $build_dir/5_route.odb SS
 
 # Fill the rows with decaps first, then plain fillers
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold's implant needs fillers of its own flavour beside the cells of that flavour.
+set fill_cells {}
+foreach tag $threshold_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
