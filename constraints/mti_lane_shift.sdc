@@ -72,6 +72,7 @@ set_output_delay {*}$outside -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # Reset
-# The tester drives the reset pin in step with the shift clock, so it is timed as an input.
-set_input_delay {*}$outside -max 4000 [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+# The pin reaches only the tile's own two-stage reset synchronizer, whose release is synchronized in every mode. Bound
+# it to one shift cycle from the pin and drop its removal check, as in the functional mode.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

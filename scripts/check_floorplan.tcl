@@ -156,7 +156,8 @@ proc check_block {block database} {
   set die_height [micron [$die dy] $dbu]
 
   # Utilization
-  # Standard cells, taps and end caps included, over the core area less the macros.
+  # Standard cells, taps and end caps included, over the core area less the macros. Fillers and decaps of a routed
+  # database fill what is left and take no part.
   set cell_area 0.0
   set macro_area 0.0
   set macros {}
@@ -164,7 +165,9 @@ proc check_block {block database} {
   foreach inst [$chip_block getInsts] {
     set master [$inst getMaster]
     set area [expr {[micron [$master getWidth] $dbu] * [micron [$master getHeight] $dbu]}]
-    if {[$master isBlock]} {
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    } elseif {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       lappend macros $inst
     } else {

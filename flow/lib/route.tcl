@@ -28,7 +28,12 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   corner_summary "Global route"
 
-  # Repair on the routed estimates
+  # Repair on the routed estimates, where the block asks for it
+  if {[info exists global_route_repair] && !$global_route_repair} {
+    write_db $build_dir/5_1_grt.odb
+    puts [format "Global route: %d s, not repaired" [expr {[clock seconds] - $start}]]
+    exit
+  }
   repair_design {*}$repair_design_options
   global_route -start_incremental
   detailed_placement {*}$detailed_placement_options
