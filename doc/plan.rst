@@ -390,7 +390,24 @@ the 1.3:1 aspect ratio, so its core is 415 rows (112.05 um) tall and 113.8 um wi
 is 114.9 x 112.1 um. Each SRAM stands centred in its row, 14.016 um above the tile's lower edge (73 steps of the
 0.192 um grid that the M4 and M6 pin tracks share). Each factor pin of the tile takes the M4 track of its SRAM pin, and
 each history pin the nearest free M6 track, so the near tile meets its SRAM with straight wires. The row pitch of the top
-is 121.92 um, which leaves channels of 9.84 um. The final outline is fixed at RTL freeze.
+is 121.92 um, which leaves channels of 9.84 um. The outlines are fixed at RTL freeze (below).
+
+RTL freeze
+----------
+
+The RTL is frozen. A change to it now needs a reason from a report, a review or a failing test, and is made as an
+ECO. The outlines are fixed with it:
+
+==========  ======================================  ======================================  ==================
+Level       Core (w x h)                            Die (w x h)                             Utilization
+==========  ======================================  ======================================  ==================
+mti_lane    113.832 x 112.050 um (12,754.9 um2)     114.912 x 112.080 um (12,879.3 um2)     50.6% routed
+mti_top     318.924 x 740.424 um                    320.004 x 741.504 um (237,286 um2)      12 tiles, 12 SRAMs
+==========  ======================================  ======================================  ==================
+
+The routed tile fills 50.6% of its core against the specification's 62%, because the core was sized for 1.36 times
+the synthesized area and repair and the tree added only 11%. A core of about 10,400 um2 would meet the target. It is
+listed as open, and not changed in this pass, because the top's rows, SRAM offsets and pins follow the tile's outline.
 
 Power
 -----
