@@ -10,34 +10,40 @@ factor and one history SRAM per lane pair. It is implemented in ASAP7 at 1.0 GHz
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and placed; the clock trees, routing, GDS and a
-whole `signoff` run are not done yet. The function checks of `signoff` (lock, design, bench, mutants) pass at both
-levels, which gives `SIGNOFF PARTIAL`. What is open is listed below and in `signoff/pending`.
+The design is not signed off. Both levels are routed to GDS and have been through a whole `signoff` run. The tile's
+run is `SIGNOFF OPEN`: its timing, function, equivalence, power and IR checks pass, and its misses (pin-access markers
+at its M6 pins and one unbuffered reset pin) stand in `signoff/pending`. The top is routed in a first, congested pass
+so that its sign-off run lists every miss. The RTL is frozen (`doc/plan.rst`, RTL freeze).
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
-| Symbol of 128 x `LANES` bins within 8,200 cycles | 8,192 cycles | top bench `+test=workload` through `signoff --only bench` |
+| Symbol of 128 x `LANES` bins within 8,200 cycles | 8,192 cycles | top bench `+test=workload` |
 | Symbol drain within 8,920 cycles | 8,551 cycles | top bench `+test=workload` |
-| Results bit-exact against the model | all 10 top runs and 8 lane runs pass | `signoff --only bench`, both levels |
-| Mutants (signoff bars 85% and 70%) | tile 30 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | `signoff --only mutants` |
+| Results bit-exact against the model | all 11 top runs and 8 tile runs pass, on RTL and on the tile's final netlist | `signoff` bench and gatesim |
+| Mutants (signoff bars 85% and 70%) | tile 30 of 30 and 19 of 20, top 27 of 30 and 20 of 20 | `signoff` mutants |
+| Coverage, 90% of lines and branches | tile 99.3% and 98.6%, top 99.8% and 99.6% | `signoff` coverage |
 | Lanes 12 to 16 | 12, by the plan's size rule | plan, Size |
-| Tile cells (estimate 24,000) | 46,447 logic cells at synthesis | run 001 |
-| Tile aspect ratio within 1.3:1 | 1.03 (114.9 x 112.1 um) | run 002 |
-| Tile utilization 62% | 47.9% at placement, sized for 1.36 growth | run 002 |
-| Tile setup at SS, 1.0 GHz, 5% OCV, 30 ps | +65.8 ps at placement, ideal clock | run 002 |
-| Micro-rotation loop meets 1.0 GHz | +117.8 ps in the placed tile; flat timing per instance not run | run 002 |
-| SLVT at most 25% of cells | 0% at both levels | runs 002 and 005 |
-| Channels between rows at most 10 um | 9.84 um | run 004 |
-| Top setup at SS within 5% of the period | -462.4 ps at placement, ideal clock (not met) | run 005 |
-| Hold at FF, IR drop within 3%, DRC, LVS, antennas | not run | |
+| Tile cells (estimate 24,000) | 46,997 logic cells | tile sign-off (run 010) |
+| Tile aspect ratio within 1.3:1 | 1.03 (die 114.9 x 112.1 um) | run 010 |
+| Tile utilization 62% | 50.6% routed (not met) | run 010 |
+| Tile setup and hold at SS, TT and FF, 1.0 GHz, 5% OCV | setup +20.3 ps (SS), hold +5.7 ps (FF), both modes | tile sign-off (run 010) |
+| Micro-rotation loop meets 1.0 GHz in every instance, flat | +117.3 ps in the placed tile; inside the tile's sign-off setup (+20.3 ps); flat per instance: see below | runs 009 and 010 |
+| Tile static IR drop within 0.5% (its share of 3%) | 0.32% VDD, 0.22% VSS | tile sign-off (run 010) |
+| Tile clock slew at TT within 60 ps, port registers within 50 ps of the mean | 35.2 ps, 13.9 ps | tile sign-off (run 010) |
+| SLVT at most 25% of cells | tile 0.11% | run 010 |
+| Channels between rows at most 10 um | 9.84 um | run 009 |
+| Top setup at SS within 5% of the period at placement | -27.8 ps | run 009 |
+| Top routed, DRC, LVS, IR drop within 2.5% | see run 011 | run 011 |
 
 Open items:
-- The top's placed timing is not within 5% of the period (run 005: -462.4 ps on the merge's credit counters, register
-  read data and scan inputs).
-- Clock trees, routing, GDS, the hand-off views of the top and a whole `signoff` run at both levels.
-- Flat timing across the hierarchy and the loop-slack report per instance, the scan shift simulation, the four-state
-  reset simulation, IR drop and power.
-- The tile's final utilization: it is sized for the top of the growth range until a routed tile gives the real figure.
+- The top overflows in global routing (269,273 after three congestion iterations): the register band's and the
+  merge's logic spread along the 10 um bands and the middle channel and spill over the tiles' edges (run 011). Wider
+  edge bands and blocked channels are being tried (run 012).
+- The tile's pins on M6 leave 63 router markers and 3 shorts, because its signals stop at M5 (`signoff/pending`).
+- `core_rst_n` of the tile meets its synchronizer with no buffer; the ECO that adds it stopped in the router.
+- The tile fills 50.6% of its core against 62%.
+- In test mode the top bypasses its own reset synchronizers, but the tiles keep theirs, so a tester cannot drive the
+  tiles' reset directly.
 - Stored `R` and `z` stop forgetting below 19 to 159 LSB (design review R2), and the CORDIC's arithmetic shifts set a
   residual floor near -61 dBFS (M1).
 - The locked limits plan twice the specification's cell counts (`signoff/pending`, `lock-planned-cells`).
@@ -46,9 +52,10 @@ Open items:
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: model tests, both benches with mutants through `signoff`, the tile flow through global placement, `signoff --early` at both levels and the floorplan check. CI runs it. |
-| `make lane-place`, `make top-place` | Synthesis, floorplan, power grid, scan and placement of one level. |
-| `make lane-views` | The tile's LEF and SS, TT and FF Liberty for the top. |
+| `make test` | The test command: model tests, both benches with mutants and coverage through `signoff`, the four-state reset run, the tile flow through global placement with the scan shift check, `signoff --early` at both levels and the floorplan check. CI runs it. |
+| `make lane-gds`, `make lane-views` | The tile from synthesis to GDS, and its LEF and SS, TT and FF Liberty for the top. |
+| `make top-gds`, `make top-views` | The top from synthesis to GDS, and its own views. |
+| `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the scan shift, four-state and floorplan checks on the final databases. It takes hours and runs outside CI. |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets. |
 
 The project needs these installed tools: `signoff` (the sign-off command; only its `SIGNOFF PASS` is a sign-off),
