@@ -62,7 +62,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
+# Register write data
+# CTRL and FORGET store only bits 1 and 0 of a write; the specification's registers are 32 bits wide on the port.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register file's writable fields are CTRL bits 1 and 0 and FORGET bits 1 and 0, so write data bits 31 to 2 are read by no register"
+
 # Crossings
+# Each tile takes core_rst_n through its own two-stage reset synchronizer, which the tile's own sign-off run checks.
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n"]
+to = ["u_lane_*.core_rst_n"]
+reason = "the tile's reset pin, which reaches only the tile's own reset synchronizer"
+
+# The chains carry nothing in the functional mode, where scan_en holds every scan flop on its functional input.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane_*.scan_in"]
+reason = "scan data, held by the tester while scan_en is 0 in the functional mode, and timed in the shift mode"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]

@@ -1,0 +1,63 @@
+Run 011: first routing pass of the top
+======================================
+
+The top was taken from synthesis through the floorplan, placement, clock tree, routing, fill and GDS on the tile's
+views, so that a whole sign-off run lists every miss. The tile's abstract of this run leaves M6 open between the
+tile's straps (run 008's fix). The floorplan and placement are run 009's, on the netlist with the equivalent rewrites
+that let Icarus compile the top.
+
+Clock tree
+----------
+
+The tree builder put the tiles on a macro tree and the top's registers on a register tree. The tiles' registers (pin
+arrival plus the tile's 238.5 ps insertion delay in the early SS view) came 32 ps after the top's registers, and one
+delay buffer at the register tree's root brought the two means to 6.5 ps apart. Each SRAM then took a clock buffer of
+its own on the tap whose measured arrival came nearest to 70 ps before its pair access's registers:
+
+::
+
+   Clock tree: tiles' registers at 677.5 ps, top's registers at 645.5 ps
+   Clock tree: tiles' registers at 677.5 ps, top's registers at 671.0 ps
+   Clock tree: 1 delay buffers balance the tiles against the top's registers
+   Clock tree: u_factor_ram_1.u_sram on clknet_3_3_0_core_clk_regs, clock at 584.9 ps, target 577.5 ps
+   Clock tree: u_factor_ram_4.u_sram on clknet_leaf_41_core_clk_regs, clock at 763.1 ps, target 609.3 ps
+   Clock tree               SS  setup WNS   -174.5 ps   hold WNS   -147.8 ps
+   Clock tree repaired      SS  setup WNS    -41.8 ps   hold WNS     15.0 ps
+   Clock tree repaired      FF  setup WNS    243.0 ps   hold WNS      8.5 ps
+
+Five of the twelve SRAMs reached their target within 16 ps. The others found no tap within 100 um that arrives early
+enough once the SRAM's own buffer and wire are added, and come 56 to 182 ps late, or 147 ps early in one case; hold
+repair then added 5,572 buffers and 608 HB delay cells, most of them in front of SRAM inputs and tile pins.
+
+=================================  ========================
+Figure                             Run 011
+=================================  ========================
+Setup WNS at SS, placed            -48.7 ps
+Setup / hold after the tree        -41.8 ps (SS) / +8.5 ps (FF)
+Global-route overflow              269,273 (three iterations)
+Setup WNS at global route          -1,234.9 ps (SS), not repaired
+Detailed-route markers             544,405 after the first iteration
+=================================  ========================
+
+Routing
+-------
+
+The first global route with ten congestion iterations took 32 minutes and left 194,016 overflow, and the repair that
+followed had not finished 34,001 nets after 16 minutes. The pass was therefore restarted with three congestion
+iterations and no repair on the global route. The overflow is on M6 (125,651) and M7 (56,181) over the tiles' lower
+edges and in the middle channel, with M2 and M4 over the south band. The nets in the overflowed gcells are mostly
+unnamed short nets of the top's own logic, 50 to 70 um long and horizontal: the register band's logic (3,155 cells in
+a band 10 um tall) and the merge's output logic, which spread along the south band and into the middle channel, whose
+soft blockages detailed placement and repair ignore. Timing at global route follows the detours (-1,234.9 ps).
+
+After the one detailed iteration the top was filled, extracted and streamed. Extracted with the kit's rules, setup at
+SS reads +177.2 ps, because the detailed routes take the short ways and leave 544,405 markers where they cross. The
+whole sign-off run of this database is the next record's input.
+
+.. image:: img/top_place_011.png
+   :width: 250
+
+.. image:: img/top_route_011.png
+   :width: 250
+
+The pictures show the placement and M6 and M7 of the routed top.
