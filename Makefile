@@ -27,7 +27,7 @@ TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture top-synth top-floorplan top-place \
 	top-picture lane-cts lane-route lane-gds top-cts top-route top-gds scan-shift reset-x \
-	scan-shift-selftest reset-x-selftest signoff top-views ci-flow check-floorplan check-floorplan-selftest test FORCE
+	scan-shift-selftest reset-x-selftest signoff top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -178,7 +178,22 @@ scan-shift: $(LANE)/6_final.odb $(TOP)/6_final.odb
 reset-x: $(LANE)/6_final.odb
 	$(PYTHON_EXE) scripts/reset_x_sim.py --lane-netlist $(LANE)/6_final.v
 
-# Show that both checks fail on a bad input
+# Flat timing across the levels, one sta session a corner and mode
+# The reports go to runs/flat_timing, the paths and logs to build/flat_timing. Every run is made, and the target fails
+# after them if one failed.
+STA ?= sta
+flat-timing: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	@mkdir -p build/flat_timing
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+		log=build/flat_timing/flat_$${corner}_$$mode.log; \
+		echo "Flat timing at $$corner in $$mode, log $$log"; \
+		CORNER=$$corner MODE=$$mode FLAT_THREADS=2 $(STA) -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+		grep -E '^flat_timing: (FAIL|PASS|NOT JUDGED)' $$log; \
+	done; done; exit $$status
+
+# Show that the checks fail on a bad input
+flat-timing-selftest: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	scripts/flat_timing_selftest.sh
 scan-shift-selftest: $(LANE)/6_final.odb
 	scripts/scan_shift_sim_selftest.sh
 reset-x-selftest:
@@ -194,7 +209,7 @@ signoff:
 	@tail -n +3 $(TOP)/power.toml | cmp -s - <(tail -n +3 signoff/mti_top.power.toml) || \
 		{ echo "signoff/mti_top.power.toml differs from the routed top's straps: regenerate it"; exit 1; }
 	signoff run signoff/mti_top.toml -j 8
-	$(MAKE) scan-shift reset-x
+	$(MAKE) scan-shift reset-x flat-timing
 	CHECK_DATABASES="mti_lane:$(LANE)/6_final.odb mti_top:$(TOP)/6_final.odb" $(OPENROAD) -no_init -exit \
 		scripts/check_floorplan.tcl
 

@@ -13,7 +13,7 @@ Micro-rotation loop, placed         +117.3 ps
 Setup / hold WNS after the tree     +11.9 ps (SS) / +9.0 ps (FF)
 Setup / hold WNS at global route    +2.6 ps (SS) / +10.0 ps (FF)
 Global-route overflow               0
-Setup WNS, routed and extracted     +138.9 ps (SS, kit's extraction rules)
+Setup WNS, routed and extracted     +20.3 ps (SS, sign-off run)
 Detailed-route markers left         9 (after 30 iterations, 44 min)
 Cell area, routed (no fill)         6,450.9 um2
 Utilization of the core, routed     50.6% (target 62%)
@@ -24,9 +24,10 @@ From the routing log::
 
    [INFO DRT-0199]   Number of violations = 9.
    [INFO DRT-0267] cpu time = 04:32:23, elapsed time = 00:44:13, memory = 13625.16 (MB), peak = 16553.47 (MB)
-   Final, extracted         WNS    138.9 ps   TNS        0.0 ps
 
-The first routing of this tile stopped in iteration 51 with 8 markers, with one worker stalled for over 20 minutes,
+The flow's own last line, "Final, extracted WNS 138.9 ps", was timed without parasitics, because
+``extract_parasitics`` loads none into the timer. The final stage now reads the SPEF back, which gives +20.3 ps, the
+sign-off run's figure. The first routing of this tile stopped in iteration 51 with 8 markers, with one worker stalled for over 20 minutes,
 so the router now stops after 30 iterations. The first fill stopped on DPL-0050, because repair had placed RVT and
 SLVT cells, and each flavour now gets fillers of its own.
 

@@ -36,7 +36,7 @@ Setup WNS at SS, placed            -48.7 ps
 Setup / hold after the tree        -41.8 ps (SS) / +8.5 ps (FF)
 Global-route overflow              269,273 (three iterations)
 Setup WNS at global route          -1,234.9 ps (SS), not repaired
-Detailed-route markers             544,405 after the first iteration
+Detailed-route markers             544,405 after iteration 0, 373,526 after 1
 =================================  ========================
 
 Routing
@@ -44,15 +44,16 @@ Routing
 
 The first global route with ten congestion iterations took 32 minutes and left 194,016 overflow, and the repair that
 followed had not finished 34,001 nets after 16 minutes. The pass was therefore restarted with three congestion
-iterations and no repair on the global route. The overflow is on M6 (125,651) and M7 (56,181) over the tiles' lower
+iterations, no repair on the global route, and detailed iterations 0 and 1 (``-droute_end_iter 1`` runs both). The overflow is on M6 (125,651) and M7 (56,181) over the tiles' lower
 edges and in the middle channel, with M2 and M4 over the south band. The nets in the overflowed gcells are mostly
 unnamed short nets of the top's own logic, 50 to 70 um long and horizontal: the register band's logic (3,155 cells in
 a band 10 um tall) and the merge's output logic, which spread along the south band and into the middle channel, whose
 soft blockages detailed placement and repair ignore. Timing at global route follows the detours (-1,234.9 ps).
 
-After the one detailed iteration the top was filled, extracted and streamed. Extracted with the kit's rules, setup at
-SS reads +177.2 ps, because the detailed routes take the short ways and leave 544,405 markers where they cross. The
-whole sign-off run of this database is the next record's input.
+After the detailed iterations the top was filled, extracted and streamed. The flow's last line read +177.2 ps, but it
+was timed without parasitics (``extract_parasitics`` loads none into the timer, and the final stage now reads the
+SPEF back). Flat timing with both levels' SPEFs gives -1,686.5 ps setup at SS on the unrepaired ``u_status`` counter,
+whose net carries 68.7 fF with a 649 ps slew, and the sign-off run agrees.
 
 .. image:: img/top_place_011.png
    :width: 250

@@ -9,5 +9,5 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 008,mti_top,3af112d with the SDC of 754c1b1,global route (trial),not timed,not timed,not timed,629580,not routed,3782.3,6.7,trial global route of run 006; 87% of the overflow over the tiles
 009,mti_top,754c1b1,detailed placement,-27.8,-144.6,not timed,not routed,not routed,3708.6,6.6,registered merge selects; gate synchronizer fixed at out_valid; M9 at a 50 um pitch
 010,mti_lane,1023218,signoff (GDS),20.3,0.0,5.7,0,63,6402.4,50.6,routed on M2-M5; sign-off OPEN; markers at the M6 pins
-011,mti_top,1023218,GDS (first pass),177.2,0.0,not timed,269273,544405,3717.3,6.6,congested first pass; global route unrepaired; one detailed iteration
+011,mti_top,1023218,GDS (first pass),-1686.5,-746293.6,-65.2,269273,373526,3717.3,6.6,congested first pass; global route unrepaired; detailed iterations 0 and 1
 012,mti_top,1023218 with runs/012_top_wide_bands.patch,global route (trial),-1287.1,-538011.4,-120.5,156126,not routed,3688.7,4.9,20 um edge bands; channel rows cut; tree latency doubled

@@ -3,7 +3,8 @@
 # Targets from the specification (Targets) and the design plan (Floorplan; Clocks, resets and modes)
 set targets {
   mti_lane {
-    utilization 0.62 max_aspect 1.3 die_height 112.080 chain_length 2000 chains 4 limits signoff/mti_lane.limits.toml
+    utilization 0.62 max_aspect 1.3 die_height 112.080 chain_length 2000 chains 4 max_slvt 0.25
+    limits signoff/mti_lane.limits.toml
     sides {
       west {bin_valid bin_ready bin_i bin_q bin_addr res_valid res_ready res_i res_q res_power ctl_k ctl_enable sts_sat
         core_rst_n scan_en scan_in scan_out}
@@ -13,7 +14,7 @@ set targets {
     middle {core_clk east}
   }
   mti_top {
-    max_channel 10.0 chain_length 2000 limits signoff/mti_top.limits.toml
+    max_channel 10.0 chain_length 2000 max_slvt 0.25 limits signoff/mti_top.limits.toml
     sides {
       west {in_valid in_ready in_i in_q in_bin core_clk core_rst_n}
       east {out_valid out_ready out_i out_q out_power}
@@ -109,7 +110,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Follow a net through buffers to the next scan flop's SI, a tile pin or a port
+# Follow a net through buffers and hold delay cells to the next scan flop's SI, a tile pin or a port
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -123,7 +124,7 @@ proc scan_loads {net} {
       lappend loads [list flop $inst]
     } elseif {[[$inst getMaster] isBlock]} {
       lappend loads [list macro $inst]
-    } elseif {[string match BUF* $master]} {
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL"} {
         lappend loads {*}[scan_loads $next]
@@ -162,6 +163,8 @@ proc check_block {block database} {
   set macro_area 0.0
   set macros {}
   set cells {}
+  set logic_cells 0
+  set slvt_cells 0
   foreach inst [$chip_block getInsts] {
     set master [$inst getMaster]
     set area [expr {[micron [$master getWidth] $dbu] * [micron [$master getHeight] $dbu]}]
@@ -173,6 +176,12 @@ proc check_block {block database} {
     } else {
       set cell_area [expr {$cell_area + $area}]
       lappend cells $inst
+      if {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        incr logic_cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+          incr slvt_cells
+        }
+      }
     }
   }
   set core_area [expr {[micron [$core dx] $dbu] * [micron [$core dy] $dbu]}]
@@ -188,6 +197,13 @@ proc check_block {block database} {
     puts [format "check_floorplan: $block: note  utilization %.1f%% of the free core (no target at this level)" \
       [expr {100 * $utilization}]]
   }
+
+  # Threshold voltage share
+  # Counted over the logic cells, without taps, end caps and fill.
+  set slvt_share [expr {$slvt_cells / double(max($logic_cells, 1))}]
+  verdict $block "SLVT share" [expr {$logic_cells > 0 && $slvt_share <= [dict get $target max_slvt]}] \
+    [format "%d of %d cells SLVT, %.1f%%, limit %.0f%%" $slvt_cells $logic_cells [expr {100 * $slvt_share}] \
+    [expr {100 * [dict get $target max_slvt]}]]
 
   # Outline
   if {[dict exists $target max_aspect]} {

@@ -28,6 +28,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
 timing_summary "Final, extracted"
 report_design_area
 puts [format "Final: %d s" [expr {[clock seconds] - $start}]]
