@@ -6,14 +6,16 @@ posteriori residual and its power to the Doppler FFT. The block is made of ident
 once and placed `LANES` times, and a top level (`mti_top`) with the dispatch, the merge, the register file and one
 factor and one history SRAM per lane pair. It is implemented in ASAP7 at 1.0 GHz.
 
-![Placed top level](runs/img/top_placed_small.png)
+![Placed top level, run 011](runs/img/top_place_011.png)
 
 ## Status
 
 The design is not signed off. Both levels are routed to GDS and have been through a whole `signoff` run. The tile's
 run is `SIGNOFF OPEN`: its timing, function, equivalence, power and IR checks pass, and its misses (pin-access markers
 at its M6 pins and one unbuffered reset pin) stand in `signoff/pending`. The top is routed in a first, congested pass
-so that its sign-off run lists every miss. The RTL is frozen (`doc/plan.rst`, RTL freeze).
+so that its sign-off run lists every miss: its function, equivalence, crossing and constraint checks pass, and its
+routing, timing, slew, clock and IR misses stand in `signoff/pending` with their figures (run 011). The RTL is frozen
+(`doc/plan.rst`, RTL freeze).
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
@@ -27,18 +29,24 @@ so that its sign-off run lists every miss. The RTL is frozen (`doc/plan.rst`, RT
 | Tile aspect ratio within 1.3:1 | 1.03 (die 114.9 x 112.1 um) | run 010 |
 | Tile utilization 62% | 50.6% routed (not met) | run 010 |
 | Tile setup and hold at SS, TT and FF, 1.0 GHz, 5% OCV | setup +20.3 ps (SS), hold +5.7 ps (FF), both modes | tile sign-off (run 010) |
-| Micro-rotation loop meets 1.0 GHz in every instance, flat | +117.3 ps in the placed tile; inside the tile's sign-off setup (+20.3 ps); flat per instance: see below | runs 009 and 010 |
+| Micro-rotation loop meets 1.0 GHz in every instance, flat | setup +92.0 ps and hold +61.7 ps at SS, +501.5 ps and +25.8 ps at FF, in each of `u_lane_0` to `u_lane_11` | `runs/flat_timing` |
 | Tile static IR drop within 0.5% (its share of 3%) | 0.32% VDD, 0.22% VSS | tile sign-off (run 010) |
 | Tile clock slew at TT within 60 ps, port registers within 50 ps of the mean | 35.2 ps, 13.9 ps | tile sign-off (run 010) |
-| SLVT at most 25% of cells | tile 0.11% | run 010 |
+| SLVT at most 25% of cells | tile 0.1%, top 0.6% | runs 010 and 011 |
 | Channels between rows at most 10 um | 9.84 um | run 009 |
 | Top setup at SS within 5% of the period at placement | -27.8 ps | run 009 |
-| Top routed, DRC, LVS, IR drop within 2.5% | see run 011 | run 011 |
+| Top setup and hold, routed | setup -1,686.5 ps (SS), hold -65.2 ps (FF), first congested pass (not met) | run 011, `runs/flat_timing` |
+| Top routing | 269,273 global overflow, 373,526 detailed markers, 174 shorts (not met) | run 011 |
+| Top static IR drop within 2.5% (its share of 3%) | 4.92% VDD, 6.20% VSS (not met) | run 011 |
+| Clock arrival across the levels | level means within 26.5 ps at SS (tile registers 677.1, top registers 681.9, SRAM pins 655.4 ps) | `runs/flat_timing` |
 
 Open items:
 - The top overflows in global routing (269,273 after three congestion iterations): the register band's and the
-  merge's logic spread along the 10 um bands and the middle channel and spill over the tiles' edges (run 011). Wider
-  edge bands and blocked channels are being tried (run 012).
+  merge's logic spread along the 10 um bands and the middle channel and spill over the tiles' edges (run 011). Edge
+  bands of 20 um with plain channels cut the overflow by 42% in a trial (run 012), but the register clock tree then
+  doubled in depth; the next layout needs both, with a clock spine in the SRAM column.
+- The top's routed timing, slew, clock skew and IR drop follow from that pass and are not met (run 011).
+- The SRAM clock pins are on average 22 ps early, not the planned 60 to 80 ps.
 - The tile's pins on M6 leave 63 router markers and 3 shorts, because its signals stop at M5 (`signoff/pending`).
 - `core_rst_n` of the tile meets its synchronizer with no buffer; the ECO that adds it stopped in the router.
 - The tile fills 50.6% of its core against 62%.
