@@ -13,11 +13,17 @@ rebuilt from the repository.
 ==============================  ===================================================================
 View                            Path
 ==============================  ===================================================================
+Tile layout                     ``build/mti_lane/6_final.gds`` (``make lane-gds``)
 Tile abstract                   ``build/mti_lane/views/mti_lane.lef``
 Tile timing models              ``build/mti_lane/views/mti_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``
-Tile and top netlists           ``build/synth/<level>/1_synth.v``, final netlists from sign-off
+Top layout                      ``build/mti_top/6_final.gds`` (``make top-gds``)
+Top abstract and timing models  ``build/mti_top/views/mti_top.lef``, ``mti_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+Final netlists and parasitics   ``build/<level>/6_final.v``, ``build/<level>/6_final.spef``
 Constraints                     ``constraints/<level>_func.sdc``, ``constraints/<level>_shift.sdc``
 ==============================  ===================================================================
+
+The tile's abstract obstructs M1 to M5 over the whole tile and M6 only under its supply straps, so that the top routes
+across the tiles on M6 between the straps and on M7.
 
 The tile's timing models are written in one session per corner from an SDC without ``set_driving_cell``, because a
 session with several corners loaded gives the fast model the slow clock-to-output and hides hold misses at the top.
