@@ -62,3 +62,17 @@ whose net carries 68.7 fF with a 649 ps slew, and the sign-off run agrees.
    :width: 250
 
 The pictures show the placement and M6 and M7 of the routed top.
+
+Own checks on the final databases
+---------------------------------
+
+The scan shift simulation passed through the tile's four chains and all 51 of the top's chains on the final netlists,
+the four-state reset run passed on both RTLs and on the tile's final netlist, and the floorplan check passed every
+item but the top's module bands (16,320 cells of the top's own logic outside their bands, 6,019 of them the merge's).
+Flat timing is in ``runs/flat_timing``.
+
+::
+
+   scan_shift: PASS, every chain of mti_lane and mti_top shifts its pattern (185 s)
+   reset_x: PASS, no unknown control output after reset in mti_lane-rtl, mti_top-rtl, mti_lane-netlist (35 s)
+   check_floorplan: mti_top: FAIL  module bands: 16320 cells of dispatch, merge, register and pair access logic in their bands and gaps, outside: {west 2182} {east 6019} {south 418} ...

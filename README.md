@@ -38,6 +38,8 @@ routing, timing, slew, clock and IR misses stand in `signoff/pending` with their
 | Top setup and hold, routed | setup -1,686.5 ps (SS), hold -65.2 ps (FF), first congested pass (not met) | run 011, `runs/flat_timing` |
 | Top routing | 269,273 global overflow, 373,526 detailed markers, 174 shorts (not met) | run 011 |
 | Top static IR drop within 2.5% (its share of 3%) | 4.92% VDD, 6.20% VSS (not met) | run 011 |
+| Scan shift through every chain | 4 tile chains of 1,242 flops and 51 top chains pass on the final netlists | `scripts/scan_shift_sim.py` |
+| No control output unknown after reset (four-state) | passes on both RTLs and the tile's final netlist | `scripts/reset_x_sim.py` |
 | Clock arrival across the levels | level means within 26.5 ps at SS (tile registers 677.1, top registers 681.9, SRAM pins 655.4 ps) | `runs/flat_timing` |
 
 Open items:
