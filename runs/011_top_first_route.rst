@@ -76,3 +76,18 @@ Flat timing is in ``runs/flat_timing``.
    scan_shift: PASS, every chain of mti_lane and mti_top shifts its pattern (185 s)
    reset_x: PASS, no unknown control output after reset in mti_lane-rtl, mti_top-rtl, mti_lane-netlist (35 s)
    check_floorplan: mti_top: FAIL  module bands: 16320 cells of dispatch, merge, register and pair access logic in their bands and gaps, outside: {west 2182} {east 6019} {south 418} ...
+
+Sign-off run
+------------
+
+The whole ``signoff`` run of this database took 69 minutes, most of it in the DRC deck over 495 windows::
+
+   SIGNOFF FAIL mti_top (not signed off): 19 passed; failed: structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical; open: levels
+
+It passes the bench, gate-level, coverage, mutant (27 of 30 and 20 of 20), equivalence, constraint, SDC, exception,
+macro, grid, placement and power checks (200.2 mW on the workload, 578,863 cells over both levels). Structure and
+crossings failed on configuration entries that were missing (the unread write-data bits 31 to 2, and the tiles' reset
+and scan pins as static crossings); with those entries a rerun of the two checks passes. Levels stays open on the
+tile's OPEN run. Routing (123,353 markers, 174 shorts), LVS, DRC (47,468 markers beyond the stock classes), slack,
+clocks, electrical and IR (4.92% VDD, 6.20% VSS) follow from the congested, unrepaired routing and stand in
+``signoff/pending``.

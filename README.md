@@ -14,7 +14,7 @@ The design is not signed off. Both levels are routed to GDS and have been throug
 run is `SIGNOFF OPEN`: its timing, function, equivalence, power and IR checks pass, and its misses (pin-access markers
 at its M6 pins and one unbuffered reset pin) stand in `signoff/pending`. The top is routed in a first, congested pass
 so that its sign-off run lists every miss: its function, equivalence, crossing and constraint checks pass, and its
-routing, timing, slew, clock and IR misses stand in `signoff/pending` with their figures (run 011). The RTL is frozen
+routing, timing, slew, clock, DRC, LVS and IR misses stand in `signoff/pending` with their figures (run 011, `SIGNOFF FAIL`, 19 checks passed). The RTL is frozen
 (`doc/plan.rst`, RTL freeze).
 
 | Target (specification) | Measured | Source |
