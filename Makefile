@@ -45,7 +45,7 @@ define run_stage
 	@mkdir -p build/$(1)/logs
 	@echo "Running $(2) for $(1), log build/$(1)/logs/$(3).log"
 	@BLOCK=$(1) $(4) $(OPENROAD) -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1; status=$$?; \
-		grep -E '^(Cell area|Scan|Not scanned|SDC|check_setup|Supplies|Placed|Micro|Global|Detailed|Floorplan|Removing|Views|Top|Check|Macros|Repair buffers|Clock|Final|Design area|\[ERROR|Error)' \
+		grep -E '^(Cell area|Scan|Port buffers|Not scanned|SDC|check_setup|Supplies|Placed|Micro|Global|Detailed|Floorplan|Removing|Views|Top|Check|Macros|Repair buffers|Clock|Final|Design area|\[ERROR|Error)' \
 		build/$(1)/logs/$(3).log; exit $$status
 endef
 

@@ -12,8 +12,27 @@ if {$step eq "global"} {
   set_dont_use $dont_use_cells
   set_routing_layers -signal $signal_layers -clock $clock_layers
 
-  # Place globally, driven by timing
+  # Empty the groups for global placement
+  # Global placement leaves every cell of a group without a region where it stands, as a fixed cell, so the groups
+  # are emptied first and filled again after it. Before this, the top's logic was never placed globally (run 013).
+  set chip_block [ord::get_db_block]
+  set group_members [dict create]
+  foreach group [$chip_block getGroups] {
+    set members [$group getInsts]
+    dict set group_members [$group getName] $members
+    foreach inst $members {
+      $group removeInst $inst
+    }
+  }
+
+  # Place globally
   global_placement {*}$global_placement_options -density $place_density
+  dict for {name members} $group_members {
+    set group [$chip_block findGroup $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
   source flow/lib/scan_stitch.tcl
   check_timing_setup
   estimate_parasitics -placement
@@ -81,6 +100,29 @@ detailed_placement {*}$detailed_placement_options
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 estimate_parasitics -placement
+
+# Buffer the data inputs
+# Every input but the clock gets a buffer of its own in front of its loads, as the port buffer check asks. Hold
+# repair gave most inputs one, but not the reset, which meets the two flops of the reset synchronizer (run 010), or
+# the read data bits that meet a gate (run 013).
+if {[info exists port_buffer_cell]} {
+  set buffered 0
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $unbuffered_ports} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {![llength $loads]} {
+      continue
+    }
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_full_name [get_nets -of_objects $port]] -load_pins $loads \
+      -buffer_name input_buffer -net_name input_buffered
+    incr buffered
+  }
+  puts "Port buffers: $buffered inputs buffered"
+  estimate_parasitics -placement
+}
 
 # Move repair buffers off the macros
 # repair_design puts buffers along the wires, over the tiles too. Each one is moved to the nearest edge of the

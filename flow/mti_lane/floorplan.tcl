@@ -63,10 +63,11 @@ puts [format "Floorplan: SRAM origin %.3f um above the tile's, %d steps of %.3f 
 
 # Face the memory pins to the SRAMs
 # Each factor pin takes the M4 track of its SRAM pin, so a tile placed beside the factor SRAM meets it with straight
-# wires. History pins take the nearest free M6 track to their SRAM pin, the layer on which they cross the SRAMs to a
-# mirrored tile.
+# wires. History pins take the nearest free M4 track to their SRAM pin, next to a factor pin. Every pin stays on M4,
+# the tile's own signal layer, because pins on M6 could be reached only through V5 stubs, which left shorts and
+# minimum-area markers between neighbouring pins (run 010).
 set pin_slots [dict create]
-reserve_pin_slot east M6 [expr {$die_height / 2}] core_clk 2
+reserve_pin_slot east M4 [expr {$die_height / 2}] core_clk 2
 
 set factor_pins {
   rd_out  fac_rdata
@@ -84,13 +85,13 @@ set history_pins {
   ce_in   his_req
   clk     his_gnt
 }
-foreach {ram layer pin_map} [list $factor_ram M4 $factor_pins $history_ram M6 $history_pins] {
+foreach {ram layer pin_map} [list $factor_ram M4 $factor_pins $history_ram M4 $history_pins] {
   set master [$db findMaster $ram]
   foreach {ram_pin tile_bus} $pin_map {
     foreach port [bus_ports $tile_bus] {
       set index [port_index $port]
       set ram_name [expr {$index eq "" ? $ram_pin : "$ram_pin\[$index\]"}]
-      reserve_pin_slot east $layer [expr {$sram_offset + [master_pin_y $master $ram_name]}] $port 1
+      reserve_pin_slot east $layer [expr {$sram_offset + [master_pin_y $master $ram_name]}] $port 0
     }
   }
 }
@@ -107,7 +108,7 @@ set y [expr {$die_height - 1.0}]
 set layer_index 0
 foreach bus $west_order {
   foreach port [bus_ports $bus] {
-    set layer [lindex $pin_layers [expr {$layer_index % 2}]]
+    set layer [lindex $pin_layers [expr {$layer_index % [llength $pin_layers]}]]
     reserve_pin_slot west $layer $y $port 1
     incr layer_index
     set y [expr {$y - 0.192}]

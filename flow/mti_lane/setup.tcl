@@ -1,19 +1,21 @@
 # Lane tile settings
 
 # Outline
-# The core is 415 rows (112.050 um) tall, so that the width from the area rule below gives an aspect ratio near 1.0.
-# The die (112.080 um) keeps 15 nm above and below the core, which holds the 18 nm rails on the outer row edges
-# inside it.
+# The core keeps the 415 rows (112.050 um) around which the top's rows and the SRAM-facing pins are built. The area
+# rule below then gives a width of 90.396 um, an aspect ratio of 1.24. Scan, the clock tree and repair grew the
+# routed tile of run 010 to 1.10 times its synthesized area, so a growth of 1.08 places it at about 60% and routes it
+# at the specification's 62% or a little above. The die (112.080 um) keeps 15 nm above and below the core, which holds
+# the 18 nm rails on the outer row edges inside it.
 set core_rows 415
 set core_margin_y 0.015
 set core_margin_x 0.540
-set area_growth 1.36
+set area_growth 1.08
 set target_utilization 0.62
 set max_aspect_ratio 1.3
 
 # Synthesized cell area that sizes the core
-# Empty until the outline is frozen, so the current netlist sizes it.
-set frozen_cell_area {}
+# The outline is frozen on the netlist of run 010, so later netlists leave it as it is.
+set frozen_cell_area 5814.5
 
 # Layers
 # Signals stay below M6, which carries only the supply straps and the edge pins. The abstract leaves M6 open between
@@ -21,7 +23,7 @@ set frozen_cell_area {}
 set signal_layers M2-M5
 set clock_layers M4-M5
 set top_signal_layer M5
-set pin_layers {M4 M6}
+set pin_layers {M4}
 set open_layers {M6}
 
 # SRAMs that the memory pins face
@@ -52,7 +54,9 @@ set scan_domain_order {core_clk}
 set sync_first_stage_pattern {*.meta\$*}
 
 # Placement
-set place_density 0.65
+set place_density 0.70
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set unbuffered_ports {core_clk}
 set global_placement_options {-timing_driven -routability_driven}
 
 # Micro-rotation loop
