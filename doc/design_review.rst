@@ -64,8 +64,8 @@ First review
    * - B1
      - A tile outline sized at 62% of the synthesized area would end at 75 to 86% after scan and repair.
      - high
-     - The core is sized so that the final placed area is 62%.
-     - the utilization check on the placed tile (``runs/``)
+     - The core is sized so that the final routed area is 62%, from the growth that a routed tile showed.
+     - the utilization check on the placed tile, and the routed utilization in runs 010 and 014
    * - B2
      - One source point per bump reads 2.3 to 2.6% of drop at the top against a 2.0% share.
      - medium
@@ -127,8 +127,9 @@ Second review
    * - R6
      - The tile core was sized for the lowest area growth (1.2), so the final utilization can reach 70%.
      - medium
-     - The core is sized for 1.36 times the synthesized area until a routed tile gives the real figure.
-     - the utilization check on the placed tile (``runs/``)
+     - The core was sized for 1.36 times the synthesized area until a routed tile gave the real growth (1.10, run
+       010), and is now sized for 1.08 times it over 0.62.
+     - the utilization check on the placed tile, and the routed utilization in runs 010 and 014
 
 Found during model work
 -----------------------

@@ -22,8 +22,8 @@ Final netlists and parasitics   ``build/<level>/6_final.v``, ``build/<level>/6_f
 Constraints                     ``constraints/<level>_func.sdc``, ``constraints/<level>_shift.sdc``
 ==============================  ===================================================================
 
-The tile's abstract obstructs M1 to M5 over the whole tile and M6 only under its supply straps, so that the top routes
-across the tiles on M6 between the straps and on M7.
+The tile's signal pins are on M4 at its edges. Its abstract obstructs M1 to M5 over the whole tile and M6 only under
+its supply straps, so that the top routes across the tiles on M6 between the straps and on M7.
 
 The tile's timing models are written in one session per corner from an SDC without ``set_driving_cell``, because a
 session with several corners loaded gives the fast model the slow clock-to-output and hides hold misses at the top.

@@ -112,12 +112,16 @@ if {[info exists port_buffer_cell]} {
     if {$name in $unbuffered_ports} {
       continue
     }
-    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
     if {![llength $loads]} {
       continue
     }
-    insert_buffer -buffer_cell $port_buffer_cell -net [get_full_name [get_nets -of_objects $port]] -load_pins $loads \
-      -buffer_name input_buffer -net_name input_buffered
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -load_pins $loads -buffer_name input_buffer \
+      -net_name input_buffered
     incr buffered
   }
   puts "Port buffers: $buffered inputs buffered"
