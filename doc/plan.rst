@@ -343,12 +343,21 @@ the 18 CORDIC clock gates, each of which drives its own unit's subtree. Its wire
 is about a third of the kit's default clock wire. Hold is repaired at FF with a 10 ps margin, because flat timing reads
 hold inside a tile a few ps worse than the tile alone.
 
-At the top the tree starts at ``core_clk`` in the middle of the west edge. Each tile clock pin counts with the tile's
-insertion delay from its Liberty view, so the tile's registers, the SRAM clock pins and the top's registers are balanced
-together. The SRAM clock pins are taken off the net before the tree is built and then hung on the tree buffer nearby
-whose arrival is nearest to 70 ps before the mean arrival at their pair access's registers, so that their inputs, which
-need 50 ps of hold, meet it without delay cells. The planned trunk to a spine in the SRAM column is built by the tree
-builder's own topology from the west pin, not by hand.
+At the top, ``core_clk`` enters in the middle of the west edge. A trunk buffer in the west band drives the spine's centre
+in the west gap of the SRAM column, where the clock splits into a tile spine and a register spine. Each spine has one
+buffer in the lower and one in the upper half of the die and one buffer a row, all in the west gap. A tile row buffer
+drives the clock pins of the row's two tiles, which face the SRAM column. The top's registers are grouped by place into
+29 clusters of about 100 (k-means), and each cluster's leaf buffer, at its centre, is driven by the register row
+buffer nearest to it. The tree builder builds only the trees below the leaf buffers, so that the spine stays as drawn.
+
+The branches are then balanced by measurement at SS, with delay buffers (BUFx4) in front of the earlier ones: the tile
+rows against the latest row, each leaf tree against the latest leaf and the tiles, and the tile spine against the
+registers. Each tile clock pin counts with the tile's insertion delay from its Liberty view, so the tile's registers,
+the SRAM clock pins and the top's registers are balanced together. The SRAM clock pins are taken off the net before the
+tree is built and then hung on the tap nearby whose arrival is nearest to 70 ps before the mean arrival at their pair
+access's registers, with delay buffers added while they are early, so that their inputs, which need 50 ps of hold,
+meet it without delay cells. Hold is repaired at FF with 70 ps of margin at the tree, on placement estimates, because
+the top's long nets come out faster on the global routes, and with 10 ps there.
 
 Size
 ----
@@ -374,7 +383,15 @@ The top is six rows, one per lane pair ``p``, from south to north::
 The dispatch runs in the west band and the merge in the east band, so samples flow west to east. The register file sits
 in a band along the south edge with the register port. Tile ``2p+1`` is mirrored, so both tiles face the SRAMs with their
 memory buses and the bands with their sample and result pins. The pair access logic sits in the gaps beside the SRAM
-pins. The far tile's buses cross the two SRAMs on M6. Rows are separated by plain channels of at most 10 um.
+pins. The far tile's buses cross the two SRAMs on M6. Rows are separated by plain channels of 9.84 um, which carry
+wires only: their rows are cut back to the bands, so that no cell stands between two rows of tiles. The west and east
+bands are 20.088 um wide and the register band 19.968 um tall, so that the logic of each band has room beside its
+tiles. The die is 293.2 x 751.5 um.
+
+The modules' cells are grouped by module for the floorplan check, but placed without fences, by wirelength alone. Fenced
+into their bands, global placement diverges (GPL-0305). Unfenced, the merge's order queue and selection gather where
+the twelve lanes' results meet, over the SRAM column next to the middle channel, and the east band holds each east
+lane's result registers (run 015).
 
 The nets that cross a row (the east tile's samples from the west band, the west tile's results to the east band, and
 the control, status and scan nets) do not fit in a 9.84 um channel, as a trial global route showed. The tile therefore
@@ -382,15 +399,15 @@ routes its signals on M1 to M5 only, and M6 carries only its supply straps and i
 just under the straps, which leaves about nine in ten M6 tracks over every tile to the top's horizontal wiring, and M7
 to its vertical wiring.
 
-The tile is sized so that the final placed cell area, with scan flops, the clock tree and repair buffers, is 62% of
-its core. Scan flops add about 12% to the synthesized area, and the tree and repair another 8 to 24%. The core is
-therefore sized for the top of that range, 1.36 times the synthesized area, until a routed tile gives the real figure.
-With 5,815 um2 synthesized that is 12,755 um2. At the tile's size it can no longer be as tall as an SRAM (84 um) within
-the 1.3:1 aspect ratio, so its core is 415 rows (112.05 um) tall and 113.8 um wide, an aspect ratio of 1.02, and the die
-is 114.9 x 112.1 um. Each SRAM stands centred in its row, 14.016 um above the tile's lower edge (73 steps of the
-0.192 um grid that the M4 and M6 pin tracks share). Each factor pin of the tile takes the M4 track of its SRAM pin, and
-each history pin the nearest free M6 track, so the near tile meets its SRAM with straight wires. The row pitch of the top
-is 121.92 um, which leaves channels of 9.84 um. The outlines are fixed at RTL freeze (below).
+The tile is sized so that the final routed cell area, with scan flops, the clock tree and repair buffers, is 62% of
+its core. Scan, the tree and repair grew the routed tile of run 010 to 1.10 times its synthesized area, so the core is
+sized for 1.08 times the synthesized area over 0.62. With 5,815 um2 synthesized that is 10,129 um2. The tile keeps the
+415 rows (112.05 um) of its first outline, around which the top's rows and SRAM offsets are built, so its core is
+90.4 um wide, an aspect ratio of 1.24, and the die is 91.5 x 112.1 um. Each SRAM stands centred in its row, 14.016 um
+above the tile's lower edge (73 steps of the 0.192 um grid on which the M4 pin tracks lie). Every tile pin is on M4,
+the tile's own signal layer. Each factor pin takes the M4 track of its SRAM pin, so the near tile meets its SRAM with
+straight wires, and each history pin takes the nearest free M4 track to its SRAM pin. The row pitch of the top is
+121.92 um, which leaves channels of 9.84 um. The outlines are fixed at RTL freeze (below).
 
 RTL freeze
 ----------
@@ -401,13 +418,13 @@ ECO. The outlines are fixed with it:
 ==========  ======================================  ======================================  ==================
 Level       Core (w x h)                            Die (w x h)                             Utilization
 ==========  ======================================  ======================================  ==================
-mti_lane    113.832 x 112.050 um (12,754.9 um2)     114.912 x 112.080 um (12,879.3 um2)     50.6% routed
-mti_top     318.924 x 740.424 um                    320.004 x 741.504 um (237,286 um2)      12 tiles, 12 SRAMs
+mti_lane    90.396 x 112.050 um (10,128.9 um2)      91.476 x 112.080 um (10,252.6 um2)      62.7% routed
+mti_top     292.140 x 750.408 um                    293.220 x 751.488 um (220,354 um2)      12 tiles, 12 SRAMs
 ==========  ======================================  ======================================  ==================
 
-The routed tile fills 50.6% of its core against the specification's 62%, because the core was sized for 1.36 times
-the synthesized area and repair and the tree added only 11%. A core of about 10,400 um2 would meet the target. It is
-listed as open, and not changed in this pass, because the top's rows, SRAM offsets and pins follow the tile's outline.
+The tile's outline was narrowed after the freeze was first declared, because the routed tile of run 010 filled only
+50.6% of its core against the specification's 62%. The netlist and the rows stayed as they were, and the top's
+outline followed from the tile's width.
 
 Power
 -----

@@ -14,7 +14,7 @@ if {$step eq "global"} {
 
   # Empty the groups for global placement
   # Global placement leaves every cell of a group without a region where it stands, as a fixed cell, so the groups
-  # are emptied first and filled again after it. Before this, the top's logic was never placed globally (run 013).
+  # are emptied first and filled again after it. Before this, the top's logic was never placed globally (run 015).
   set chip_block [ord::get_db_block]
   set group_members [dict create]
   foreach group [$chip_block getGroups] {

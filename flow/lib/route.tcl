@@ -28,6 +28,12 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   corner_summary "Global route"
 
+  # Balance the clock again on the routed estimates, where the block asks for it
+  if {[info exists rebalance_clock] && $rebalance_clock} {
+    rebalance_clock_tree
+    corner_summary "Clock balanced"
+  }
+
   # Repair on the routed estimates, where the block asks for it
   if {[info exists global_route_repair] && !$global_route_repair} {
     write_db $build_dir/5_1_grt.odb

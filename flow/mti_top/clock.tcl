@@ -1,7 +1,10 @@
 # Top clock tree settings
 
 # Hold margin at FF
-set hold_margin 10
+# The tree's repair, on placement estimates, holds 60 ps more than the routed repair: on the global routes the top's
+# long nets came out faster, and 1,806 endpoints missed hold at FF after a tree repaired with 10 ps (run 015), which
+# the routed repair, rerouting each change, could not mend in an hour.
+set hold_margin [expr {[info exists ::env(ROUTE_STEP)] ? 10 : 70}]
 set repair_timing_options {-max_passes 200}
 
 # SRAM clock offset
@@ -10,7 +13,6 @@ set repair_timing_options {-max_passes 200}
 set sram_clock_lead 70
 set sram_masters {fakeram7_256x256 fakeram_256x128}
 set tile_clock_pin core_clk
-set tile_balance_buffer BUFx4_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 
 # Give the latest rising clock arrival at a pin in ps
@@ -40,43 +42,347 @@ proc tile_insertion_delay {} {
   return $delay
 }
 
-# Build the tree
-# The SRAM clock pins come off the core clock net before the tree is built, because the tree builder would put them
-# on one macro tree with the tiles. The tiles' clock pins count with the tile's insertion delay from its Liberty view,
-# but the builder balances the tiles' tree against the registers' tree coarsely: on a trial the tiles' registers came
-# 90 to 140 ps after the top's, and hold repair took 9,800 buffers. The two trees are therefore balanced by hand, with
-# delay buffers at the root of the earlier one, and the SRAM pins are then hung on the registers' tree.
+# Clock distribution
+# core_clk enters at the middle of the west edge. A trunk buffer in the west band drives the spine's centre in the
+# west gap of the SRAM column, where the clock splits into a tile spine and a register spine. Each spine has one
+# buffer in the lower and one in the upper half of the die and one buffer a row. A tile row buffer drives the clock
+# pins of the row's two tiles, which face the SRAM column. The top's registers are grouped by place into clusters of
+# about leaf_size, and each cluster gets a leaf buffer at its centre, driven by the register row buffer nearest to
+# it. The tree builder then builds only the trees below the leaf buffers, so that it cannot buffer the spine again,
+# and each leaf tree is small enough to match the others.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set spine_buffer BUFx16f_ASAP7_75t_L
+set row_buffer BUFx12f_ASAP7_75t_L
+set leaf_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set leaf_size 100
+
+# Place a clock buffer with a net of its own on its output
+proc clock_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  return $inst
+}
+
+# Connect a buffer's input to another buffer's output
+proc clock_drive {driver inst} {
+  [$inst findITerm A] connect [[$driver findITerm Y] getNet]
+}
+
+# Give an instance's centre in um
+proc inst_centre {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Give an instance's box in um
+proc inst_box {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+
 proc build_clock_tree {} {
-  global sram_masters tile_master
+  global sram_masters tile_master tile_clock_pin trunk_buffer spine_buffer row_buffer leaf_buffer leaf_size
+  global clock_spine clock_leaves
   set chip_block [ord::get_db_block]
+  set dbu [$chip_block getDbUnitsPerMicron]
   set_wire_rc -clock -layer M5
 
   # Take the SRAM clock pins off the core clock net
   set srams {}
-  set tiles {}
   foreach inst [$chip_block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in $sram_masters} {
+    if {[[$inst getMaster] getName] in $sram_masters} {
       [$inst findITerm clk] disconnect
       lappend srams $inst
-    } elseif {$master eq $tile_master} {
-      lappend tiles $inst
     }
   }
   puts "Clock tree: [llength $srams] SRAM clock pins taken off the tree"
 
-  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  # Find the rows from the tiles
+  set rows {}
+  for {set pair 0} {[$chip_block findInst u_lane_[expr {2 * $pair}]] ne "NULL"} {incr pair} {
+    set west_tile [$chip_block findInst u_lane_[expr {2 * $pair}]]
+    set east_tile [$chip_block findInst u_lane_[expr {2 * $pair + 1}]]
+    set factor [$chip_block findInst u_factor_ram_$pair.u_sram]
+    set history [$chip_block findInst u_history_ram_$pair.u_sram]
+    if {$east_tile eq "NULL" || $factor eq "NULL" || $history eq "NULL"} {
+      error "row $pair lacks a tile or an SRAM"
+    }
+    lappend rows [list $west_tile $factor $history $east_tile]
+  }
+  set core [$chip_block getCoreArea]
+  set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}]
+  lassign [inst_box [lindex $rows 0 0]] west_tile_x0 rows_bottom west_tile_x1
+  lassign [inst_box [lindex $rows 0 1]] factor_x0
+  lassign [inst_box [lindex $rows 0 2]] - - history_x1
+  lassign [inst_box [lindex $rows 0 3]] east_tile_x0 - east_tile_x1
+  set west_band_x [expr {([lindex $core_box 0] + $west_tile_x0) / 2}]
+  set east_band_x [expr {($east_tile_x1 + [lindex $core_box 2]) / 2}]
+  set west_gap_x [expr {($west_tile_x1 + $factor_x0) / 2}]
+  set east_gap_x [expr {($history_x1 + $east_tile_x0) / 2}]
+  set centres [lmap row $rows {lindex [inst_centre [lindex $row 0]] 1}]
+  set last_row [expr {[llength $rows] - 1}]
+  set lower_row [expr {$last_row / 4}]
+  set upper_row [expr {$last_row - $lower_row}]
+  set middle_row [expr {$last_row / 2}]
+
+  # Place the trunk at the west pin
+  set clock_net [$chip_block findNet core_clk]
+  set pin_box [lindex [[lindex [[$chip_block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set loads {}
+  foreach iterm [$clock_net getITerms] {
+    lappend loads $iterm
+  }
+  set trunk [clock_buffer clock_trunk $trunk_buffer $west_band_x $pin_y]
+  [$trunk findITerm A] connect $clock_net
+
+  # Split the spine at its centre
+  set centre [clock_buffer clock_spine_centre $spine_buffer $west_gap_x [expr {[lindex $centres $middle_row] + 40.0}]]
+  clock_drive $trunk $centre
+  set tile_root [clock_buffer clock_tile_root $spine_buffer $west_gap_x [expr {[lindex $centres $middle_row] + 36.0}]]
+  set register_root [clock_buffer clock_register_root $spine_buffer $west_gap_x \
+    [expr {[lindex $centres $middle_row] + 44.0}]]
+  clock_drive $centre $tile_root
+  clock_drive $centre $register_root
+  set clock_spine [dict create tile_root $tile_root register_root $register_root]
+
+  # Build both spines' halves and rows
+  foreach {half row} [list lower $lower_row upper $upper_row] {
+    set y [lindex $centres $row]
+    set tile_half [clock_buffer clock_tile_$half $spine_buffer $west_gap_x [expr {$y + 4.0}]]
+    set register_half [clock_buffer clock_register_$half $spine_buffer $west_gap_x [expr {$y - 4.0}]]
+    clock_drive $tile_root $tile_half
+    clock_drive $register_root $register_half
+    dict set clock_spine tile_$half $tile_half
+    dict set clock_spine register_$half $register_half
+  }
+  set tile_pins 0
+  for {set pair 0} {$pair <= $last_row} {incr pair} {
+    set half [expr {$pair <= $middle_row ? "lower" : "upper"}]
+    set y [lindex $centres $pair]
+    set tile_row [clock_buffer clock_tile_row_$pair $row_buffer $west_gap_x [expr {$y + 12.0}]]
+    set register_row [clock_buffer clock_register_row_$pair $row_buffer $west_gap_x [expr {$y - 12.0}]]
+    clock_drive [dict get $clock_spine tile_$half] $tile_row
+    clock_drive [dict get $clock_spine register_$half] $register_row
+    dict set clock_spine tile_row_$pair $tile_row
+    dict set clock_spine register_row_$pair $register_row
+    foreach tile [list [lindex $rows $pair 0] [lindex $rows $pair 3]] {
+      set pin [$tile findITerm $tile_clock_pin]
+      $pin disconnect
+      $pin connect [[$tile_row findITerm Y] getNet]
+      incr tile_pins
+    }
+  }
+
+  # Cluster the registers by place
+  # Plain k-means from seeds spread evenly over the registers in order of height; a dozen passes settle it.
+  set points {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    lappend points [list $iterm $x $y]
+  }
+  set points [lsort -real -index 2 $points]
+  set count [expr {max(1, round([llength $points] / double($leaf_size)))}]
+  set seeds {}
+  for {set cluster 0} {$cluster < $count} {incr cluster} {
+    set point [lindex $points [expr {int(($cluster + 0.5) * [llength $points] / $count)}]]
+    lappend seeds [lrange $point 1 2]
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set members [lrepeat [llength $seeds] {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_distance 1e12
+      set index 0
+      foreach seed $seeds {
+        set distance [expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
+    }
+    set seeds {}
+    set kept {}
+    foreach group $members {
+      if {![llength $group]} {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      lappend seeds [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      lappend kept $group
+    }
+    set members $kept
+  }
+
+  # Give each cluster a leaf buffer on the nearest register row
+  set clock_leaves {}
+  set index 0
+  foreach seed $seeds group $members {
+    lassign $seed x y
+    set nearest 0
+    for {set pair 1} {$pair <= $last_row} {incr pair} {
+      if {abs($y - [lindex $centres $pair]) < abs($y - [lindex $centres $nearest])} {
+        set nearest $pair
+      }
+    }
+    set leaf [clock_buffer clock_leaf_$index $leaf_buffer $x $y]
+    clock_drive [dict get $clock_spine register_row_$nearest] $leaf
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lappend clock_leaves $leaf
+    incr index
+  }
+  if {[llength [$clock_net getITerms]] != 1} {
+    error "core_clk still drives [expr {[llength [$clock_net getITerms]] - 1}] pins besides the trunk"
+  }
+  puts "Clock tree: trunk and spines built, $tile_pins tile clock pins on the tile rows, [llength $points]\
+    registers on [llength $clock_leaves] leaf buffers"
+
+  # Build the leaf trees and the register clock's tree
+  set leaf_nets [lmap leaf $clock_leaves {[[$leaf findITerm Y] getNet] getName}]
+  clock_tree_synthesis -clk_nets [concat $leaf_nets cfg_clk] -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50
   repair_clock_nets
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
-  estimate_parasitics -placement
-  balance_tile_tree $tiles
+  legalize_clock_buffers
+  balance_clock_tree $rows
   hang_sram_clocks $srams
 }
 
-# Give the mean arrival at the tiles' registers, from their clock pins and the tile's insertion delay
+# Legalize the new clock buffers and time them where they stand
+# The balance is measured on legal places, since the delay buffers that stand on one spot move apart in
+# legalization, which made some branches 100 ps later than measured on a trial. On the global routes the changed nets
+# are routed again before they are timed.
+set clock_estimate -placement
+proc legalize_clock_buffers {} {
+  global detailed_placement_options clock_estimate
+  detailed_placement {*}$detailed_placement_options
+  if {$clock_estimate eq "-global_routing"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Balance the spine again on the global routes
+# Balanced on placement estimates, the leaf trees spread over 86 ps once their wires were routed globally, and hold
+# repair then had over 1,200 endpoints to mend (run 015).
+proc rebalance_clock_tree {} {
+  global clock_spine clock_leaves clock_estimate
+  set block [ord::get_db_block]
+  set rows {}
+  set clock_spine [dict create tile_root [$block findInst clock_tile_root]]
+  for {set pair 0} {[$block findInst u_lane_[expr {2 * $pair}]] ne "NULL"} {incr pair} {
+    lappend rows [list [$block findInst u_lane_[expr {2 * $pair}]] {} {} [$block findInst u_lane_[expr {2 * $pair + 1}]]]
+    dict set clock_spine tile_row_$pair [$block findInst clock_tile_row_$pair]
+  }
+  set clock_leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_leaf_\d+$} [$inst getName]]} {
+      lappend clock_leaves $inst
+    }
+  }
+  puts "Clock tree: balancing [llength $rows] tile rows and [llength $clock_leaves] leaf trees on the global routes"
+  set clock_estimate -global_routing
+  global_route -start_incremental
+
+  # Legalize once before the first insertion
+  # insert_buffer legalizes each new buffer, and it stopped on a division by zero (signal 8 in pointOffMacro) in a
+  # session whose detailed placer had not run yet.
+  detailed_placement {*}$::detailed_placement_options
+  balance_clock_tree $rows
+  retime_sram_clocks
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set clock_estimate -placement
+}
+
+# Delay the SRAM clocks that are early against their target again
+# The SRAM clocks keep the taps that they were hung on at the tree, and fall early by as much as the registers were
+# delayed in the balance.
+proc retime_sram_clocks {} {
+  global sram_masters sram_clock_lead
+  set block [ord::get_db_block]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+      lappend srams $inst
+    }
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set targets [dict create]
+    set delayed 0
+    set errors {}
+    foreach sram $srams {
+      regexp {^u_(factor|history)_ram_(\d+)\.} [$sram getName] -> kind pair
+      if {![dict exists $targets $pair]} {
+        dict set targets $pair [expr {[mean_register_arrival u_pair_access_$pair.*] - $sram_clock_lead}]
+      }
+      set error [expr {[clock_arrival [$sram getName]/clk] - [dict get $targets $pair]}]
+      lappend errors $error
+      if {$error < -15.0} {
+        delay_clock_input [$block findInst sram_clock_[string map {. _} [$sram getName]]]
+        incr delayed
+      }
+    }
+    puts [format "Clock tree: SRAM clocks from %.1f to %.1f ps about their targets, %d delay buffers added" \
+      [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $delayed]
+    if {!$delayed} {
+      break
+    }
+    legalize_clock_buffers
+  }
+}
+
+# Put a delay buffer in front of a clock buffer's input
+# The delay buffer stands beside the buffer that it delays, so that the long wire keeps its strong driver.
+proc delay_clock_input {inst} {
+  global delay_buffer clock_delays
+  if {![info exists clock_delays]} {
+    set clock_delays 0
+  }
+  set input [get_pins [$inst getName]/A]
+  lassign [inst_centre $inst] x y
+  insert_buffer -buffer_cell $delay_buffer -net [get_full_name [get_nets -of_objects $input]] \
+    -load_pins [list [get_full_name $input]] -location [list $x [expr {$y + 0.54}]] \
+    -buffer_name clock_delay_$clock_delays -net_name clock_delay_net_$clock_delays
+  incr clock_delays
+}
+
+# Give the mean clock arrival at the tiles' registers in a list of tiles
 proc mean_tile_arrival {tiles} {
   global tile_clock_pin
   set insertion [tile_insertion_delay]
@@ -87,30 +393,105 @@ proc mean_tile_arrival {tiles} {
   return [expr {$total / [llength $tiles]}]
 }
 
-# Balance the tiles' tree against the registers' tree
-# Delay buffers go one at a time in front of the root buffer of the earlier tree, until the two means lie within
-# 12 ps or ten buffers are in.
-proc balance_tile_tree {tiles} {
-  global tile_balance_buffer
-  set step 0
-  for {set added 0} {$added < 10} {incr added} {
-    set tile_mean [mean_tile_arrival $tiles]
-    set register_mean [mean_register_arrival *]
-    set difference [expr {$tile_mean - $register_mean}]
-    puts [format "Clock tree: tiles' registers at %.1f ps, top's registers at %.1f ps" $tile_mean $register_mean]
-    if {abs($difference) < 12.0} {
+# Balance the spine by measurement
+# Delay buffers go in front of the earlier branches: first in front of the tile rows that are early against the
+# latest row, then in front of the leaf buffers that are early against the latest leaf or the tiles, and last in front
+# of the tile spine if the tiles are then early. A branch takes a buffer only while it is early by more than 0.6 of
+# the largest delay that one buffer was last measured to add, so that few branches overshoot the latest one.
+proc balance_clock_tree {rows} {
+  global clock_spine clock_leaves clock_delays
+  set clock_delays 0
+  set tiles [concat {*}[lmap row $rows {list [lindex $row 0] [lindex $row 3]}]]
+
+  # Align the tile rows
+  set step 25.0
+  set arrivals [lmap row $rows {mean_tile_arrival [list [lindex $row 0] [lindex $row 3]]}]
+  for {set round 0} {$round < 8} {incr round} {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set delayed {}
+    for {set pair 0} {$pair < [llength $rows]} {incr pair} {
+      if {[lindex $arrivals $pair] < $latest - 0.6 * $step} {
+        delay_clock_input [dict get $clock_spine tile_row_$pair]
+        lappend delayed $pair
+      }
+    }
+    puts [format "Clock tree: tile rows from %.1f to %.1f ps, %d delay buffers added" \
+      [tcl::mathfunc::min {*}$arrivals] $latest [llength $delayed]]
+    if {![llength $delayed]} {
       break
     }
-    set root [expr {$difference > 0 ? "clkbuf_regs_0_core_clk" : "clkbuf_0_core_clk"}]
-    if {[get_cells -quiet $root] eq ""} {
-      error "no root buffer $root in the core clock's tree"
-    }
-    set input [get_pins $root/A]
-    insert_buffer -buffer_cell $tile_balance_buffer -net [get_full_name [get_nets -of_objects $input]] \
-      -load_pins [list [get_full_name $input]] -buffer_name clock_balance_$added -net_name clock_balance_net_$added
-    estimate_parasitics -placement
+    legalize_clock_buffers
+    set previous $arrivals
+    set arrivals [lmap row $rows {mean_tile_arrival [list [lindex $row 0] [lindex $row 3]]}]
+    set step [tcl::mathfunc::max {*}[lmap pair $delayed {expr {[lindex $arrivals $pair] - [lindex $previous $pair]}}]]
   }
-  puts "Clock tree: $added delay buffers balance the tiles against the top's registers"
+  set tile_mean [tcl::mathfunc::max {*}$arrivals]
+
+  # Align the leaf trees with the latest leaf and the tiles
+  set step 25.0
+  set arrivals [lmap leaf $clock_leaves {leaf_register_arrival $leaf}]
+  for {set round 0} {$round < 12} {incr round} {
+    set latest [tcl::mathfunc::max $tile_mean {*}$arrivals]
+    set delayed {}
+    set index 0
+    foreach leaf $clock_leaves arrival $arrivals {
+      if {$arrival < $latest - 0.6 * $step} {
+        delay_clock_input $leaf
+        lappend delayed $index
+      }
+      incr index
+    }
+    puts [format "Clock tree: leaf trees from %.1f to %.1f ps, tiles at %.1f ps, %d delay buffers added" \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tile_mean [llength $delayed]]
+    if {![llength $delayed]} {
+      break
+    }
+    legalize_clock_buffers
+    set previous $arrivals
+    set arrivals [lmap leaf $clock_leaves {leaf_register_arrival $leaf}]
+    set step [tcl::mathfunc::max {*}[lmap index $delayed {expr {[lindex $arrivals $index] - [lindex $previous $index]}}]]
+  }
+
+  # Bring the tiles up to the registers
+  set register_mean [mean_register_arrival *]
+  for {set round 0} {$round < 12} {incr round} {
+    set tile_mean [mean_tile_arrival $tiles]
+    puts [format "Clock tree: tiles' registers at %.1f ps, top's registers at %.1f ps" $tile_mean $register_mean]
+    if {$tile_mean > $register_mean - 0.6 * $step} {
+      break
+    }
+    delay_clock_input [dict get $clock_spine tile_root]
+    legalize_clock_buffers
+    set step [expr {[mean_tile_arrival $tiles] - $tile_mean}]
+  }
+  puts "Clock tree: $clock_delays delay buffers balance the spine"
+}
+
+# Give the mean clock arrival at the registers below a leaf buffer
+# The walk follows the tree's buffers down from the leaf and times every other input that it meets.
+proc leaf_register_arrival {leaf} {
+  set arrivals {}
+  set pending [list [[$leaf findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      } else {
+        lappend arrivals [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no registers below [$leaf getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 # Hang each SRAM clock pin on the tree
@@ -146,7 +527,11 @@ proc hang_sram_clocks {srams} {
     # Try the taps nearest in time
     set best ""
     set best_error 1e9
-    foreach tap [lrange [ranked_taps $taps $clock_pin [expr {$target - 25.0}] 100] 0 7] {
+    set candidates [ranked_taps $taps $clock_pin [expr {$target - 25.0}] 100]
+    if {![llength $candidates]} {
+      set candidates [ranked_taps $taps $clock_pin [expr {$target - 25.0}] 250]
+    }
+    foreach tap [lrange $candidates 0 7] {
       $buffer_input connect [lindex $tap 0]
       estimate_parasitics -placement
       set arrival [clock_arrival [$sram getName]/clk]
@@ -163,8 +548,20 @@ proc hang_sram_clocks {srams} {
       error "no clock tap within 100 um of [$sram getName]"
     }
     $buffer_input connect [lindex $best 0]
-    puts [format "Clock tree: %s on %s, clock at %.1f ps, target %.1f ps" [$sram getName] \
-      [[lindex $best 0] getName] [lindex $best 1] $target]
+    estimate_parasitics -placement
+
+    # Delay an early SRAM clock up to its target
+    set arrival [lindex $best 1]
+    set step 25.0
+    for {set round 0} {$round < 10 && $arrival < $target - 0.6 * $step} {incr round} {
+      delay_clock_input $buffer
+      legalize_clock_buffers
+      set previous $arrival
+      set arrival [clock_arrival [$sram getName]/clk]
+      set step [expr {$arrival - $previous}]
+    }
+    puts [format "Clock tree: %s on %s and %d delay buffers, clock at %.1f ps, target %.1f ps" [$sram getName] \
+      [[lindex $best 0] getName] $round $arrival $target]
   }
   global_connect
   estimate_parasitics -placement
@@ -174,7 +571,7 @@ proc hang_sram_clocks {srams} {
 proc tree_taps {} {
   set taps {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
+    if {![string match clkbuf* [$inst getName]] && ![string match clock_* [$inst getName]]} {
       continue
     }
     set output [$inst findITerm Y]

@@ -104,6 +104,42 @@ foreach row $rows {
   incr row_index
 }
 
+# Keep the channels plain
+# The rows in each channel are cut back to the bands, so that no cell can sit between two rows of tiles and the
+# channel carries wires alone.
+set dbu_um [$chip_block getDbUnitsPerMicron]
+set cut_rows 0
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set channel_bottom [expr {round(($register_band_height + $pair * $row_pitch + $tile_height) * $dbu_um)}]
+  set channel_top [expr {round(($register_band_height + ($pair + 1) * $row_pitch) * $dbu_um)}]
+  foreach row [$chip_block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} {
+      continue
+    }
+    set site [$row getSite]
+    set site_dbu [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_end [expr {round(($west_tile_x - $macro_halo) * $dbu_um)}]
+    set east_start [expr {round(($east_tile_x + $tile_width + $macro_halo) * $dbu_um)}]
+    set west_sites [expr {($west_end - [$box xMin]) / $site_dbu}]
+    set east_x [expr {[$box xMin] + (($east_start - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_dbu}]
+    set y [$box yMin]
+    set x [$box xMin]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $chip_block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_dbu
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $chip_block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_dbu
+    }
+    incr cut_rows
+  }
+}
+puts "Top: $cut_rows channel rows cut back to the bands"
+
 # Insert taps and end caps
 # Rows are cut under each macro and its halo, so no cell can sit over a macro, and the short rows in the gaps get
 # their own taps. The placement blockages over the macros follow after global placement.
@@ -187,8 +223,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
 puts "Top: $named registers named, [expr {[dict size $group_of] - $named}] cells joined by their nets"
 
 # Draw the regions and gather the groups
-# Global placement converges badly with regions (overflow stays near 0.3 in the gaps and 0.7 in the bands), so the
-# groups join their regions only after it, and detailed placement then holds each group inside its band or gap.
+# The groups join their regions only where placement is asked to fence them, since global placement diverges with
+# the regions (GPL-0305).
 set groups [dict create]
 dict for {group boxes} $band_boxes {
   set region [odb::dbRegion_create $chip_block $group]
@@ -207,14 +243,13 @@ dict for {group count} $group_counts {
   puts [format "Top: group %-8s %6d cells" $group $count]
 }
 
-# Keep the channels plain
-# Soft blockages keep the modules' logic out of the channels in global placement, and leave them open to the
-# buffers that repair and the clock tree add later.
+# Block the channels
+# Hard blockages keep the repair and clock buffers out of the channels too.
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set y0 [expr {$register_band_height + $pair * $row_pitch + $tile_height + $macro_halo}]
   set y1 [expr {$y0 + $channel_height - 2 * $macro_halo}]
   create_blockage -region [list [expr {$west_tile_x - $macro_halo}] $y0 \
-    [expr {$east_tile_x + $tile_width + $macro_halo}] $y1] -soft
+    [expr {$east_tile_x + $tile_width + $macro_halo}] $y1]
 }
 
 # Place the top pins

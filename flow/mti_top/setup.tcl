@@ -11,12 +11,14 @@ set macro_libs [list $tile_views/${tile_master}_%CORNER%.lib $platform_dir/lib/N
   $platform_dir/lib/NLDM/$history_ram.lib]
 
 # Outline
-# Macro origins stand on a 0.192 um grid, the common pitch of the M4 and M6 tracks that carry the tile and SRAM pins.
-# The row pitch is the largest multiple of the grid that leaves a channel of at most 10 um above each tile.
+# Macro origins stand on a 0.192 um grid, a whole number of M4 and M6 tracks, so that the tile and SRAM pins stay on
+# the tracks that they were drawn on. The row pitch is the largest multiple of the grid that leaves a channel of at most
+# 10 um above each tile. The bands are twice the channel wide, so that their logic has room beside the tiles and the
+# channels can carry wires alone (runs 011 and 012).
 set macro_grid 0.192
-set register_band_height 9.984
+set register_band_height 19.968
 set max_channel 10.0
-set band_width 10.044
+set band_width 20.088
 set gap_width 10.044
 set core_margin 0.540
 set macro_halo 1.080
@@ -79,13 +81,11 @@ set sync_first_stage_pattern {*.meta\$*}
 set place_density 0.60
 set global_placement_options {}
 
-# Detailed placement may move a cell up to 300 um across and 100 um up or down. It brings each module's cells into
-# their band or gap from wherever global placement left them, and the repair buffers out from over the tiles, which
-# are up to 153 um wide.
+# Detailed placement may move a cell up to 300 um across and 100 um up or down. It brings the repair buffers out from
+# over the tiles, which are up to 92 um wide, into the bands and gaps.
 set detailed_placement_options {-max_displacement {300 100}}
-# Leave the modules unfenced after global placement
-# With the groups fenced into 10 um bands the merge and the output queue stretch along the whole east edge, and setup
-# at SS was -1109 ps against -462 ps unfenced on the same global placement (runs 004 and 005).
+# Leave the modules unfenced
+# Fenced into their bands, global placement diverges (GPL-0305, run 015), so the groups serve only the floorplan check.
 set fence_groups 0
 
 # Repair splits every wire longer than 160 um. Without a bound it left 300 um nets into the tiles' pins unbuffered,
