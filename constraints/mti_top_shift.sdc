@@ -93,9 +93,9 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 
 # Crossings between the register and core clocks
 # While shifting, every flop that a crossing reaches loads from its chain, and each chain stays within one clock, so
-# the crossings carry no data. Bound them to one shift cycle, without the clock trees, and drop their hold checks, as
+# the crossings carry no data. Bound them to one core cycle, without the clock trees, and drop their hold checks, as
 # in the functional mode: the core clock's tree is over 600 ps longer than the register clock's.
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -73,6 +73,20 @@ worst paths are the range-FFT input registers of the dispatch (``u_dispatch.inpu
 tree arrives well before the mean arrival that the port budget counts from. Balanced again on the global routes (an
 option of the flow, left off), the top's registers came out later and setup fell to -277.6 ps.
 
+The worst input path on the global routes shows both causes. The leaf tree of the dispatch's input registers arrives
+at 645.0 ps against the 771.3 ps mean from which the 400 ps input budget is counted, and the tree's hold repair at 70
+ps put eight hold buffers and one HB4 pad on the path, 380 ps of the 549 ps from ``in_valid`` to the register::
+
+   771.3  clock network delay (propagated)
+   400.0 1171.3 v input external delay
+   ...      hold24463, hold4948, hold20953, hold3433, hold20954, hold20955, hold3434, hold20956, hold_pad_98237136
+   1728.0   data arrival time
+   645.0 1645.0   clock network delay (propagated)
+   -132.7   slack (VIOLATED)
+
+The leaf trees therefore need to be balanced on estimates that match the routed wires, before hold is repaired, and
+the hold repair needs the routed estimates with its normal margin. That is the next work on the top.
+
 Not done in this run
 --------------------
 
