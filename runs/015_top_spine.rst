@@ -92,7 +92,8 @@ Not done in this run
 
 On the global routes repair_design then added 680 buffers on 345 nets (128 slew misses, 44 long wires), after which
 setup read -799.6 ps at ``u_merge.row_result[139]``, and setup repair of 561 endpoints had not finished its first pass
-when this record was written. The top of this run therefore has no detailed route, fill, GDS or sign-off run. The last whole sign-off run of the top is run 011's. The
+when this record was written. The top of this run therefore has no detailed route, fill, GDS or sign-off run. Run 016 routes its tree's database
+without repair, as a trial of the floorplan's routability. The last whole sign-off run of the top is run 011's. The
 shift-mode constraints now bound the crossings between the two clocks to one shift cycle and drop their hold checks,
 as the functional mode does: run 011 read -0.500 ns of hold in shift mode on ``u_cfg_cdc.status_acknowledge`` into its
 synchronizer, a path that carries no data while the chains shift.

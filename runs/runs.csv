@@ -14,3 +14,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 013,mti_lane,409f8c3 with only core_rst_n buffered,signoff (GDS),30.8,0.0,6.1,0,0,6388.7,63.1,core 90.4 x 112.1 um; pins on M4; sign-off FAIL on 16 unbuffered inputs and stale pending rows
 014,mti_lane,af4a1c3,signoff (GDS),28.5,0.0,7.2,0,0,6311.6,62.7,a buffer behind every data input; sign-off PASS
 015,mti_top,9d2543c,global route,-149.6,-19141.1,-36.7,0,not routed,3613.6,5.1,placed area; globally placed; trunk and spines with 29 leaf trees; hold margin 70 ps at the tree; repair on the global routes unfinished
+016,mti_top,eaa1ba3 with runs/016_top_route_trial.patch,GDS (trial),-158.4,-11561.3,not read,0,0,not recorded,not recorded,run 015's tree routed without repair; routability trial

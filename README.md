@@ -12,7 +12,7 @@ factor and one history SRAM per lane pair. It is implemented in ASAP7 at 1.0 GHz
 
 The design is not signed off. The tile is: its whole `signoff` run on the routed tile of run 014 ends in
 `SIGNOFF PASS`, at 62.7% utilization in a 90.4 x 112.1 um core. The top is placed, clocked and globally routed on that tile
-(run 015) with no overflow, but it misses timing and is not yet routed in detail. Its misses stand in
+(run 015) with no overflow, and a trial without timing repair routes to no marker (run 016), but it misses timing. Its misses stand in
 `signoff/pending` with their figures. The RTL is frozen (`doc/plan.rst`, RTL freeze).
 
 | Target (specification) | Measured | Source |
@@ -35,7 +35,7 @@ The design is not signed off. The tile is: its whole `signoff` run on the routed
 | SLVT at most 25% of cells | tile 0.0%, top 0.0% placed | runs 014 and 015 |
 | Channels between rows at most 10 um | 9.84 um | run 015 |
 | Top setup at SS within 5% of the period at placement | -7.0 ps | run 015 |
-| Top routing | 0 global-route overflow; not yet routed in detail | run 015 |
+| Top routing and LVS | 0 global-route overflow (run 015); on the unrepaired trial route of run 016, 0 router markers and the routing and LVS checks pass | runs 015 and 016 |
 | Top setup and hold | -149.6 ps (SS) and -36.7 ps (FF) at global route, before repair (not met) | run 015 |
 | Top static IR drop within 2.5% (its share of 3%) | 4.92% VDD, 6.20% VSS on the congested first pass (not met; not yet measured on run 015) | run 011 |
 | Scan shift through every chain | 4 tile chains of 1,242 flops and 51 top chains pass on run 010's and 011's final netlists | `scripts/scan_shift_sim.py` |
@@ -44,7 +44,8 @@ The design is not signed off. The tile is: its whole `signoff` run on the routed
 Open items:
 - The top misses timing at global route: setup -149.6 ps at SS on the dispatch's input registers, whose leaf tree
   arrives early against the mean that the port budget counts from, and hold -36.7 ps at FF in the merge (run 015).
-  Its repair on the global routes, detailed routing, GDS and a whole sign-off run are the next work. The last whole
+  Its repair on the global routes, detailed routing, GDS and a whole sign-off run are the next work; the clock's leaf
+  trees must be balanced on estimates that match the routed wires first (runs 015 and 016). The last whole
   sign-off run of the top is run 011's, on the congested first pass.
 - The merge's order queue and selection are placed over the SRAM column at the middle channel, not in the east band,
   because global placement diverges with the modules fenced into their bands (floorplan check, `top-module-bands`).
