@@ -121,8 +121,8 @@ top-picture: $(TOP)/3_place.png
 
 # Clock tree, routing, fill and GDS of one level
 # later_stages(block, build folder, SDC, macro LEFs, macro GDS)
-CTS_SCRIPTS := $(FLOW_COMMON) flow/lib/corners.tcl flow/lib/cts.tcl
-ROUTE_SCRIPTS := $(FLOW_COMMON) flow/lib/corners.tcl flow/lib/route.tcl
+CTS_SCRIPTS := $(FLOW_COMMON) flow/lib/corners.tcl flow/lib/cts.tcl flow/lib/pad_modes.tcl
+ROUTE_SCRIPTS := $(FLOW_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/lib/pad_modes.tcl
 define later_stages
 $(2)/stamps/cts.sha256: $(2)/3_place.odb $(3) $(CTS_SCRIPTS) flow/$(1)/clock.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,)

@@ -346,18 +346,32 @@ hold inside a tile a few ps worse than the tile alone.
 At the top, ``core_clk`` enters in the middle of the west edge. A trunk buffer in the west band drives the spine's centre
 in the west gap of the SRAM column, where the clock splits into a tile spine and a register spine. Each spine has one
 buffer in the lower and one in the upper half of the die and one buffer a row, all in the west gap. A tile row buffer
-drives the clock pins of the row's two tiles, which face the SRAM column. The top's registers are grouped by place into
-29 clusters of about 100 (k-means), and each cluster's leaf buffer, at its centre, is driven by the register row
-buffer nearest to it. The tree builder builds only the trees below the leaf buffers, so that the spine stays as drawn.
+drives the clock pins of the row's two tiles, which face the SRAM column, each through a buffer of its own at the pin,
+since the far tile's pin, across the SRAM column, had 113 ps of slew at TT without one. The top's registers stand in
+three strips a
+row, the west band, the SRAM column and the east band, and the register band below the first row is cut into three
+more. Each strip has a buffer at the centre of its registers, driven by its row's register buffer, and the tree builder
+builds only the trees below the strip buffers, so that the spine stays as drawn and no tree spans a tile. Trees that
+spanned a tile put their buffers in the bands on both sides and reached 470 ps of clock slew at SS. The tree builder
+runs without its obstruction model: with it, the builder counted 7 blockages for the 24 macros and their channels and
+moved the buffers of the SRAM column's trees out to the bands, up to 130 um from their registers, while legalization
+finds them places in the gaps.
 
 The branches are then balanced by measurement at SS, with delay buffers (BUFx4) in front of the earlier ones: the tile
-rows against the latest row, each leaf tree against the latest leaf and the tiles, and the tile spine against the
-registers. Each tile clock pin counts with the tile's insertion delay from its Liberty view, so the tile's registers,
-the SRAM clock pins and the top's registers are balanced together. The SRAM clock pins are taken off the net before the
-tree is built and then hung on the tap nearby whose arrival is nearest to 70 ps before the mean arrival at their pair
-access's registers, with delay buffers added while they are early, so that their inputs, which need 50 ps of hold,
-meet it without delay cells. Hold is repaired at FF with 70 ps of margin at the tree, on placement estimates, because
-the top's long nets come out faster on the global routes, and with 10 ps there.
+rows against the latest row, each strip tree against the latest strip and the tiles, and the tile spine against the
+registers. Each step's target is fixed when it starts, and a branch takes a buffer only while it is early by more than
+half of what its own last buffer added. Each tile clock pin counts with the tile's insertion delay from its Liberty
+view, so the tile's registers, the SRAM clock pins and the top's registers are balanced together. The SRAM clock pins
+are taken off the net before the tree is built and then hung on the tap nearby whose arrival is nearest to 70 ps before
+the mean arrival at their pair access's registers, with delay buffers added while they are early.
+
+Placement estimates do not hold for the clock wires once they are routed, so the branches are balanced again on the
+global routes, each round of delay buffers routed incrementally before it is timed, and the SRAM clocks are retimed.
+Hold is repaired at FF with a margin of 20 ps at the tree, on placement estimates, and of 10 ps on the global routes,
+where delay cells go in front of the endpoints that still miss. The port budgets count from the register nearest the
+mean arrival, which the SDC picks as it is read, so the flow reads the SDC again whenever the parasitics change their
+source. In the shift mode the reset synchronizers' removal checks, which the functional mode drops, get delay cells in
+front of their reset and set pins.
 
 Size
 ----

@@ -33,8 +33,9 @@ proc corner_summary {label} {
 # repair_timing -hold stops on some input-port paths after a few buffers (RSZ-0064). Each endpoint still short of the
 # margin at the fast corner gets one delay cell in front of its pin, round after round, unless its setup slack is
 # under 60 ps.
-proc pad_hold_endpoints {corner margin cell estimate} {
+proc pad_hold_endpoints {corner margin cell estimate {patterns *}} {
   set padded 0
+  set prefix [expr {$estimate eq "-global_routing" ? "hold_pad_routed" : "hold_pad"}]
   for {set round 0} {$round < 4} {incr round} {
     # Collect the endpoints first, because a slack query frees the path list
     set candidates {}
@@ -48,16 +49,35 @@ proc pad_hold_endpoints {corner margin cell estimate} {
       if {$pin eq "" || [get_property $pin slack_max] < 60} {
         continue
       }
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        continue
+      }
       lappend endpoints $name
     }
     if {![llength $endpoints]} {
       break
     }
+    # On the global routes the new nets are routed incrementally, legalized first: insert_buffer stopped on a
+    # division by zero in a session whose detailed placer had not run.
+    if {$estimate eq "-global_routing"} {
+      detailed_placement {*}$::detailed_placement_options
+      global_route -start_incremental
+    }
     foreach pin $endpoints {
       set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -buffer_name hold_pad_$padded \
-        -net_name hold_pad_net_$padded
+      insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] -buffer_name ${prefix}_$padded \
+        -net_name ${prefix}_net_$padded
       incr padded
+    }
+    if {$estimate eq "-global_routing"} {
+      detailed_placement {*}$::detailed_placement_options
+      global_route -end_incremental -allow_congestion
     }
     estimate_parasitics $estimate
   }
@@ -65,15 +85,30 @@ proc pad_hold_endpoints {corner margin cell estimate} {
 }
 
 # Repair setup at SS, then hold at FF with the block's margin
-# estimate is -placement or -global_routing, the parasitics of the stage.
+# estimate is -placement or -global_routing, the parasitics of the stage. With hold_mode pad, hold is mended by the
+# delay cells alone, without repair_timing, which on the global routes reroutes every change it makes.
 # The HB delay cells are barred with the other xp cells. Hold repair reaches a given delay with far fewer of them than
 # with buffers, so they are freed for this repair only. A second pass picks up endpoints that the first left.
-proc repair_setup_and_hold {estimate} {
+proc repair_setup_and_hold {estimate {hold_mode repair}} {
   global hold_margin repair_timing_options dont_use_cells
   repair_timing -setup -repair_tns 100 {*}$repair_timing_options
   unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
-  repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
+  if {$hold_mode eq "repair"} {
+    repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
+    repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
+  }
   pad_hold_endpoints ff $hold_margin HB4xp67_ASAP7_75t_L $estimate
   set_dont_use $dont_use_cells
+}
+
+# Pad the reset and set pins for the block's other modes
+# The database is written, and a session of its own (pad_modes.tcl) pads it and writes it again, so this comes last in
+# a stage.
+proc pad_reset_pins_other_modes {estimate db} {
+  global hold_repair_sdcs
+  if {![info exists hold_repair_sdcs]} {
+    return
+  }
+  write_db $db
+  exec env PAD_DB=$db PAD_ESTIMATE=$estimate openroad -no_init -exit flow/lib/pad_modes.tcl >@ stdout 2>@ stderr
 }

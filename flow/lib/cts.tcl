@@ -28,22 +28,27 @@ corner_summary "Placed, ideal clock"
 build_clock_tree
 
 # Read the constraints again with the clock propagated
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks as it is read, so it
+# is read once the tree's wires are estimated. Read before, it picked a register 60 ps early on the global routes.
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
 detailed_placement {*}$detailed_placement_options
 estimate_parasitics -placement
+read_constraints $::env(SDC)
 corner_summary "Clock tree"
 tee -file $build_dir/reports/4_clock_skew.txt {report_clock_skew -setup}
 tee -append -file $build_dir/reports/4_clock_skew.txt {report_clock_skew -hold}
 
 # Repair setup, then hold at FF with a margin
 repair_setup_and_hold -placement
+
 detailed_placement {*}$detailed_placement_options
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 corner_summary "Clock tree repaired"
 report_design_area
+
 write_db $build_dir/4_cts.odb
+pad_reset_pins_other_modes -placement $build_dir/4_cts.odb
 puts [format "Clock tree: %d s" [expr {[clock seconds] - $start}]]

@@ -29,6 +29,8 @@ read_constraints $::env(SDC)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_spef $build_dir/6_final.spef
+# Read the constraints again on the extracted parasitics, from which the port budgets pick their reference register
+read_constraints $::env(SDC)
 timing_summary "Final, extracted"
 report_design_area
 puts [format "Final: %d s" [expr {[clock seconds] - $start}]]

@@ -96,15 +96,22 @@ foreach inst [$chip_block getInsts] {
 # Legalize the global placement into the regions
 detailed_placement {*}$detailed_placement_options
 
+# Give every tie load a tie cell of its own nearby, where the block asks for it
+if {[info exists tie_separation]} {
+  foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation $tie_separation -max_fanout 1 [get_lib_pins */$port]
+  }
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 estimate_parasitics -placement
 
-# Buffer the data inputs
-# Every input but the clock gets a buffer of its own in front of its loads, as the port buffer check asks. Hold
-# repair gave most inputs one, but not the reset, which meets the two flops of the reset synchronizer (run 010), or
-# the read data bits that meet a gate (run 013).
+# Buffer the ports
+# Every input but the clocks gets a buffer of its own in front of its loads, as the port buffer check asks, and so
+# does every output where the block asks for it. Hold repair gave most inputs one, but not the reset, which meets the
+# two flops of the reset synchronizer (run 010), or the read data bits that meet a gate (run 013).
 if {[info exists port_buffer_cell]} {
   set buffered 0
   foreach port [get_ports -filter "direction == input"] {
@@ -125,6 +132,9 @@ if {[info exists port_buffer_cell]} {
     incr buffered
   }
   puts "Port buffers: $buffered inputs buffered"
+  if {[info exists buffer_outputs] && $buffer_outputs} {
+    buffer_ports -outputs -buffer_cell $port_buffer_cell
+  }
   estimate_parasitics -placement
 }
 

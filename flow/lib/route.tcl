@@ -26,11 +26,16 @@ if {$step eq "global"} {
   global_route {*}$global_route_options -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
   set incremental_options [lsearch -all -inline $global_route_options -allow_congestion]
   estimate_parasitics -global_routing
+  # Read the constraints again on the routed estimates, from which the port budgets pick their reference register
+  read_constraints $::env(SDC)
   corner_summary "Global route"
 
   # Balance the clock again on the routed estimates, where the block asks for it
   if {[info exists rebalance_clock] && $rebalance_clock} {
     rebalance_clock_tree
+    read_constraints $::env(SDC)
+    set_dont_use $dont_use_cells
+    estimate_parasitics -global_routing
     corner_summary "Clock balanced"
   }
 
@@ -40,13 +45,18 @@ if {$step eq "global"} {
     puts [format "Global route: %d s, not repaired" [expr {[clock seconds] - $start}]]
     exit
   }
-  repair_design {*}$repair_design_options
-  global_route -start_incremental
-  detailed_placement {*}$detailed_placement_options
-  global_route -end_incremental {*}$incremental_options \
-    -congestion_report_file $build_dir/reports/5_congestion_repair_design.rpt
-  estimate_parasitics -global_routing
-  repair_setup_and_hold -global_routing
+  if {![info exists global_route_repair_design] || $global_route_repair_design} {
+    repair_design {*}$repair_design_options
+    global_route -start_incremental
+    detailed_placement {*}$detailed_placement_options
+    global_route -end_incremental {*}$incremental_options \
+      -congestion_report_file $build_dir/reports/5_congestion_repair_design.rpt
+    estimate_parasitics -global_routing
+  }
+  if {![info exists global_route_hold_repair]} {
+    set global_route_hold_repair repair
+  }
+  repair_setup_and_hold -global_routing $global_route_hold_repair
   global_route -start_incremental
   detailed_placement {*}$detailed_placement_options
   global_route -end_incremental {*}$incremental_options \
@@ -56,6 +66,7 @@ if {$step eq "global"} {
   corner_summary "Global route repaired"
   report_design_area
   write_db $build_dir/5_1_grt.odb
+  pad_reset_pins_other_modes -global_routing $build_dir/5_1_grt.odb
   puts [format "Global route: %d s" [expr {[clock seconds] - $start}]]
   exit
 }

@@ -1,10 +1,10 @@
 # Top clock tree settings
 
 # Hold margin at FF
-# The tree's repair, on placement estimates, holds 60 ps more than the routed repair: on the global routes the top's
-# long nets came out faster, and 1,806 endpoints missed hold at FF after a tree repaired with 10 ps (run 015), which
-# the routed repair, rerouting each change, could not mend in an hour.
-set hold_margin [expr {[info exists ::env(ROUTE_STEP)] ? 10 : 70}]
+# The tree is balanced again on the global routes before the routed repair, so the tree's repair, on placement
+# estimates, holds only 20 ps. Run 015 balanced it on placement estimates alone: the leaf trees then spread by 62 to
+# 86 ps on the global routes, and a 70 ps margin at the tree put 380 ps of hold cells on the dispatch's inputs.
+set hold_margin [expr {[info exists ::env(ROUTE_STEP)] ? 10 : 20}]
 set repair_timing_options {-max_passes 200}
 
 # SRAM clock offset
@@ -46,16 +46,13 @@ proc tile_insertion_delay {} {
 # core_clk enters at the middle of the west edge. A trunk buffer in the west band drives the spine's centre in the
 # west gap of the SRAM column, where the clock splits into a tile spine and a register spine. Each spine has one
 # buffer in the lower and one in the upper half of the die and one buffer a row. A tile row buffer drives the clock
-# pins of the row's two tiles, which face the SRAM column. The top's registers are grouped by place into clusters of
-# about leaf_size, and each cluster gets a leaf buffer at its centre, driven by the register row buffer nearest to
-# it. The tree builder then builds only the trees below the leaf buffers, so that it cannot buffer the spine again,
-# and each leaf tree is small enough to match the others.
+# pins of the row's two tiles, which face the SRAM column, each through a buffer at the pin. The top's registers hang on strip buffers, driven by the
+# register row buffers, and the tree builder builds only the trees below the strip buffers, so that it cannot buffer
+# the spine again.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set spine_buffer BUFx16f_ASAP7_75t_L
 set row_buffer BUFx12f_ASAP7_75t_L
-set leaf_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
-set leaf_size 100
 
 # Place a clock buffer with a net of its own on its output
 proc clock_buffer {name master_name x y} {
@@ -93,7 +90,7 @@ proc inst_box {inst} {
 }
 
 proc build_clock_tree {} {
-  global sram_masters tile_master tile_clock_pin trunk_buffer spine_buffer row_buffer leaf_buffer leaf_size
+  global sram_masters tile_master tile_clock_pin trunk_buffer spine_buffer row_buffer
   global clock_spine clock_leaves
   set chip_block [ord::get_db_block]
   set dbu [$chip_block getDbUnitsPerMicron]
@@ -178,104 +175,86 @@ proc build_clock_tree {} {
     clock_drive [dict get $clock_spine register_$half] $register_row
     dict set clock_spine tile_row_$pair $tile_row
     dict set clock_spine register_row_$pair $register_row
+    # Each tile clock pin has a buffer of its own at the pin: driven straight from the row buffer, the far tile's
+    # pin, across the SRAM column, had 113 ps of slew at TT (a trial on run 017's placement).
     foreach tile [list [lindex $rows $pair 0] [lindex $rows $pair 3]] {
       set pin [$tile findITerm $tile_clock_pin]
+      set box [$pin getBBox]
+      set tile_pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set tile_pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set pin_buffer [clock_buffer clock_tile_pin_[$tile getName] $row_buffer $tile_pin_x $tile_pin_y]
+      clock_drive $tile_row $pin_buffer
       $pin disconnect
-      $pin connect [[$tile_row findITerm Y] getNet]
+      $pin connect [[$pin_buffer findITerm Y] getNet]
       incr tile_pins
     }
   }
 
-  # Cluster the registers by place
-  # Plain k-means from seeds spread evenly over the registers in order of height; a dozen passes settle it.
-  set points {}
+  # Hang each register on a strip buffer of its row
+  # A row's registers stand in three strips, the west band, the SRAM column and the east band, with the register
+  # band below the first row in three more. Each strip gets a buffer at the centre of its registers, driven by the
+  # register row buffer, and the tree builder builds one tree below each strip buffer. One tree a row (a trial on run
+  # 015's placement) spanned the tiles: its buffers were pushed to the bands, and leaf nets of 25 registers on both
+  # sides of a tile reached 470 ps of slew at SS.
+  set strips [dict create]
+  set registers 0
+  set middle_x0 [expr {($west_tile_x0 + $west_tile_x1) / 2}]
+  set middle_x1 [expr {($east_tile_x0 + $east_tile_x1) / 2}]
   foreach iterm $loads {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $tile_master} {
       continue
     }
     lassign [inst_centre $inst] x y
-    lappend points [list $iterm $x $y]
-  }
-  set points [lsort -real -index 2 $points]
-  set count [expr {max(1, round([llength $points] / double($leaf_size)))}]
-  set seeds {}
-  for {set cluster 0} {$cluster < $count} {incr cluster} {
-    set point [lindex $points [expr {int(($cluster + 0.5) * [llength $points] / $count)}]]
-    lappend seeds [lrange $point 1 2]
-  }
-  for {set pass 0} {$pass < 12} {incr pass} {
-    set members [lrepeat [llength $seeds] {}]
-    foreach point $points {
-      lassign $point iterm x y
-      set best 0
-      set best_distance 1e12
-      set index 0
-      foreach seed $seeds {
-        set distance [expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
-      }
-      lset members $best [concat [lindex $members $best] [list $point]]
-    }
-    set seeds {}
-    set kept {}
-    foreach group $members {
-      if {![llength $group]} {
-        continue
-      }
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach point $group {
-        set sum_x [expr {$sum_x + [lindex $point 1]}]
-        set sum_y [expr {$sum_y + [lindex $point 2]}]
-      }
-      lappend seeds [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-      lappend kept $group
-    }
-    set members $kept
-  }
-
-  # Give each cluster a leaf buffer on the nearest register row
-  set clock_leaves {}
-  set index 0
-  foreach seed $seeds group $members {
-    lassign $seed x y
     set nearest 0
     for {set pair 1} {$pair <= $last_row} {incr pair} {
       if {abs($y - [lindex $centres $pair]) < abs($y - [lindex $centres $nearest])} {
         set nearest $pair
       }
     }
-    set leaf [clock_buffer clock_leaf_$index $leaf_buffer $x $y]
-    clock_drive [dict get $clock_spine register_row_$nearest] $leaf
+    set strip [expr {$x < $middle_x0 ? "west" : ($x > $middle_x1 ? "east" : "middle")}]
+    if {$y < $rows_bottom} {
+      set strip south_$strip
+    }
+    dict lappend strips "$nearest $strip" [list $iterm $x $y]
+    incr registers
+  }
+  set clock_leaves {}
+  foreach key [lsort [dict keys $strips]] {
+    lassign $key pair strip
+    set points [dict get $strips $key]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 1]}]
+      set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set leaf [clock_buffer clock_strip_${pair}_$strip $row_buffer [expr {$sum_x / [llength $points]}] \
+      [expr {$sum_y / [llength $points]}]]
+    clock_drive [dict get $clock_spine register_row_$pair] $leaf
     set leaf_net [[$leaf findITerm Y] getNet]
-    foreach point $group {
+    foreach point $points {
       set iterm [lindex $point 0]
       $iterm disconnect
       $iterm connect $leaf_net
     }
     lappend clock_leaves $leaf
-    incr index
   }
   if {[llength [$clock_net getITerms]] != 1} {
     error "core_clk still drives [expr {[llength [$clock_net getITerms]] - 1}] pins besides the trunk"
   }
-  puts "Clock tree: trunk and spines built, $tile_pins tile clock pins on the tile rows, [llength $points]\
-    registers on [llength $clock_leaves] leaf buffers"
+  puts "Clock tree: trunk and spines built, $tile_pins tile clock pins on the tile rows, $registers\
+    registers on [llength $clock_leaves] strip buffers"
 
-  # Build the leaf trees and the register clock's tree
+  # Build the strip trees and the register clock's tree
   set leaf_nets [lmap leaf $clock_leaves {[[$leaf findITerm Y] getNet] getName}]
   clock_tree_synthesis -clk_nets [concat $leaf_nets cfg_clk] -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -no_obstruction_aware
   repair_clock_nets
   set ::clock_tree_built 1
-  read_constraints $::env(SDC)
   legalize_clock_buffers
+  read_constraints $::env(SDC)
   balance_clock_tree $rows
   hang_sram_clocks $srams
 }
@@ -298,7 +277,7 @@ proc legalize_clock_buffers {} {
 }
 
 # Balance the spine again on the global routes
-# Balanced on placement estimates, the leaf trees spread over 86 ps once their wires were routed globally, and hold
+# Balanced on placement estimates, run 015's leaf trees spread over 86 ps once their wires were routed globally, and hold
 # repair then had over 1,200 endpoints to mend (run 015).
 proc rebalance_clock_tree {} {
   global clock_spine clock_leaves clock_estimate
@@ -311,11 +290,11 @@ proc rebalance_clock_tree {} {
   }
   set clock_leaves {}
   foreach inst [$block getInsts] {
-    if {[regexp {^clock_leaf_\d+$} [$inst getName]]} {
+    if {[regexp {^clock_strip_\d+_\w+$} [$inst getName]]} {
       lappend clock_leaves $inst
     }
   }
-  puts "Clock tree: balancing [llength $rows] tile rows and [llength $clock_leaves] leaf trees on the global routes"
+  puts "Clock tree: balancing [llength $rows] tile rows and [llength $clock_leaves] strip trees on the global routes"
   set clock_estimate -global_routing
   global_route -start_incremental
 
@@ -395,69 +374,37 @@ proc mean_tile_arrival {tiles} {
 
 # Balance the spine by measurement
 # Delay buffers go in front of the earlier branches: first in front of the tile rows that are early against the
-# latest row, then in front of the leaf buffers that are early against the latest leaf or the tiles, and last in front
-# of the tile spine if the tiles are then early. A branch takes a buffer only while it is early by more than 0.6 of
-# the largest delay that one buffer was last measured to add, so that few branches overshoot the latest one.
+# latest row, then in front of the strip buffers whose trees are early against the latest tree or the tiles,
+# and last in front of the tile spine if the tiles are then early. The target of each step is fixed when the step starts. A branch takes
+# a buffer only while it is early by more than half of the delay that its own last buffer was measured to add, so
+# that no branch overshoots the target by more than half a buffer. Run 015 raised the target every round to the
+# latest branch, and the branches that overshot drove it from 707 to 907 ps in twelve rounds.
 proc balance_clock_tree {rows} {
   global clock_spine clock_leaves clock_delays
   set clock_delays 0
   set tiles [concat {*}[lmap row $rows {list [lindex $row 0] [lindex $row 3]}]]
 
   # Align the tile rows
-  set step 25.0
   set arrivals [lmap row $rows {mean_tile_arrival [list [lindex $row 0] [lindex $row 3]]}]
-  for {set round 0} {$round < 8} {incr round} {
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set delayed {}
-    for {set pair 0} {$pair < [llength $rows]} {incr pair} {
-      if {[lindex $arrivals $pair] < $latest - 0.6 * $step} {
-        delay_clock_input [dict get $clock_spine tile_row_$pair]
-        lappend delayed $pair
-      }
-    }
-    puts [format "Clock tree: tile rows from %.1f to %.1f ps, %d delay buffers added" \
-      [tcl::mathfunc::min {*}$arrivals] $latest [llength $delayed]]
-    if {![llength $delayed]} {
-      break
-    }
-    legalize_clock_buffers
-    set previous $arrivals
-    set arrivals [lmap row $rows {mean_tile_arrival [list [lindex $row 0] [lindex $row 3]]}]
-    set step [tcl::mathfunc::max {*}[lmap pair $delayed {expr {[lindex $arrivals $pair] - [lindex $previous $pair]}}]]
+  set branches {}
+  for {set pair 0} {$pair < [llength $rows]} {incr pair} {
+    lappend branches [dict get $clock_spine tile_row_$pair]
   }
+  set arrivals [align_branches $branches $arrivals [tcl::mathfunc::max {*}$arrivals] "tile rows" tile_row_arrivals]
   set tile_mean [tcl::mathfunc::max {*}$arrivals]
 
-  # Align the leaf trees with the latest leaf and the tiles
-  set step 25.0
+  # Align the strip trees with the latest tree and the tiles
   set arrivals [lmap leaf $clock_leaves {leaf_register_arrival $leaf}]
-  for {set round 0} {$round < 12} {incr round} {
-    set latest [tcl::mathfunc::max $tile_mean {*}$arrivals]
-    set delayed {}
-    set index 0
-    foreach leaf $clock_leaves arrival $arrivals {
-      if {$arrival < $latest - 0.6 * $step} {
-        delay_clock_input $leaf
-        lappend delayed $index
-      }
-      incr index
-    }
-    puts [format "Clock tree: leaf trees from %.1f to %.1f ps, tiles at %.1f ps, %d delay buffers added" \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tile_mean [llength $delayed]]
-    if {![llength $delayed]} {
-      break
-    }
-    legalize_clock_buffers
-    set previous $arrivals
-    set arrivals [lmap leaf $clock_leaves {leaf_register_arrival $leaf}]
-    set step [tcl::mathfunc::max {*}[lmap index $delayed {expr {[lindex $arrivals $index] - [lindex $previous $index]}}]]
-  }
+  set target [tcl::mathfunc::max $tile_mean {*}$arrivals]
+  align_branches $clock_leaves $arrivals $target "strip trees" leaf_arrivals
 
   # Bring the tiles up to the registers
   set register_mean [mean_register_arrival *]
+  set step 25.0
   for {set round 0} {$round < 12} {incr round} {
     set tile_mean [mean_tile_arrival $tiles]
     puts [format "Clock tree: tiles' registers at %.1f ps, top's registers at %.1f ps" $tile_mean $register_mean]
-    if {$tile_mean > $register_mean - 0.6 * $step} {
+    if {$tile_mean > $register_mean - 0.5 * $step} {
       break
     }
     delay_clock_input [dict get $clock_spine tile_root]
@@ -467,7 +414,69 @@ proc balance_clock_tree {rows} {
   puts "Clock tree: $clock_delays delay buffers balance the spine"
 }
 
-# Give the mean clock arrival at the registers below a leaf buffer
+# Give the mean arrival at the tiles' registers below each tile row buffer, or at the registers below each strip
+# buffer
+proc tile_row_arrivals {branches} {
+  global tile_clock_pin
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach inst $branches {
+    set tiles {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clock_tile_pin_* [$load getName]]} {
+        foreach pin_iterm [[[$load findITerm Y] getNet] getITerms] {
+          if {[$pin_iterm isInputSignal] && [[$pin_iterm getMTerm] getName] eq $tile_clock_pin} {
+            lappend tiles [$pin_iterm getInst]
+          }
+        }
+      }
+    }
+    if {![llength $tiles]} {
+      error "no tile clock pin below [$inst getName]"
+    }
+    lappend arrivals [mean_tile_arrival $tiles]
+  }
+  return $arrivals
+}
+proc leaf_arrivals {branches} {
+  return [lmap leaf $branches {leaf_register_arrival $leaf}]
+}
+
+# Delay branches up to a fixed target
+# measure is the command that gives the branches' arrivals. Each branch's step starts at 25 ps and is then the delay
+# that its own last buffer added. The arrivals are returned.
+proc align_branches {branches arrivals target label measure} {
+  set steps [lrepeat [llength $branches] 25.0]
+  for {set round 0} {$round < 12} {incr round} {
+    set delayed {}
+    set index 0
+    foreach branch $branches arrival $arrivals step $steps {
+      if {$arrival < $target - 0.5 * $step} {
+        delay_clock_input $branch
+        lappend delayed $index
+      }
+      incr index
+    }
+    puts [format "Clock tree: %s from %.1f to %.1f ps, target %.1f ps, %d delay buffers added" $label \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target [llength $delayed]]
+    if {![llength $delayed]} {
+      break
+    }
+    legalize_clock_buffers
+    set previous $arrivals
+    set arrivals [$measure $branches]
+    foreach index $delayed {
+      lset steps $index [expr {max(5.0, [lindex $arrivals $index] - [lindex $previous $index])}]
+    }
+  }
+  return $arrivals
+}
+
+# Give the mean clock arrival at the registers below a strip buffer
 # The walk follows the tree's buffers down from the leaf and times every other input that it meets.
 proc leaf_register_arrival {leaf} {
   set arrivals {}

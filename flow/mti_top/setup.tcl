@@ -88,6 +88,24 @@ set detailed_placement_options {-max_displacement {300 100}}
 # Fenced into their bands, global placement diverges (GPL-0305, run 015), so the groups serve only the floorplan check.
 set fence_groups 0
 
+# Port buffers
+# Every data input and every output gets a buffer of its own, as the port buffer check asks: run 016 left 48 ports,
+# among them cfg_rst_n on the two flops of its synchronizer and reg_ack from a gate, without one. The clocks enter
+# their trees' first buffers.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set unbuffered_ports {core_clk cfg_clk}
+set buffer_outputs 1
+
+# Tie cells
+# Synthesis leaves one tie cell for each constant, and run 016's TIEHI drove the set pins of reset synchronizers
+# 360 um apart, with 0.78 ns of slew. Each tie load gets its own tie cell beside it.
+set tie_separation 2.0
+
+# Hold repair in the shift mode
+# Run 016 missed hold in the shift mode alone: the register reset synchronizer's removal from cfg_rst_n by 34 ps at
+# SS, and one scan input by 18 ps.
+set hold_repair_sdcs {constraints/mti_top_shift.sdc}
+
 # Repair splits every wire longer than 160 um. Without a bound it left 300 um nets into the tiles' pins unbuffered,
 # because the tiles' views set no slew limit on their inputs.
 set repair_design_options {-max_wire_length 160}
