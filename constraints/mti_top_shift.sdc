@@ -91,17 +91,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside -max 4000 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 
-# The core reset also enters the register clock's synchronizer of it, whose first stage samples it as data. The
-# tester drives it in step with both shift clocks, which share the shift period, so it is timed there against the
-# register clock with the same budget, and its core clock launch is dropped at that flop alone: counted as a
-# crossing, the 1 ns bound would include the 4 ns input budget (run 016: -4.5 ns).
-set_input_delay {*}$cfg_outside -max 4000 -add_delay [get_ports core_rst_n]
-set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports core_rst_n]
-set_false_path -from [get_clocks core_clk] -to [get_pins {u_cfg_cdc.u_core_reset_sync.meta$_DFF_P_/D}]
-# The register clock launch is kept for that flop alone, and the core clock's registers and outputs keep the core
-# clock launch.
-set_false_path -from [get_clocks cfg_clk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
-
 # Crossings between the register and core clocks
 # While shifting, every flop that a crossing reaches loads from its chain, and each chain stays within one clock, so
 # the crossings carry no data. Bound them to one core cycle, without the clock trees, and drop their hold checks, as

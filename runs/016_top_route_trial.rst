@@ -71,9 +71,11 @@ The findings and what the next run does about them:
   pins are over the 60 ps clock slew limit at TT. The next tree keeps each tree within one strip of the floorplan.
 - 48 ports, among them cfg_rst_n and reg_ack, have no buffer of their own: the top now buffers every data input and
   every output at placement, as the tile does.
-- In the shift mode the core reset reaches the register clock's synchronizer of it as a crossing, whose 1 ns bound
-  counted the 4 ns input budget; the shift constraints now time that flop against the register clock instead. The
-  synchronizers' removal checks, dropped in the functional mode, get delay cells in the shift mode.
+- In the shift mode the core reset reaches the register clock's synchronizer of it through the test-mode bypass, as a
+  crossing whose 1 ns bound counts the 4 ns shift input budget of the pin. Timing that flop against the register clock
+  instead left the crossing without a bound, which the crossing check does not accept, so the constraints stay as
+  they were and the miss is listed. The synchronizers' removal checks, dropped in the functional mode, get delay cells
+  in the shift mode.
 - The levels check fails because the trial's folder holds a copy of the tile's GDS that the tile's own run did not
   judge; the top's next run reads the tile's views from the tile's signed-off build.
 
