@@ -2,7 +2,8 @@ Run 017: the top with strip clock trees, balanced again on the global routes
 ==========================================================================
 
 Run 017 takes the top from run 015's floorplan through placement, the clock tree, global and detailed routing, fill
-and GDS, and signs it off whole. It is built by the flow of commit 987cc76 on the tile of run 014. Three trials on the
+and GDS, and signs it off whole. It is built by the flow of commit 5fbe35e on the tile of run 014 (the shift constraints of 987cc76, which that commit
+restored, are read only where no reset pin needed a delay cell, so the database is the same). Three trials on the
 same placement decided the clock tree; they are named below by what they changed.
 
 Causes found
@@ -70,3 +71,90 @@ Global route
 The clock pins still over 60 ps at TT on the global routes are 16 registers on four nets of the bands' and the SRAM
 column's trees, whose registers stand in a line up to 104 um long (the worst, 78.3 ps, at
 ``u_status.sat_band[4]``).
+
+Detailed route, fill and GDS
+----------------------------
+
+::
+
+   [INFO DRT-0199]   Number of violations = 11105.
+   [INFO DRT-0199]   Number of violations = 1034.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 04:29:58, elapsed time = 00:25:58
+   [INFO ANT-0002] Found 0 net violations.
+   Final, extracted         WNS     27.6 ps   TNS        0.0 ps
+
+The top routed to no marker in 26 minutes on 12 threads (run 016: 59 minutes) and was filled, extracted, streamed
+and its views written, one corner a session.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/mti_top.toml -j 8 --record`` on this database::
+
+   PASS  lock, size, placement, structure, design, equiv, parasitics, corners, crossings, grid, constrained,
+         bench, sdc, exceptions, coverage, power (200.88 mW), macros, gatesim, routing, rtl, mutants, lvs, levels,
+         goals
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 336 pins over; worst _19301_/A 0.5233 ns (at most 0.32)
+           fail slew/func/TT: 43 pins over; worst _19301_/A 0.3786 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst _19246_/C 0.3438 ns (at most 0.32)
+   OPEN  slack        40 of 45 items passed
+           fail hold/func/FF: -0.005069 ns, u_merge.row_result[30]$_DFFE_PP_/QN to
+                u_merge.row_result[80]$_DFFE_PP_/SI; 10 of 13179 endpoints miss
+           fail setup/shift/SS: -4.4 ns, core_rst_n to u_cfg_cdc.u_core_reset_sync.meta$_DFF_P_/D
+           (and the same at TT and FF, and hold/shift/FF as in func)
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 72.2 ps (at most 60), u_merge.row_result[176]$_DFFE_PP_/CLK; 12 of 3077 pins over
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row mti_top:ir:*: remove the row
+   FAIL  drc          3 of 4 items passed, 2427 s
+           fail pending/*: nothing fails under the pending row mti_top:drc:*: remove the row
+           note: 205883 markers lie in 18 rules that stock blocks break too, and are not judged
+   figures: die_area_um2=2.2035e+05 cell_area_um2=3950.7 wire_length_um=8.0826e+05 power_mw=200.88
+            setup_slack_ns=-4.4 hold_slack_ns=-0.005069
+   SIGNOFF FAIL mti_top (not signed off): 24 passed; failed: ir, drc; open: slack, clocks, electrical
+
+Functional setup is met at SS, TT and FF; port registers lie within their limit. IR drop and DRC pass: the two
+failures are the pending rows of run 011, under which nothing fails any more, and are removed. The worst static drop
+is 2.50% on VDD (the limit is 2.5%) and 1.37% on VSS, read from the run's voltage maps. The levels check passes on
+the tile's own sign-off run 014. The figures are written to ``runs/signoff.csv`` (``--record``).
+
+What stays open, and why:
+
+- **Shift-mode setup, -4.4 ns at SS.** Through the test-mode bypass the core reset pin feeds the register clock's
+  synchronizer of it, so that crossing's 1 ns bound counts the pin's 4 ns shift budget. Timing the flop against the
+  register clock left the crossing without a bound, which the crossing check refused in CI. The RTL now feeds that
+  synchronizer from the core reset synchronizer in test mode too (``doc/plan.rst``, RTL freeze); the top is not yet
+  rebuilt with it.
+- **Hold, -5.1 ps at FF.** Ten scan inputs of the merge's row results, held 10 ps on the global routes, lost it once
+  extracted. The flow now holds 20 ps on the global routes.
+- **Clock slew at TT, 72.2 ps against 60 ps.** Twelve registers of the bands' and the SRAM column's strip trees stand
+  in lines up to 104 um long on one net. The flow now cuts clock wires at 50 um.
+- **Slew, 336 pins over 0.32 ns at SS (43 at TT, 1 at FF).** Most are the inputs of the placement repair's own wire
+  buffers, 160 um apart, driven through M2 and M3. The flow now cuts wires at 100 um with 20% of slew margin, and
+  repairs slew again after the tree's hold buffers.
+
+Each of those flow changes is judged at global route on the next run before it is routed.
+
+Own checks on the final databases
+---------------------------------
+
+- Flat timing (``runs/flat_timing``, sta with both levels' final netlists and each instance's SPEF): the
+  micro-rotation loop meets in every instance ``u_lane_0`` to ``u_lane_11``, setup +89.5 ps and hold +58.7 ps at SS.
+  Flat setup is +0.8 ps at SS and hold -7.7 ps at FF in the functional mode; the shift mode misses setup by 4.4 ns at
+  SS on the reset crossing above and hold by 8.7 ps at FF.
+- Clock arrival across the levels at SS: tile registers 678.3 ps on average, the top's registers 650.4 ps and the
+  SRAM clock pins 610.6 ps (from 545.8 to 673.0 ps), so the SRAM pins lead their registers by about 40 ps against the
+  planned 70 ps.
+- Scan shift through every chain of both levels on the final netlists: PASS (4 tile chains, 51 top chains).
+- Floorplan check on the final databases: 31 of 33 checks pass. The top's module bands fail as in run 015 (the merge's
+  5,008 cells over the SRAM column), and the tile's utilization, 62.7%, fails the check's 62% bound.
+
+.. image:: img/top_place_017.png
+   :width: 250
+
+The picture shows the placed top of run 017: the dispatch (olive) at the west pins, the merge (blue) over the SRAM
+column at the middle channel and in the east band, the register band (cyan) at the south edge, and each pair access
+beside its SRAMs.
