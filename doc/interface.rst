@@ -175,7 +175,9 @@ Test mode
    release of ``cfg_rst_n`` is acknowledged in the cycle after ``reg_req``, like any other access. ``in_ready`` and
    ``out_valid`` are low while ``core_rst_n`` is low, and ``reg_ack`` while ``cfg_rst_n`` is low, because the pins
    themselves gate them. The lane tiles have no ``test_mode`` pin and keep their own synchronizers, and the minimum
-   reset lengths are those of functional mode. With ``scan_en`` = 0 the block otherwise works as in functional mode.
+   reset lengths are those of functional mode. ``STATUS.CORE_RESET`` follows the core reset synchronizer in test mode
+   too, so it falls two ``core_clk`` cycles after the top's logic leaves reset. With ``scan_en`` = 0 the block
+   otherwise works as in functional mode.
    Change ``test_mode`` only while both resets are asserted.
 
 Lane tile pins

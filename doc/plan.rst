@@ -426,8 +426,8 @@ straight wires, and each history pin takes the nearest free M4 track to its SRAM
 RTL freeze
 ----------
 
-The RTL is frozen. A change to it now needs a reason from a report, a review or a failing test, and is made as an
-ECO. The outlines are fixed with it:
+The RTL is frozen. A change to it now needs a reason from a report, a review or a failing test, and each one is
+listed below. The outlines are fixed with it:
 
 ==========  ======================================  ======================================  ==================
 Level       Core (w x h)                            Die (w x h)                             Utilization
@@ -439,6 +439,17 @@ mti_top     292.140 x 750.408 um                    293.220 x 751.488 um (220,35
 The tile's outline was narrowed after the freeze was first declared, because the routed tile of run 010 filled only
 50.6% of its core against the specification's 62%. The netlist and the rows stayed as they were, and the top's
 outline followed from the tile's width.
+
+=====================================================  ==========================================================
+Change after the freeze                                Reason
+=====================================================  ==========================================================
+The register clock's synchronizer of the core reset    Sign-off of run 017, shift mode: setup -4.4 ns from
+samples the core clock's synchronized reset in test    ``core_rst_n`` to ``u_cfg_cdc.u_core_reset_sync.meta``.
+mode too (``mti_cfg_cdc``, ``core_reset_state_n``),    Through the test-mode bypass the crossing started at the
+not the bypassed pin.                                  pin, so its 1 ns bound counted the pin's 4 ns shift budget.
+=====================================================  ==========================================================
+
+The top of run 017 was built before this change, from commit 5fbe35e.
 
 Power
 -----

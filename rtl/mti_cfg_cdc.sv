@@ -17,6 +17,7 @@ module mti_cfg_cdc #(
   // Core clock side
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    core_reset_state_n,
   output logic                    core_enable,
   output logic [1:0]              core_k_sel,
   output logic                    clear_request,
@@ -75,11 +76,13 @@ module mti_cfg_cdc #(
     .sync_out (clear_done_cfg)
   );
 
+  // The register clock samples the core clock's synchronized reset, in test mode too, so that this crossing always
+  // starts at a register: from the reset pin it would carry the pin's whole input budget.
   logic core_out_of_reset_cfg;
 
   mti_sync u_core_reset_sync (
     .clk      (cfg_clk),
-    .async_in (core_rst_n),
+    .async_in (core_reset_state_n),
     .sync_out (core_out_of_reset_cfg)
   );
 

@@ -241,23 +241,24 @@ module mti_top #(
   mti_cfg_cdc #(
     .STATUS_WIDTH (STATUS_WIDTH)
   ) u_cfg_cdc (
-    .cfg_clk       (cfg_clk),
-    .cfg_rst_n     (cfg_reset_n),
-    .cfg_enable    (cfg_enable),
-    .cfg_k_sel     (cfg_k_sel),
-    .clear_start   (clear_start),
-    .clear_busy    (clear_busy),
-    .mirror        (mirror),
-    .mirror_valid  (mirror_valid),
-    .core_in_reset (core_in_reset),
-    .core_clk      (core_clk),
-    .core_rst_n    (core_reset_n),
-    .core_enable   (core_enable),
-    .core_k_sel    (core_k_sel),
-    .clear_request (clear_request),
-    .clear_done    (clear_done),
-    .status_enable (status_enable),
-    .status        ({order_error, range_error, saturated, order_count, range_count, sat_count, bins_out, bins_in})
+    .cfg_clk            (cfg_clk),
+    .cfg_rst_n          (cfg_reset_n),
+    .cfg_enable         (cfg_enable),
+    .cfg_k_sel          (cfg_k_sel),
+    .clear_start        (clear_start),
+    .clear_busy         (clear_busy),
+    .mirror             (mirror),
+    .mirror_valid       (mirror_valid),
+    .core_in_reset      (core_in_reset),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_reset_n),
+    .core_reset_state_n (core_reset_sync_n),
+    .core_enable        (core_enable),
+    .core_k_sel         (core_k_sel),
+    .clear_request      (clear_request),
+    .clear_done         (clear_done),
+    .status_enable      (status_enable),
+    .status             ({order_error, range_error, saturated, order_count, range_count, sat_count, bins_out, bins_in})
   );
 
   // Register file

@@ -39,8 +39,11 @@ corner_summary "Clock tree"
 tee -file $build_dir/reports/4_clock_skew.txt {report_clock_skew -setup}
 tee -append -file $build_dir/reports/4_clock_skew.txt {report_clock_skew -hold}
 
-# Repair setup, then hold at FF with a margin
+# Repair setup, then hold at FF with a margin, then the slew and capacitance of the nets that hold repair lengthened
 repair_setup_and_hold -placement
+if {[info exists repair_design_after_tree] && $repair_design_after_tree} {
+  repair_design {*}$repair_design_options
+}
 
 detailed_placement {*}$detailed_placement_options
 optimize_mirroring

@@ -1,10 +1,11 @@
 # Top clock tree settings
 
 # Hold margin at FF
-# The tree is balanced again on the global routes before the routed repair, so the tree's repair, on placement
-# estimates, holds only 20 ps. Run 015 balanced it on placement estimates alone: the leaf trees then spread by 62 to
-# 86 ps on the global routes, and a 70 ps margin at the tree put 380 ps of hold cells on the dispatch's inputs.
-set hold_margin [expr {[info exists ::env(ROUTE_STEP)] ? 10 : 20}]
+# The tree is balanced again on the global routes before the routed repair, so both repairs hold 20 ps. Run 015
+# balanced it on placement estimates alone: the leaf trees then spread by 62 to 86 ps on the global routes, and a
+# 70 ps margin at the tree put 380 ps of hold cells on the dispatch's inputs. Run 017 held 10 ps on the global routes,
+# and ten scan inputs of the merge missed hold by up to 5.1 ps at FF once extracted.
+set hold_margin 20
 set repair_timing_options {-max_passes 200}
 
 # SRAM clock offset
@@ -54,6 +55,11 @@ set spine_buffer BUFx16f_ASAP7_75t_L
 set row_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 
+# Longest clock wire
+# The strip trees in the bands reach registers in a line up to 104 um long, and those nets had up to 72.2 ps of clock
+# slew at TT against 60 (run 017), so clock wires are cut at 50 um.
+set clock_max_wire_length 50
+
 # Place a clock buffer with a net of its own on its output
 proc clock_buffer {name master_name x y} {
   set block [ord::get_db_block]
@@ -90,7 +96,7 @@ proc inst_box {inst} {
 }
 
 proc build_clock_tree {} {
-  global sram_masters tile_master tile_clock_pin trunk_buffer spine_buffer row_buffer
+  global sram_masters tile_master tile_clock_pin trunk_buffer spine_buffer row_buffer clock_max_wire_length
   global clock_spine clock_leaves
   set chip_block [ord::get_db_block]
   set dbu [$chip_block getDbUnitsPerMicron]
@@ -251,7 +257,7 @@ proc build_clock_tree {} {
   clock_tree_synthesis -clk_nets [concat $leaf_nets cfg_clk] -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -no_obstruction_aware
-  repair_clock_nets
+  repair_clock_nets -max_wire_length $clock_max_wire_length
   set ::clock_tree_built 1
   legalize_clock_buffers
   read_constraints $::env(SDC)

@@ -106,9 +106,12 @@ set tie_separation 2.0
 # SS, and one scan input by 18 ps.
 set hold_repair_sdcs {constraints/mti_top_shift.sdc}
 
-# Repair splits every wire longer than 160 um. Without a bound it left 300 um nets into the tiles' pins unbuffered,
-# because the tiles' views set no slew limit on their inputs.
-set repair_design_options {-max_wire_length 160}
+# Repair splits every wire longer than 100 um, with 20% of slew margin, and runs again after the tree's hold repair.
+# Without a bound it left 300 um nets into the tiles' pins unbuffered, because the tiles' views set no slew limit on
+# their inputs. At 160 um and no margin, the routed top had 336 pins over the slew limit at SS, most of them the
+# inputs of the repair's own buffers (run 017).
+set repair_design_options {-max_wire_length 100 -slew_margin 20 -cap_margin 10}
+set repair_design_after_tree 1
 set place_repair_timing 1
 
 # Micro-rotation loop
