@@ -136,7 +136,7 @@ What stays open, and why:
   buffers, 160 um apart, driven through M2 and M3. The flow now cuts wires at 100 um with 20% of slew margin, and
   repairs slew again after the tree's hold buffers.
 
-Each of those flow changes is judged at global route on the next run before it is routed.
+Each of those flow changes was tried at global route (below) and is not yet routed.
 
 Own checks on the final databases
 ---------------------------------
@@ -158,3 +158,26 @@ Own checks on the final databases
 The picture shows the placed top of run 017: the dispatch (olive) at the west pins, the merge (blue) over the SRAM
 column at the middle channel and in the east band, the register band (cyan) at the south edge, and each pair access
 beside its SRAMs.
+
+Trial of the flow changes that follow run 017
+---------------------------------------------
+
+The flow changes made for run 017's misses (hold margin 20 ps on the global routes, clock wires cut at 50 um, wires
+cut at 100 um with 20% slew margin, slew repair after the tree's hold repair) were tried through global route on run
+017's netlist, before the RTL change. Setup, the clock slews and the slew misses are read in a fresh session on the
+global routes, hold at FF at the end of the global-route stage:
+
+==================================  =====================  =====================
+Figure                              Run 017                Trial
+==================================  =====================  =====================
+Setup WNS at SS, placed             +11.0 ps               -10.5 ps
+Clock wires cut by the tree's       20                     33
+repair (long wires)
+Setup / hold, global route repaired +4.3 / +10.0 ps        -19.5 / -5.8 ps
+Clock pins over 60 ps at TT         16 (78.3 ps)           1 (66.4 ps)
+Slew and capacitance misses at SS   174                    54
+==================================  =====================  =====================
+
+The changes remove most of the slew misses and all but one clock slew miss, but cost setup at placement and on the
+global routes, and the delay cells of the routed hold repair stop short where setup has less than 60 ps, so hold at FF
+is not met either. The next run needs the setup back before it is routed.
