@@ -449,7 +449,7 @@ mode too (``mti_cfg_cdc``, ``core_reset_state_n``),    Through the test-mode byp
 not the bypassed pin.                                  pin, so its 1 ns bound counted the pin's 4 ns shift budget.
 =====================================================  ==========================================================
 
-The top of run 017 was built before this change, from commit 5fbe35e.
+The top of run 017 was built before this change, from commit 5fbe35e; run 018 carries it.
 
 Power
 -----

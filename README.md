@@ -6,16 +6,16 @@ posteriori residual and its power to the Doppler FFT. The block is made of ident
 once and placed `LANES` times, and a top level (`mti_top`) with the dispatch, the merge, the register file and one
 factor and one history SRAM per lane pair. It is implemented in ASAP7 at 1.0 GHz.
 
-![Placed top level, run 017](runs/img/top_place_017.png)
+![Placed top level, run 018](runs/img/top_place_018.png)
 
 ## Status
 
 The design is not signed off. The tile is: its whole `signoff` run on the routed tile of run 014 ends in
-`SIGNOFF PASS`, at 62.7% utilization in a 90.4 x 112.1 um core. The top of run 017 is routed to no marker, streamed,
-and signed off whole: 24 checks pass, among them functional setup at SS, TT and FF, IR drop, DRC, LVS and the levels
-check, and three stay open (slack, clocks, electrical) on the misses listed below and in `signoff/pending`. The RTL is
-frozen (`doc/plan.rst`, RTL freeze); one change after the freeze, for the shift mode's reset crossing, is not yet in a
-built top, so run 017 stands for commit 5fbe35e.
+`SIGNOFF PASS`, at 62.7% utilization in a 90.4 x 112.1 um core. The top of run 018 (commit e008804) is routed to no
+marker, streamed and signed off whole: `SIGNOFF OPEN`, with 28 checks passing, among them setup and hold in both
+modes at SS, TT and FF, the clock checks, IR drop, DRC, LVS and the levels check. The electrical check stays open on
+99 slew misses at SS, listed in `signoff/pending`. The RTL is frozen (`doc/plan.rst`, RTL freeze), with one change
+after the freeze, for the shift mode's reset crossing, which run 018 carries.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
@@ -33,30 +33,26 @@ built top, so run 017 stands for commit 5fbe35e.
 | Tile clock slew at TT within 60 ps, port registers within 50 ps of the mean | 36.4 ps, 9.8 ps | tile sign-off (run 014) |
 | Tile power, sustained workload | 11.8 mW | tile sign-off (run 014) |
 | Tile routing, DRC and LVS | 0 router markers, no DRC marker beyond the stock classes, no short | tile sign-off (run 014) |
-| Micro-rotation loop meets 1.0 GHz in every instance, flat | +89.5 ps setup and +58.7 ps hold at SS in each of `u_lane_0` to `u_lane_11`, on run 014's tile and run 017's top | `runs/flat_timing` |
-| SLVT at most 25% of cells | tile 0.0%, top 0.2% routed | runs 014 and 017 |
-| Channels between rows at most 10 um | 9.84 um | run 017 |
-| Top setup at SS within 5% of the period at placement | +11.0 ps | run 017 |
-| Top routing, DRC and LVS | 0 router markers, no DRC marker beyond the stock classes, LVS passes | top sign-off (run 017) |
-| Top setup and hold at SS, TT and FF, both modes | functional setup met (+27.6 ps extracted at SS); shift setup -4.4 ns on the core reset's crossing; hold -5.1 ps at FF on ten scan inputs (not met) | top sign-off (run 017) |
-| Top clock slew at TT within 60 ps, port registers within limits | 72.2 ps on 12 of 3,077 clock pins (not met); port registers pass | top sign-off (run 017) |
-| Top slew and capacitance within Liberty's limits | 336 pins over the slew limit at SS, 43 at TT, 1 at FF (not met) | top sign-off (run 017) |
-| Top static IR drop within 2.5% (its share of 3%) | 2.50% VDD, 1.37% VSS | top sign-off (run 017) |
-| Top power, sustained workload | 200.9 mW (each tile at 11.8 mW) | top sign-off (run 017) |
-| Scan shift through every chain | 4 tile chains of 1,242 flops and 51 top chains pass on run 014's and 017's final netlists | `scripts/scan_shift_sim.py` |
+| Micro-rotation loop meets 1.0 GHz in every instance, flat | +89.5 ps setup and +58.7 ps hold at SS, +502.5 ps and +24.4 ps at FF, in each of `u_lane_0` to `u_lane_11`, on run 014's tile and run 018's top | `runs/flat_timing` |
+| SLVT at most 25% of cells | tile 0.1%, top 0.5% routed | runs 014 and 018 |
+| Channels between rows at most 10 um | 9.84 um | run 018 |
+| Top setup at SS within 5% of the period at placement | -38.3 ps (run 017: +11.0 ps) | run 018 |
+| Top routing, DRC and LVS | 0 router markers, no DRC marker beyond the stock classes, LVS passes | top sign-off (run 018) |
+| Top setup and hold at SS, TT and FF, both modes | setup +6.2 ps, hold +1.8 ps | top sign-off (run 018) |
+| Top clock slew at TT within 60 ps, port registers within limits | both pass | top sign-off (run 018) |
+| Top slew and capacitance within Liberty's limits | 99 pins over the slew limit at SS, 23 at TT, 1 at FF (not met) | top sign-off (run 018) |
+| Top static IR drop within 2.5% (its share of 3%) | 1.91% VDD, 1.37% VSS | top sign-off (run 018) |
+| Top power, sustained workload | 201.3 mW (each tile at 11.8 mW) | top sign-off (run 018) |
+| Scan shift through every chain | 4 tile chains of 1,242 flops and 51 top chains pass on run 014's and 018's final netlists | `scripts/scan_shift_sim.py` |
 | No control output unknown after reset (four-state) | passes on both RTLs and the tile's final netlist of run 014 | `scripts/reset_x_sim.py` |
 
 Open items:
-- Shift mode: through the test-mode bypass the core reset pin fed the register clock's synchronizer of it, so the
-  crossing's 1 ns bound counted the pin's 4 ns shift budget (-4.4 ns, run 017). The RTL now feeds that synchronizer
-  from the core reset synchronizer; the top is to be rebuilt with it.
-- Hold misses by 5.1 ps at FF on ten scan inputs of the merge, held only 10 ps on the global routes (run 017); 12
-  clock pins of strip trees whose registers stand in lines up to 104 um exceed 60 ps of slew at TT; 336 pins exceed
-  the slew limit at SS, most of them inputs of the placement repair's wire buffers. The flow now holds 20 ps on the
-  global routes, cuts clock wires at 50 um and other wires at 100 um with slew margin; these changes are not yet in a
-  routed top.
-- Flat timing of run 017 reads hold -7.7 ps at FF (func) and -8.7 ps (shift), and the SRAM
-  clock pins lead their registers by about 40 ps against the planned 70 ps (`runs/flat_timing`).
+- 99 pins of the top exceed the slew limit at SS (23 at TT, 1 at FF), on two-pin nets of 93 to 118 um: the mirrored
+  tiles' result pins into the merge and the dispatch's row_valid inverters, under the repair's 100 um wire bound
+  (run 018).
+- Flat timing of run 018 reads hold -6.4 ps at FF in the functional mode, and in the shift mode -42.6 ps at SS on the
+  reset pin's removal check into the tiles' own reset synchronizers; the SRAM clock pins lead the top's registers by
+  33 ps against the planned 70 ps (`runs/flat_timing`).
 - The project's floorplan check holds the routed tile's utilization to at most 62% and reads 62.7%.
 - The merge's order queue and selection are placed over the SRAM column at the middle channel, not in the east band,
   because global placement diverges with the modules fenced into their bands (floorplan check, `top-module-bands`).
