@@ -67,10 +67,11 @@ clock slew and port registers, IR drop (1.91% on VDD and 1.37% on VSS, read from
 2.5%), DRC, LVS, routing, and the levels check on the tile's run 014. The figures are written to ``runs/signoff.csv``
 (``--record``).
 
-The 99 slew misses at SS lie on 97 nets of two pins, 93 to 118 um long: most are result pins of the mirrored tiles
-(``lane_res_q``) into the merge, and the rest the dispatch's ``row_valid`` inverters. Each is under the repair's
-100 um wire bound, and the repair, on placement estimates, left them as they were; routed, their drivers (the tiles'
-result outputs and INVx1 cells) do not meet the limit over that length. That is the next change to the flow.
+The 99 slew misses at SS lie on 97 nets of 93 to 143 um. 92 of them are driven by output pins of the mirrored tiles
+(``u_lane_1`` to ``u_lane_11``, odd): 61 result pins (``lane_res_i``, ``lane_res_q``) into the merge and 30 SRAM
+write-data pins (``lane_fac_wdata``, ``lane_his_wdata``); 3 more by the dispatch's ``row_valid`` inverters. The repair,
+on placement estimates, left them unbuffered; routed, their drivers do not meet the limit over that length. A buffer
+beside each of those tile pins, or a shorter wire bound for them, is the next change to the flow.
 
 Own checks on the final databases
 ---------------------------------

@@ -47,9 +47,9 @@ after the freeze, for the shift mode's reset crossing, which run 018 carries.
 | No control output unknown after reset (four-state) | passes on both RTLs and the tile's final netlist of run 014 | `scripts/reset_x_sim.py` |
 
 Open items:
-- 99 pins of the top exceed the slew limit at SS (23 at TT, 1 at FF), on two-pin nets of 93 to 118 um: the mirrored
-  tiles' result pins into the merge and the dispatch's row_valid inverters, under the repair's 100 um wire bound
-  (run 018).
+- 99 pins of the top exceed the slew limit at SS (23 at TT, 1 at FF), on 97 nets of 93 to 143 um, 92 of them driven
+  by the mirrored tiles' output pins (61 result pins into the merge, 30 SRAM write-data pins), which the repair, on
+  placement estimates, left unbuffered (run 018).
 - Flat timing of run 018 reads hold -6.4 ps at FF in the functional mode, and in the shift mode -42.6 ps at SS on the
   reset pin's removal check into the tiles' own reset synchronizers; the SRAM clock pins lead the top's registers by
   33 ps against the planned 70 ps (`runs/flat_timing`).
