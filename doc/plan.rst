@@ -367,11 +367,22 @@ the mean arrival at their pair access's registers, with delay buffers added whil
 
 Placement estimates do not hold for the clock wires once they are routed, so the branches are balanced again on the
 global routes, each round of delay buffers routed incrementally before it is timed, and the SRAM clocks are retimed.
-Hold is repaired at FF with a margin of 20 ps at the tree, on placement estimates, and of 10 ps on the global routes,
+Hold is repaired at FF with a margin of 20 ps at the tree, on placement estimates, and again on the global routes,
 where delay cells go in front of the endpoints that still miss. The port budgets count from the register nearest the
 mean arrival, which the SDC picks as it is read, so the flow reads the SDC again whenever the parasitics change their
 source. In the shift mode the reset synchronizers' removal checks, which the functional mode drops, get delay cells in
 front of their reset and set pins.
+
+The last slew misses are mended by an ECO stage on the routed database (``flow/lib/eco.tcl``). It extracts the routed
+top with the kit's rules, and each signal net with a pin over 220 ps at SS (the libraries' limit is 320 ps) gets a
+BUFx4f. Where the driver is weak for its load (a tile or SRAM output pin, or a cell whose own output slew is over 60%
+of the worst), the buffer takes all the loads beside the driver, just outside the macro's edge for a macro pin. Where
+the driver is fast but the wire resistive, a repeater halfway to the farthest load takes the loads beyond it. The
+buffers are legalized into free sites with every other cell held, the changed nets are routed again globally in the
+incremental mode, and the detailed route is then done again in full from the guides, since the detailed router routes
+every net when it starts, whether or not the net has wires. The target lies 100 ps under the limit because routing a
+net again moves its slew by up to about 70 ps. The stage extracts the result again and writes the nets still over the
+target to its report.
 
 Size
 ----

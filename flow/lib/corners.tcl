@@ -112,3 +112,18 @@ proc pad_reset_pins_other_modes {estimate db} {
   write_db $db
   exec env PAD_DB=$db PAD_ESTIMATE=$estimate openroad -no_init -exit flow/lib/pad_modes.tcl >@ stdout 2>@ stderr
 }
+
+# Route in detail, check the antennas and stop on any unrouted net
+proc route_in_detail {drc_report antenna_report} {
+  global signal_layers clock_layers detailed_route_iterations
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  if {![info exists detailed_route_iterations]} {
+    set detailed_route_iterations 64
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -drc_report_iter_step 10 \
+    -verbose 1
+  check_antennas -report_file $antenna_report
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+}

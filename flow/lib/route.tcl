@@ -78,15 +78,6 @@ if {![grt::have_routes]} {
 }
 
 # Route in detail
-set_routing_layers -signal $signal_layers -clock $clock_layers
-if {![info exists detailed_route_iterations]} {
-  set detailed_route_iterations 64
-}
-detailed_route -output_drc $build_dir/reports/5_route_drc.rpt -droute_end_iter $detailed_route_iterations \
-  -drc_report_iter_step 10 -verbose 1
-check_antennas -report_file $build_dir/reports/5_antennas.txt
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
-}
+route_in_detail $build_dir/reports/5_route_drc.rpt $build_dir/reports/5_antennas.txt
 write_db $build_dir/5_route.odb
 puts [format "Detailed route: %d s" [expr {[clock seconds] - $start}]]

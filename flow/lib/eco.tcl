@@ -1,0 +1,279 @@
+# ECO stage on the routed database
+#
+# Reads 5_route.odb, extracts it with the kit's rules, and buffers every signal net whose slew at SS is over the
+# block's ECO target (eco_max_slew_ps) at one of its pins. A net driven by a tile or SRAM output pin gets a buffer for
+# all its loads just outside the macro's edge nearest the pin, and so does a net whose standard-cell driver's own
+# output slew is over eco_resistive_share of the worst (a weak driver), beside the cell. Any other net's wire is
+# resistive: it gets a repeater halfway to its farthest load, which takes the loads farther than that from the
+# driver. The changed nets are routed again in the global router's incremental mode, and the detailed route is done
+# again (see below). The stage writes 5_3_eco.odb, which the final stage reads, and the nets over the target before
+# and after it to reports/5_3_eco_before.rpt and reports/5_3_eco_after.rpt.
+#
+# Blocks that set no eco_max_slew_ps pass 5_route.odb through unchanged.
+
+source flow/lib/setup.tcl
+source flow/lib/corners.tcl
+source flow/$block/route.tcl
+set start [clock seconds]
+set ::clock_tree_built 1
+
+load_design_corners $build_dir/5_route.odb {SS FF}
+set chip_block [ord::get_db_block]
+set dbu [$chip_block getDbUnitsPerMicron]
+read_constraints $::env(SDC)
+set_dont_use $dont_use_cells
+
+if {![info exists eco_max_slew_ps]} {
+  puts "ECO: the block sets no ECO target; 5_route.odb passes through unchanged"
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
+
+# Extract the routed database as the final stage does, and read the constraints again on it
+proc eco_extract {label} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/reports/5_3_eco_$label.spef
+  read_spef $build_dir/reports/5_3_eco_$label.spef
+  read_constraints $::env(SDC)
+}
+
+# Signal nets with a pin over the target at SS, worst first
+# Clock nets are left to the tree: one over the target stops the stage.
+proc eco_slew_nets {target} {
+  set clock_pins [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  set rows {}
+  foreach net [get_nets *] {
+    set worst 0.0
+    set worst_pin ""
+    set pins [get_pins -quiet -of_objects $net]
+    foreach pin $pins {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if {$worst <= $target} {
+      continue
+    }
+    foreach pin $pins {
+      if {[dict exists $clock_pins [get_full_name $pin]]} {
+        error "ECO: clock net [get_full_name $net] has [format %.1f $worst] ps at $worst_pin"
+      }
+    }
+    lappend rows [list $worst [get_full_name $net] $worst_pin [sta::sta_to_db_net $net]]
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+proc eco_report {label rows} {
+  global build_dir
+  set file [open $build_dir/reports/5_3_eco_$label.rpt w]
+  puts $file [format "%-10s %-50s %s" "slew (ps)" net pin]
+  foreach row $rows {
+    puts $file [format "%-10.1f %-50s %s" {*}[lrange $row 0 2]]
+  }
+  close $file
+}
+
+eco_extract before
+corner_summary "Routed, extracted"
+set rows [eco_slew_nets $eco_max_slew_ps]
+eco_report before $rows
+puts [format "ECO: %d nets over %.0f ps at SS before the ECO" [llength $rows] $eco_max_slew_ps]
+if {![llength $rows]} {
+  write_db $build_dir/5_3_eco.odb
+  puts [format "ECO: nothing to do, %d s" [expr {[clock seconds] - $start}]]
+  exit
+}
+
+# Where a buffer for this driver goes, in database units
+# A pin on a macro's edge gets its buffer 2 um outside the edge nearest the pin.
+proc eco_buffer_location {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set gap [expr {2 * $dbu}]
+    set moves [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# Record every cell's place, to find any cell that legalization moves
+set places [dict create]
+foreach inst [$chip_block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Insert the buffers
+global_route -start_incremental
+set changed_nets {}
+set targets {}
+set buffered 0
+set beside 0
+set halfway 0
+if {![info exists eco_resistive_share]} {
+  set eco_resistive_share 0.6
+}
+foreach row $rows {
+  lassign $row slew net_name pin_name net
+  set net_name [$net getName]
+  set driver ""
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net_name]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      set driver_slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $pin $iterm]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    puts "ECO: $net_name has no cell driver or no cell load ([format %.1f $slew] ps at $pin_name); left as it is"
+    continue
+  }
+  if {[[[$driver getInst] getMaster] isBlock] || $driver_slew > $eco_resistive_share * $slew} {
+    # The driver is weak for its load: a macro's output pin, or a cell whose own output is already slow. The buffer
+    # takes every load, beside the driver (for a macro pin, just outside its edge).
+    lassign [eco_buffer_location $driver] x y
+    set load_pins {}
+    incr beside
+  } else {
+    # The wire is resistive: the driver's output is fast but its far loads are slow. A repeater halfway to the
+    # farthest load takes the loads beyond it.
+    incr halfway
+    lassign [$driver getAvgXY] found dx dy
+    set far 0
+    foreach load $loads {
+      lassign [[lindex $load 1] getAvgXY] found lx ly
+      set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+      if {$distance >= $far} {
+        set far $distance
+        set x [expr {($dx + $lx) / 2}]
+        set y [expr {($dy + $ly) / 2}]
+      }
+    }
+    set load_pins {}
+    foreach load $loads {
+      lassign [[lindex $load 1] getAvgXY] found lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) > $far / 2} {
+        lappend load_pins [lindex $load 0]
+      }
+    }
+  }
+  set options [list -buffer_cell $eco_buffer_cell -net $net_name \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_buffer -net_name eco_net]
+  if {[llength $load_pins]} {
+    lappend options -load_pins $load_pins
+  }
+  insert_buffer {*}$options
+  lappend changed_nets $net_name [[$driver getNet] getName]
+  lappend targets [list $x $y]
+  incr buffered
+}
+puts "ECO: $buffered buffers inserted, $beside beside their drivers and $halfway halfway along resistive wires"
+
+# Legalize the buffers into free sites
+# Every placed cell is held (FIRM) while the buffers are legalized, so that the clock tree and the routed logic stay
+# where they are; a cell that moves anyway has its nets counted as changed.
+set held {}
+foreach inst [$chip_block getInsts] {
+  if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement {*}$detailed_placement_options
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [$chip_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend changed_nets [$net getName]
+    }
+  }
+}
+puts "ECO: $moved placed cells moved by legalization"
+
+# How far legalization took each buffer from its planned place
+# The buffers are named in the order they were inserted.
+set buffers {}
+foreach inst [$chip_block getInsts] {
+  if {![dict exists $places [$inst getName]] && [string match eco_buffer* [$inst getName]]} {
+    lappend buffers [list [regsub {^eco_buffer} [$inst getName] {}] $inst]
+  }
+}
+set distances {}
+foreach buffer [lsort -integer -index 0 $buffers] target $targets {
+  lassign $target x y
+  lassign [[lindex $buffer 1] getLocation] bx by
+  lappend distances [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+}
+if {[llength $buffers] != [llength $targets]} {
+  error "ECO: [llength $buffers] buffers found for [llength $targets] inserted"
+}
+if {[llength $distances]} {
+  set distances [lsort -real $distances]
+  puts [format "ECO: buffers legalized %.1f um from their planned places at the median, %.1f um at most" \
+    [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
+}
+check_placement -verbose
+
+# Drop the detailed wires and route again
+# The global router reroutes the changed nets alone and keeps every other net's guides. The detailed router of this
+# OpenROAD routes every net of the design when it starts, whether or not it has wires: with the other nets' wires
+# kept, its first pass on run 018's database stood at 350,732 violations by 20%. Every signal net's detailed wires are
+# therefore removed and the detailed route starts again from the guides, the placement and the clock tree unchanged
+# but for the ECO buffers and the cells that legalization moved.
+set changed_nets [lsort -unique $changed_nets]
+set unrouted 0
+foreach net [$chip_block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "ECO: [llength $changed_nets] nets changed; detailed wires removed from $unrouted signal nets"
+global_route -end_incremental
+route_in_detail $build_dir/reports/5_3_eco_drc.rpt $build_dir/reports/5_3_eco_antennas.txt
+
+# Judge the result on a new extraction
+eco_extract after
+corner_summary "ECO, extracted"
+set rows [eco_slew_nets $eco_max_slew_ps]
+eco_report after $rows
+puts [format "ECO: %d nets over %.0f ps at SS after the ECO" [llength $rows] $eco_max_slew_ps]
+write_db $build_dir/5_3_eco.odb
+puts [format "ECO: %d s" [expr {[clock seconds] - $start}]]
