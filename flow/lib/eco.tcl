@@ -269,11 +269,13 @@ puts "ECO: [llength $changed_nets] nets changed; detailed wires removed from $un
 global_route -end_incremental
 route_in_detail $build_dir/reports/5_3_eco_drc.rpt $build_dir/reports/5_3_eco_antennas.txt
 
+# Save the routed database before the extraction, which drops the router's patches from the wires
+write_db $build_dir/5_3_eco.odb
+
 # Judge the result on a new extraction
 eco_extract after
 corner_summary "ECO, extracted"
 set rows [eco_slew_nets $eco_max_slew_ps]
 eco_report after $rows
 puts [format "ECO: %d nets over %.0f ps at SS after the ECO" [llength $rows] $eco_max_slew_ps]
-write_db $build_dir/5_3_eco.odb
 puts [format "ECO: %d s" [expr {[clock seconds] - $start}]]

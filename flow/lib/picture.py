@@ -6,7 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f]
-FIXED = {"macro": 0x404040, "tap": 0xd0d0d0, "logic": 0xa0a0a0, "pin": 0xff0000}
+FIXED = {"macro": 0x404040, "tap": 0xd0d0d0, "logic": 0xa0a0a0, "eco": 0x000000, "pin": 0xff0000}
 
 
 def main():
@@ -25,7 +25,7 @@ def main():
                 layers[kind] = (len(layers) + 1, layout.layer(len(layers) + 1, 0, kind))
             top.shapes(layers[kind][1]).insert(db.Box(*map(int, corners)))
 
-    # Colour macros dark, logic by module, and pins red
+    # Colour macros dark, logic by module, ECO buffers black and pins red
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -33,7 +33,7 @@ def main():
     view.cellview(index).layout().assign(layout)
     view.select_cell(view.cellview(index).layout().cell("placement").cell_index(), index)
     modules = sorted(kind for kind in layers if kind not in FIXED and kind != "die")
-    order = ["die", "macro", "tap", "logic"] + modules + ["pin"]
+    order = ["die", "macro", "tap", "logic"] + modules + ["eco", "pin"]
     for kind in order:
         if kind not in layers:
             continue
@@ -54,7 +54,7 @@ def main():
     size = (1600, int(1600 / ratio)) if ratio >= 1 else (int(1600 * ratio), 1600)
     view.save_image(png_file, *size)
     legend = ", ".join(f"{kind} #{COLOURS[i % len(COLOURS)]:06x}" for i, kind in enumerate(modules))
-    print(f"Picture: wrote {png_file} ({size[0]} x {size[1]}); macros dark grey, pins red, {legend}")
+    print(f"Picture: wrote {png_file} ({size[0]} x {size[1]}); macros dark grey, ECO buffers black, pins red, {legend}")
     return 0
 
 

@@ -2,19 +2,27 @@
 
 set block $::env(BLOCK)
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$block"}]
-read_db $build_dir/3_place.odb
+# The placed database by default; PICTURE_STAGE names a later one, such as 6_final
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
+read_db $build_dir/$stage.odb
 set chip_block [ord::get_db_block]
 
 # Write one box a line: the kind, then the corners in database units
-# A cell's kind is its group, else its register's module, else plain logic.
-set file [open $build_dir/3_place.boxes w]
+# A cell's kind is its group, else its register's module, else plain logic. The ECO stage's buffers are a kind of
+# their own, and fill and decap cells are left out.
+set file [open $build_dir/$stage.boxes w]
 set die [$chip_block getDieArea]
 puts $file "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$chip_block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match eco_buffer* [$inst getName]]} {
+    set kind eco
   } elseif {[$master getType] ne "CORE"} {
     set kind tap
   } elseif {[$inst getGroup] ne "NULL"} {
@@ -37,4 +45,4 @@ foreach bterm [$chip_block getBTerms] {
   }
 }
 close $file
-puts "Picture: wrote $build_dir/3_place.boxes"
+puts "Picture: wrote $build_dir/$stage.boxes"
