@@ -17,3 +17,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 016,mti_top,eaa1ba3 with runs/016_top_route_trial.patch,GDS (trial),-158.4,-11561.3,not read,0,0,not recorded,not recorded,run 015's tree routed without repair; routability trial
 017,mti_top,5fbe35e,signoff (GDS),-4400.0,-4400.0,-5.1,0,0,3950.7,not recorded,strip clock trees balanced again on the global routes; functional setup met (+27.6 ps extracted at SS); shift setup -4.4 ns on the reset crossing; hold -5.1 ps at FF; 12 clock pins over 60 ps at TT; 336 slew misses at SS; IR and DRC pass
 018,mti_top,e008804,signoff (GDS),6.2,0.0,1.8,0,0,4374.4,not recorded,RTL change for the shift reset crossing; hold margin 20 ps routed; clock wires cut at 50 um; sign-off OPEN on 99 slew misses at SS alone; IR 1.91% VDD
+019,mti_top,e36b690,signoff (GDS),6.4,0.0,5.3,0,0,4499.9,not recorded,ECO stage on run 018's routed top: 1076 BUFx4f where the extracted slew at SS was over 220 ps; routed again to 0 markers; SIGNOFF PASS (29 checks); IR 1.91% VDD; power 201.37 mW

@@ -6,16 +6,17 @@ posteriori residual and its power to the Doppler FFT. The block is made of ident
 once and placed `LANES` times, and a top level (`mti_top`) with the dispatch, the merge, the register file and one
 factor and one history SRAM per lane pair. It is implemented in ASAP7 at 1.0 GHz.
 
-![Placed top level, run 018](runs/img/top_place_018.png)
+![Final top level of run 019, fill left out, ECO buffers in black](runs/img/top_final_019.png)
 
 ## Status
 
-The design is not signed off. The tile is: its whole `signoff` run on the routed tile of run 014 ends in
-`SIGNOFF PASS`, at 62.7% utilization in a 90.4 x 112.1 um core. The top of run 018 (commit e008804) is routed to no
-marker, streamed and signed off whole: `SIGNOFF OPEN`, with 28 checks passing, among them setup and hold in both
-modes at SS, TT and FF, the clock checks, IR drop, DRC, LVS and the levels check. The electrical check stays open on
-99 slew misses at SS, listed in `signoff/pending`. The RTL is frozen (`doc/plan.rst`, RTL freeze), with one change
-after the freeze, for the shift mode's reset crossing, which run 018 carries.
+Both levels are signed off. The tile's whole `signoff` run on the routed tile of run 014 ends in `SIGNOFF PASS`, at
+62.7% utilization in a 90.4 x 112.1 um core. The top of run 019 (commit e36b690: run 018's routed top through the
+ECO stage on the routed database, then the final stage and the GDS) ends its whole `signoff` run in `SIGNOFF PASS`,
+with 29 checks passing, among them setup and hold in both modes at SS, TT and FF, the electrical, clock, IR drop,
+DRC, LVS and levels checks. The project's own checks still list misses that the sign-off run does not judge (open
+items below, and `signoff/pending`). The RTL is frozen (`doc/plan.rst`, RTL freeze), with one change after the freeze,
+for the shift mode's reset crossing, which runs 018 and 019 carry.
 
 | Target (specification) | Measured | Source |
 | --- | --- | --- |
@@ -33,26 +34,24 @@ after the freeze, for the shift mode's reset crossing, which run 018 carries.
 | Tile clock slew at TT within 60 ps, port registers within 50 ps of the mean | 36.4 ps, 9.8 ps | tile sign-off (run 014) |
 | Tile power, sustained workload | 11.8 mW | tile sign-off (run 014) |
 | Tile routing, DRC and LVS | 0 router markers, no DRC marker beyond the stock classes, no short | tile sign-off (run 014) |
-| Micro-rotation loop meets 1.0 GHz in every instance, flat | +89.5 ps setup and +58.7 ps hold at SS, +502.5 ps and +24.4 ps at FF, in each of `u_lane_0` to `u_lane_11`, on run 014's tile and run 018's top | `runs/flat_timing` |
-| SLVT at most 25% of cells | tile 0.1%, top 0.5% routed | runs 014 and 018 |
-| Channels between rows at most 10 um | 9.84 um | run 018 |
+| Micro-rotation loop meets 1.0 GHz in every instance, flat | +89.5 ps setup and +58.7 ps hold at SS, +502.5 ps and +24.4 ps at FF, in each of `u_lane_0` to `u_lane_11`, on run 014's tile and run 019's top | `runs/flat_timing` |
+| SLVT at most 25% of cells | tile 0.1%, top 0.5% routed | runs 014 and 019 |
+| Channels between rows at most 10 um | 9.84 um | run 019 |
 | Top setup at SS within 5% of the period at placement | -38.3 ps (run 017: +11.0 ps) | run 018 |
-| Top routing, DRC and LVS | 0 router markers, no DRC marker beyond the stock classes, LVS passes | top sign-off (run 018) |
-| Top setup and hold at SS, TT and FF, both modes | setup +6.2 ps, hold +1.8 ps | top sign-off (run 018) |
-| Top clock slew at TT within 60 ps, port registers within limits | both pass | top sign-off (run 018) |
-| Top slew and capacitance within Liberty's limits | 99 pins over the slew limit at SS, 23 at TT, 1 at FF (not met) | top sign-off (run 018) |
-| Top static IR drop within 2.5% (its share of 3%) | 1.91% VDD, 1.37% VSS | top sign-off (run 018) |
-| Top power, sustained workload | 201.3 mW (each tile at 11.8 mW) | top sign-off (run 018) |
-| Scan shift through every chain | 4 tile chains of 1,242 flops and 51 top chains pass on run 014's and 018's final netlists | `scripts/scan_shift_sim.py` |
+| Top routing, DRC and LVS | 0 router markers, no DRC marker beyond the stock classes, LVS passes | top sign-off (run 019) |
+| Top setup and hold at SS, TT and FF, both modes | setup +6.4 ps, hold +5.3 ps | top sign-off (run 019) |
+| Top clock slew at TT within 60 ps, port registers within limits | 40.8 ps; port registers within 25.8 ps of the mean at SS | top sign-off (run 019) |
+| Top slew and capacitance within Liberty's limits | no pin over at SS, TT or FF (run 018: 99 over at SS) | top sign-off (run 019) |
+| Top static IR drop within 2.5% (its share of 3%) | 1.91% VDD, 1.37% VSS | top sign-off (run 019) |
+| Top power, sustained workload | 201.4 mW (each tile at 11.8 mW) | top sign-off (run 019) |
+| Scan shift through every chain | 4 tile chains of 1,242 flops and 51 top chains pass on run 014's and 019's final netlists | `scripts/scan_shift_sim.py` |
 | No control output unknown after reset (four-state) | passes on both RTLs and the tile's final netlist of run 014 | `scripts/reset_x_sim.py` |
 
 Open items:
-- 99 pins of the top exceed the slew limit at SS (23 at TT, 1 at FF), on 97 nets of 93 to 143 um, 92 of them driven
-  by the mirrored tiles' output pins (61 result pins into the merge, 30 SRAM write-data pins), which the repair, on
-  placement estimates, left unbuffered (run 018).
-- Flat timing of run 018 reads hold -6.4 ps at FF in the functional mode, and in the shift mode -42.6 ps at SS on the
-  reset pin's removal check into the tiles' own reset synchronizers; the SRAM clock pins lead the top's registers by
-  33 ps against the planned 70 ps (`runs/flat_timing`).
+- Flat timing of run 019 reads hold -6.0 ps at FF in the functional mode (a tile's `bin_ready` into the dispatch),
+  and in the shift mode -39.3 ps at SS and -28.5 ps at FF on the reset pin's removal check into the tiles' own reset
+  synchronizers; the sign-off run times the tiles by their Liberty views and does not see these paths. The SRAM clock
+  pins lead the top's registers by 31.3 ps against the planned 70 ps (`runs/flat_timing`).
 - The project's floorplan check holds the routed tile's utilization to at most 62% and reads 62.7%.
 - The merge's order queue and selection are placed over the SRAM column at the middle channel, not in the east band,
   because global placement diverges with the modules fenced into their bands (floorplan check, `top-module-bands`).
@@ -68,7 +67,7 @@ Open items:
 | --- | --- |
 | `make test` | The test command: model tests, both benches with mutants and coverage through `signoff`, the four-state reset run, the tile flow through global placement with the scan shift check, `signoff --early` at both levels and the floorplan check. CI runs it. |
 | `make lane-gds`, `make lane-views` | The tile from synthesis to GDS, and its LEF and SS, TT and FF Liberty for the top. |
-| `make top-gds`, `make top-views` | The top from synthesis to GDS, and its own views. |
+| `make top-gds`, `make top-views` | The top from synthesis to GDS, through the ECO stage on the routed database (`make top-eco`), and its own views. |
 | `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the scan shift, four-state and floorplan checks on the final databases. It takes hours and runs outside CI. |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets. |
 
