@@ -89,6 +89,15 @@ passes in both modes at SS, TT and FF. Clock slew at TT is 40.8 ps, the port reg
 core clock's mean arrival at SS, and IR drop is 1.91% on VDD (13.4 mV at ``wire5619``) and 1.37% on VSS, against
 2.5%. The levels check passes on the tile's run 014. The figures are written to ``runs/signoff.csv`` (``--record``).
 
+Worst paths, from the sign-off run's timing reports:
+
+- Setup, functional mode at SS, +6.4 ps: from the input port ``out_ready`` (its budget counted from the port
+  register's clock at 0.720 ns, 0.45 ns of external delay) through the merge's output-queue enable (``_18695_``, a
+  BUFx6f to 7 loads, then two BUFx2 to 10 loads each) to ``u_merge.u_output.slots[1][36]$_DFFE_PP_/D``, clocked at
+  1.620 ns; a 77 ps hold pad (HB4xp67, ``hold_pad_routed_2116947``) from the global-route hold repair sits in front of
+  the endpoint.
+- Hold, shift mode at FF, +5.3 ps: from the scan input ``scan_in[50]`` to ``u_cfg_cdc.mirror[113]$_SDFFE_PN0P_``.
+
 Own checks on the final databases
 ---------------------------------
 
