@@ -1,7 +1,8 @@
 # Lane tile: limits from the Uberaba-MTI specification
 kind = "block"
 kit = "asap7"
-cells = 48000
+# Cell ceiling, twice the planned 46,000 (specification, Size)
+cells = 92000
 
 [[timing.clock]]
 name = "core_clk"
@@ -21,3 +22,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze, the die that 62% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 10253

@@ -1,7 +1,8 @@
 # Top level: limits from the Uberaba-MTI specification
 kind = "block"
 kit = "asap7"
-cells = 24000
+# Cell ceiling, twice the planned 15,000 of the top's own (specification, Size)
+cells = 30000
 
 [timing]
 max_delay_ns = 1.0
@@ -79,3 +80,8 @@ max = 8200
 [[goal]]
 figure = "bench_symbol_drain_cycles"
 max = 8920
+
+# Outline fixed at RTL freeze, twelve tiles and SRAMs with 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 220352
