@@ -25,9 +25,9 @@ design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.l
 LANE_SOURCES := $(call design_files,designs/mti_lane.json) flow/lib/synth.tcl
 TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture top-synth top-floorplan top-place \
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture lane-module-picture top-synth top-floorplan top-place \
 	top-picture lane-cts lane-route lane-eco lane-gds top-cts top-route top-eco top-gds scan-shift reset-x \
-	scan-shift-selftest reset-x-selftest signoff top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
+	scan-shift-selftest reset-x-selftest signoff own-checks top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -98,6 +98,15 @@ $(LANE)/3_place.png: $(LANE)/3_place.odb flow/lib/picture.tcl flow/lib/picture.p
 	BLOCK=mti_lane $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(LANE)/logs/picture.log 2>&1
 	$(PYTHON_EXE) flow/lib/picture.py $(LANE)/3_place.boxes $@
 lane-picture: $(LANE)/3_place.png
+
+# Tile picture by module; LANE_RUN names the run that made the routed database
+LANE_RUN ?= 014
+$(LANE)/6_final.modules: $(LANE)/6_final.odb flow/lib/module_picture.tcl flow/mti_lane/setup.tcl
+	BLOCK=mti_lane $(OPENROAD) -no_init -exit flow/lib/module_picture.tcl > $(LANE)/logs/module_picture.log 2>&1; \
+		status=$$?; grep -E '^(Module picture|Error)' $(LANE)/logs/module_picture.log; exit $$status
+runs/img/lane_final_$(LANE_RUN).png: $(LANE)/6_final.modules flow/lib/module_picture.py
+	$(PYTHON_EXE) flow/lib/module_picture.py $< $@ $(LANE_RUN)
+lane-module-picture: runs/img/lane_final_$(LANE_RUN).png
 
 # Top
 $(TOP)/stamps/floorplan.sha256: $(TOP_NETLIST) $(TOP_SDC) $(FLOORPLAN_SCRIPTS) flow/mti_top/setup.tcl \
@@ -218,9 +227,22 @@ signoff:
 	@tail -n +3 $(TOP)/power.toml | cmp -s - <(tail -n +3 signoff/mti_top.power.toml) || \
 		{ echo "signoff/mti_top.power.toml differs from the routed top's straps: regenerate it"; exit 1; }
 	signoff run signoff/mti_top.toml -j 8
-	$(MAKE) scan-shift reset-x flat-timing
+	$(MAKE) own-checks
+
+# The project's own checks on the final databases
+# Every check runs, and the target fails after them if one failed, so that one miss hides no other.
+own-checks: $(LANE)/6_final.odb $(TOP)/6_final.odb
+	@failed=""; \
+	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) reset-x || failed="$$failed reset-x"; \
+	$(PYTHON_EXE) scripts/tile_reset_fanout.py $(LANE)/6_final.v || failed="$$failed tile-reset-fanout"; \
+	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
 	CHECK_DATABASES="mti_lane:$(LANE)/6_final.odb mti_top:$(TOP)/6_final.odb" $(OPENROAD) -no_init -exit \
-		scripts/check_floorplan.tcl
+		scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL ($$failed )"; exit 1; fi; \
+	echo "own checks: PASS (scan-shift, reset-x, tile-reset-fanout, flat-timing, check-floorplan)"
+
+include flow/views.mk
 
 # Continuous integration
 # The lane tile from synthesis through global placement, with every SDC warning and check_setup finding an error,

@@ -91,6 +91,15 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside -max 4000 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 
+# The tiles keep their own reset synchronizers in test mode. In each tile core_rst_n reaches only the two stages of
+# u_reset_sync, whose release is synchronized again: the second stage loads the first stage's 0 throughout reset, so a
+# release inside the first stage's removal window only moves the tile's release by one cycle. The tile's constraints
+# drop this hold check for the same reason; the top's flat timing, which times the tiles as netlists, drops it here.
+# scripts/tile_reset_fanout.py shows on the tile netlist that core_rst_n reaches the synchronizer's two reset pins and
+# nothing else, and the test-mode run of the top's testbench shows the release at the ports after a minimum-length
+# reset.
+set_false_path -hold -from [get_ports core_rst_n] -through [get_pins u_lane_*/core_rst_n]
+
 # Crossings between the register and core clocks
 # While shifting, every flop that a crossing reaches loads from its chain, and each chain stays within one clock, so
 # the crossings carry no data. Bound them to one core cycle, without the clock trees, and drop their hold checks, as

@@ -335,6 +335,18 @@ Scan is full. Each clock domain has its own chains and no chain is longer than 2
 enable is driven by ``scan_en``. The tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings every
 tile chain and its own chains to its ``scan_in`` and ``scan_out`` buses.
 
+In test mode the top bypasses its two reset synchronizers, so a tester drives the reset of the top's own logic
+directly. The lane tiles have no ``test_mode`` pin and keep their own two-stage synchronizers on ``core_rst_n`` in both
+modes; a bypass in the tile needs a tile pin and waits for the next rebuild of the tile. The two flops of each tile's
+synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset, and
+``core_rst_n`` reaches no other cell of the tile than an input buffer (``scripts/tile_reset_fanout.py`` on run 014).
+After ``core_rst_n`` rises, each tile's synchronizer releases at the second ``core_clk`` edge and ``bin_ready`` rises at
+the fourth, while ``in_ready`` rises at edge 265 in test mode (267 in functional mode), after the sweep (the test-mode
+run of the top's testbench). A release inside the first stage's removal window moves that tile and its frame by one
+cycle. That changes no result, order or throughput, so the removal check from ``core_rst_n`` into the tiles'
+synchronizers is dropped in the shift mode's flat timing, as the tile's own constraints drop it; but a tester that
+compares the ports cycle by cycle must release ``core_rst_n`` away from the rising edges of ``core_clk``.
+
 Clock trees
 -----------
 
@@ -362,8 +374,13 @@ rows against the latest row, each strip tree against the latest strip and the ti
 registers. Each step's target is fixed when it starts, and a branch takes a buffer only while it is early by more than
 half of what its own last buffer added. Each tile clock pin counts with the tile's insertion delay from its Liberty
 view, so the tile's registers, the SRAM clock pins and the top's registers are balanced together. The SRAM clock pins
-are taken off the net before the tree is built and then hung on the tap nearby whose arrival is nearest to 70 ps before
-the mean arrival at their pair access's registers, with delay buffers added while they are early.
+are taken off the net before the tree is built and then hung on the tap nearby whose arrival is nearest to 100 ps
+before the mean arrival at their pair access's registers, with delay buffers added while they are early. The lead saves
+delay cells on the SRAM inputs, which need 50 ps of hold. Routed, each SRAM's lead must lie between 0 and 140 ps, which
+the flat timing checks at SS: an SRAM is never clocked after its registers, and at 141 ps the worst SRAM paths of run
+019 (setup into the SRAMs at SS, hold out of their read data at FF) would keep only 10 ps of slack
+(``runs/sram_clock_slack.txt``). Run 019 aimed at 70 ps and routed to 47.7 ps on average, from -11.5 to 74.4 ps, so the
+tree now aims 30 ps further ahead.
 
 Placement estimates do not hold for the clock wires once they are routed, so the branches are balanced again on the
 global routes, each round of delay buffers routed incrementally before it is timed, and the SRAM clocks are retimed.
@@ -395,7 +412,8 @@ prefix adder must close the micro-rotation loop at 1.0 GHz. The lane count is ch
 that the total comes nearest to the specification's 396,000 cells: 12 lanes give 572,579 (12 x 46,447 and 15,215 of
 the top's own, with its 128-entry order queue) and 16 lanes about 760,000, so ``LANES`` = 12. With the lane count at its
 bound the tile stays off its estimate, and the planned size is corrected to 46,000 cells per tile and 15,000 of the
-top's own. Capacity and throughput scale with the lanes, so a
+top's own. The locked limits cap the cell count at twice these planned sizes (92,000 for the tile, 30,000 for the top's
+own), since synthesis settings alone move the count by half. Capacity and throughput scale with the lanes, so a
 symbol holds 1,536 bins, as the specification accepts.
 
 Floorplan
@@ -405,24 +423,55 @@ The top is six rows, one per lane pair ``p``, from south to north::
 
    west band | tile 2p (R0) | gap | factor SRAM (R0, pins west) | history SRAM (MY, pins east) | gap | tile 2p+1 (MY) | east band
 
-The dispatch runs in the west band and the merge in the east band, so samples flow west to east. The register file sits
-in a band along the south edge with the register port. Tile ``2p+1`` is mirrored, so both tiles face the SRAMs with their
+Samples flow west to east: the dispatch takes ``in_*`` in the west band and the merge drives ``out_*`` from the east
+band. The register file sits in a band along the south edge with the register port. Tile ``2p+1`` is mirrored, so both tiles face the SRAMs with their
 memory buses and the bands with their sample and result pins. The pair access logic sits in the gaps beside the SRAM
 pins. The far tile's buses cross the two SRAMs on M6. Rows are separated by plain channels of 9.84 um, which carry
 wires only: their rows are cut back to the bands, so that no cell stands between two rows of tiles. The west and east
 bands are 20.088 um wide and the register band 19.968 um tall, so that the logic of each band has room beside its
 tiles. The die is 293.2 x 751.5 um.
 
-The modules' cells are grouped by module for the floorplan check, but placed without fences, by wirelength alone. Fenced
-into their bands, global placement diverges (GPL-0305). Unfenced, the merge's order queue and selection gather where
-the twelve lanes' results meet, over the SRAM column next to the middle channel, and the east band holds each east
-lane's result registers (run 015).
+Each module has a region where its data flow puts it, drawn by the floorplan script (``flow/mti_top/floorplan.tcl``)
+and held by the project's floorplan check:
+
+=================  ===========================================================  ========================================
+Module             Region                                                       Data flow
+=================  ===========================================================  ========================================
+dispatch           west band, and the column between the tiles of the two       ``in_*`` on the west edge; the order
+                   middle rows                                                  goes to the merge's queue in the middle
+merge              east band, and the column between the tiles of every row     each row's two results, the halves and
+                                                                                the order queue, ``out_*`` on the east
+                                                                                edge
+pair access ``p``  the column between the tiles of row ``p``                    beside its SRAMs' pins
+register file,     south band                                                   the register port on the south edge
+status, clear
+=================  ===========================================================  ========================================
+
+The column between a row's tiles is its two gaps and the free rows below and above its SRAMs. The merge's first stage
+takes a row's two results in that column: in run 019 the west tile's results ran a median 202 um (at most 479 um)
+from the tile's pins to their first gate, the east tile's a median 6 um, and the registers that drive ``out_*`` stood
+within 20 um of their pins. A merge confined to the east band would add the SRAM column's width to every west tile's
+result and take the order queue, 640 flops fed from the west band, out of the middle, where run 019 placed it.
+
+The regions hold each module's registers, which keep their module's name in the flat netlist. The logic between
+registers carries no module's name and is placed by wirelength alone. Global placement runs without the regions,
+since with them it diverges (GPL-0305, runs 015 and 020), and the fenced legalizer searched for over ten minutes at
+the top without ending (run 020). Each register that global placement leaves outside its region is moved to the
+region's nearest point, and legalized with the rest, twice.
 
 The nets that cross a row (the east tile's samples from the west band, the west tile's results to the east band, and
 the control, status and scan nets) do not fit in a 9.84 um channel, as a trial global route showed. The tile therefore
 routes its signals on M1 to M5 only, and M6 carries only its supply straps and its edge pins. Its abstract obstructs M6
 just under the straps, which leaves about nine in ten M6 tracks over every tile to the top's horizontal wiring, and M7
 to its vertical wiring.
+
+The specification's 62% utilization holds die cost, so it is a floor on how full the tile is and a ceiling on its die:
+the core may be no larger than the cells over 62% give. Utilization is counted as the area of every standard cell of
+the routed tile (logic, scan flops, clock tree, repair, hold and ECO buffers, tie cells, taps and end caps) over the core
+area; fill and decap cells, which only fill what is left, do not count. The project's floorplan check holds the routed
+tile to at least 62% (run 014: 62.7%), and the die-area goal of the locked limits holds its outline to the one that 62%
+gave at the freeze (10,253 um2). A placed tile is only reported, since the tree and repair still add to it. Routing
+closes the other side: the tile of run 014 routed with no violation at 62.7%.
 
 The tile is sized so that the final routed cell area, with scan flops, the clock tree and repair buffers, is 62% of
 its core. Scan, the tree and repair grew the routed tile of run 010 to 1.10 times its synthesized area, so the core is
@@ -444,7 +493,7 @@ listed below. The outlines are fixed with it:
 Level       Core (w x h)                            Die (w x h)                             Utilization
 ==========  ======================================  ======================================  ==================
 mti_lane    90.396 x 112.050 um (10,128.9 um2)      91.476 x 112.080 um (10,252.6 um2)      62.7% routed
-mti_top     292.140 x 750.408 um                    293.220 x 751.488 um (220,354 um2)      12 tiles, 12 SRAMs
+mti_top     292.140 x 750.408 um                    293.220 x 751.488 um (220,351 um2)      12 tiles, 12 SRAMs
 ==========  ======================================  ======================================  ==================
 
 The tile's outline was narrowed after the freeze was first declared, because the routed tile of run 010 filled only

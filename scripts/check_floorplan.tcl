@@ -187,12 +187,30 @@ proc check_block {block database} {
   set core_area [expr {[micron [$core dx] $dbu] * [micron [$core dy] $dbu]}]
   set utilization [expr {$cell_area / ($core_area - $macro_area)}]
   if {[dict exists $target utilization]} {
+    # The specification's utilization holds die cost: the core may be no larger than the cells over the figure give.
+    # The floorplan sizes the core for it (target_utilization); the routed database, with the clock tree, repair and
+    # ECO buffers that placement does not know yet, must fill at least that share of it. A placed database is only
+    # reported, since the tree and repair still add to it.
     set limit [dict get $target utilization]
     verdict $block "utilization setting" [expr {abs([setting $settings target_utilization] - $limit) < 1e-9}] \
       "target_utilization [setting $settings target_utilization], specification $limit"
-    verdict $block utilization [expr {$utilization <= $limit}] [format \
-      "placed cell area %.1f um2 over free core %.1f um2 is %.1f%%, limit %.0f%%" $cell_area \
-      [expr {$core_area - $macro_area}] [expr {100 * $utilization}] [expr {100 * $limit}]]
+    set routed 0
+    foreach net [$chip_block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+      }
+    }
+    set figure [format "cell area %.1f um2 over free core %.1f um2 is %.1f%%" $cell_area \
+      [expr {$core_area - $macro_area}] [expr {100 * $utilization}]]
+    if {$routed} {
+      verdict $block utilization [expr {$utilization >= $limit}] [format \
+        "routed $figure, at least %.0f%%, so that the die is no larger than the specification's utilization gives" \
+        [expr {100 * $limit}]]
+    } else {
+      puts [format "check_floorplan: $block: note  utilization: placed $figure (held at least to %.0f%% once routed)" \
+        [expr {100 * $limit}]]
+    }
   } else {
     puts [format "check_floorplan: $block: note  utilization %.1f%% of the free core (no target at this level)" \
       [expr {100 * $utilization}]]

@@ -494,6 +494,51 @@ verdict "clocked registers" [expr {![llength $unclocked] && ![llength $without_a
 set missing_srams [lmap pin $sram_clock_pins {expr {[lsearch -sorted $clocked $pin] < 0 ? $pin : [continue]}}]
 verdict "SRAM clocks" [expr {![llength $missing_srams]}] \
   "[expr {[llength $sram_clock_pins] - [llength $missing_srams]}] of [llength $sram_clock_pins] SRAM clock pins clocked"
+
+# Hold each SRAM's clock lead to the plan
+# The lead is the mean late arrival at the registers of the SRAM's pair access less the arrival at the SRAM's clock
+# pin, the figure that the tree aims at, and the plan's window for it is in the top's clock settings. It is judged at
+# SS in the functional mode, where the window was measured.
+set clock_settings [require_file $settings_dir/mti_top/clock.tcl "top clock settings"]
+set file [open $clock_settings]
+set text [read $file]
+close $file
+if {![regexp -line {^set sram_clock_lead_window \{(-?[0-9.]+) (-?[0-9.]+)\}} $text -> lead_low lead_high]} {
+  stop "$clock_settings gives no sram_clock_lead_window"
+}
+set sram_leads {}
+set lead_faults {}
+foreach pin $sram_clock_pins {
+  if {![regexp {^u_(factor|history)_ram_(\d+)\.} $pin -> kind pair]} {
+    stop "SRAM clock pin $pin is in no pair's wrapper"
+  }
+  set arrivals {}
+  foreach register [all_registers -clock_pins] {
+    if {[string match "u_pair_access_$pair.*" [get_full_name $register]]} {
+      lappend arrivals [get_property $register arrival_max_rise]
+    }
+  }
+  set sram_arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {![llength $arrivals] || ![string is double -strict $sram_arrival]} {
+    stop "no clock arrival for $pin or the registers of u_pair_access_$pair"
+  }
+  set lead [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $sram_arrival}]
+  lappend sram_leads [list $pin $lead]
+  if {$lead < $lead_low || $lead > $lead_high} {
+    lappend lead_faults [format "%s %.1f ps" $pin $lead]
+  }
+}
+set lead_values [lmap row $sram_leads {lindex $row 1}]
+set lead_summary [format "from %.1f to %.1f ps, mean %.1f ps, over %d SRAMs, window %s to %s ps" \
+  [tcl::mathfunc::min {*}$lead_values] [tcl::mathfunc::max {*}$lead_values] \
+  [expr {[tcl::mathop::+ {*}$lead_values] / double([llength $lead_values])}] [llength $lead_values] $lead_low $lead_high]
+if {$corner eq "SS" && $mode eq "func"} {
+  verdict "SRAM clock lead" [expr {![llength $lead_faults]}] \
+    "$lead_summary[expr {[llength $lead_faults] ? ", outside: [join $lead_faults {, }]" : ""}]"
+} else {
+  progress "SRAM clock lead $lead_summary (judged at SS in the functional mode)"
+}
+
 set latency_rows {}
 foreach group [lsort -dictionary [dict keys $clock_groups]] {
   if {[string match "* no arrival" $group]} {
@@ -575,8 +620,11 @@ puts $file ""
 puts $file "Clock arrival at each SRAM, late rising edge (ps)"
 foreach name $sram_clock_pins {
   set arrival [get_property [get_pins $name] arrival_max_rise]
-  puts $file [format "%-30s %8s" $name [expr {[string is double -strict $arrival] ? [format_ps $arrival] : "none"}]]
+  set lead [lindex [lsearch -inline -index 0 $sram_leads $name] 1]
+  puts $file [format "%-30s %8s   lead %8s" $name [expr {[string is double -strict $arrival] ? [format_ps $arrival] : "none"}] \
+    [format_ps $lead]]
 }
+puts $file "SRAM clock lead, mean arrival at the pair access's registers less the SRAM's: $lead_summary"
 close $file
 
 # Show the results

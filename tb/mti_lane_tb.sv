@@ -700,6 +700,23 @@ module mti_lane_tb;
     end
   endtask
 
+  // Check the handshakes, requests and strobes at the pins in each cycle from the release until bin_ready rises
+  // The tile's synchronizer releases at the second edge after core_rst_n rises and opens the gates on these pins,
+  // bin_ready follows two edges later, and nothing else can rise before a sample is taken.
+  task automatic check_release_pins();
+    int offset;
+    while (cycle - release_cycle <= 4) begin
+      offset = cycle - release_cycle;
+      if (bin_ready !== (offset == 4) || res_valid !== 1'b0 || fac_req !== 1'b0 || his_req !== 1'b0
+          || sts_sat !== 1'b0) begin
+        report_error($sformatf("%0d cycles after the release: bin_ready, res_valid, fac_req, his_req, sts_sat %b",
+                               offset, {bin_ready, res_valid, fac_req, his_req, sts_sat}));
+      end
+      @(negedge core_clk);
+    end
+    $display("  cycle %0d: pins low for 3 cycles after the release, bin_ready high in the 4th", cycle);
+  endtask
+
   // Run
   initial begin
     test_name = "sustained";
@@ -767,6 +784,7 @@ module mti_lane_tb;
     // Reset mid-traffic and restart from the fresh segment
     if (reset_run) begin
       reset_mid_traffic();
+      check_release_pins();
       check_ready_rise();
     end
 

@@ -14,6 +14,8 @@ module mti_top_tb;
   localparam int MAX_SAMPLES = 8192;
   localparam int LINE_WORDS = 10;
   localparam int SWEEP_CYCLES = 256;
+  localparam int RELEASE_TO_READY = 267;
+  localparam int RELEASE_TO_READY_TEST = 265;
   localparam int PRINTED_ERRORS = 40;
   localparam int MAX_ERRORS = 400;
   localparam int HANG_CYCLES = 5000;
@@ -1914,6 +1916,16 @@ module mti_top_tb;
     join
   endtask
 
+  // Check the cycles from the release of core_rst_n to in_ready against the count for the mode
+  task automatic check_ready_after_reset(string what, int cycles);
+    int expected;
+    expected = test_mode ? RELEASE_TO_READY_TEST : RELEASE_TO_READY;
+    if (cycles != expected) begin
+      fail($sformatf("%s: in_ready rose %0d cycles after the release of core_rst_n, expected %0d with test_mode %b",
+                     what, cycles, expected, test_mode), "in_ready after a core reset in each mode");
+    end
+  endtask
+
   // Read STATUS first after a cfg reset and return the cycles from reg_req to reg_ack
   task automatic first_access_after_cfg_reset(string what, output int cycles);
     check_status_after_cfg_reset(what, 1'b0);
@@ -1936,6 +1948,7 @@ module mti_top_tb;
     check_counters("functional mode before test mode");
     core_reset(16);
     wait_ready_after_reset("core reset in functional mode", functional_ready);
+    check_ready_after_reset("core reset in functional mode", functional_ready);
     cfg_reset(4);
     first_access_after_cfg_reset("cfg reset in functional mode", functional_ack);
     wait_mirror_valid("cfg reset in functional mode", 20);
@@ -1947,6 +1960,7 @@ module mti_top_tb;
       fail($sformatf("test mode: in_ready rose %0d cycles after the release, %0d in functional mode; expected %0d",
                      test_ready, functional_ready, functional_ready - 2), "reset bypass in test mode");
     end
+    check_ready_after_reset("both resets in test mode", test_ready);
     wait_mirror_valid("both resets in test mode", 100, 1'b1);
     check_reg(ADDR_CTRL, 32'h1, 32'hFFFFFFFF, "CTRL after both resets in test mode");
     check_reg(ADDR_FORGET, 32'h2, 32'hFFFFFFFF, "FORGET after both resets in test mode");
@@ -1974,6 +1988,7 @@ module mti_top_tb;
       fail($sformatf("test mode: in_ready rose %0d cycles after a core reset, %0d in functional mode; expected %0d",
                      test_ready, functional_ready, functional_ready - 2), "reset bypass in test mode");
     end
+    check_ready_after_reset("core reset alone in test mode", test_ready);
 
     // cfg reset alone while the core runs in test mode
     wait_accepted_count(64);
@@ -1990,6 +2005,27 @@ module mti_top_tb;
     wait_done();
     check_counters("after the resets in test mode");
 
+    // Both resets at their minimum lengths in mid-traffic in test mode, with a sample offered through the core reset
+    // and a register access in the first cycle after the cfg reset
+    // The tiles keep their own synchronizers and leave reset at the second edge after the release, far inside the
+    // 256-cycle sweep, so in_ready shows only the top's bypass.
+    clear_idle("clear before both resets in test mode");
+    start_case("random_fresh", 100, 70);
+    wait_accepted_count(200);
+    source_in_reset = 1'b1;
+    fork
+      both_resets(16, 4);
+      restart_in_reset("after_both", 100, 100);
+    join
+    source_in_reset = 1'b0;
+    check_status_after_cfg_reset("both resets in mid-traffic in test mode", 1'b0);
+    wait_ready_after_reset("both resets in mid-traffic in test mode", test_ready);
+    check_ready_after_reset("both resets in mid-traffic in test mode", test_ready);
+    wait_mirror_valid("both resets in mid-traffic in test mode", 100, 1'b1);
+    check_reg(ADDR_FORGET, 32'h2, 32'hFFFFFFFF, "FORGET after both resets in test mode");
+    wait_done();
+    check_counters("after both resets in mid-traffic in test mode");
+
     // Return to functional mode
     change_test_mode(1'b0);
     wait_ready_after_reset("both resets back in functional mode", test_ready);
@@ -1997,6 +2033,7 @@ module mti_top_tb;
       fail($sformatf("functional mode: in_ready rose %0d cycles after the release, %0d before test mode",
                      test_ready, functional_ready), "reset bypass in test mode");
     end
+    check_ready_after_reset("both resets back in functional mode", test_ready);
     wait_mirror_valid("both resets back in functional mode", 100, 1'b1);
     run_case("after_both", 100, 100);
     check_counters("functional mode after test mode");

@@ -84,6 +84,69 @@ proc pad_hold_endpoints {corner margin cell estimate {patterns *}} {
   puts "Hold padding: $padded delay cells ($cell)"
 }
 
+# Widen the hold check at the registers that take a hardened block's outputs
+# A block's timing view has one clock-to-output arc a pin, from its latest path, so a level timed through the view
+# reads the block's outputs as arriving later than they can, and its hold repair falls short of flat timing. Each
+# entry of boundary_hold_margins names block pins and the gap measured between the view and flat timing for them.
+# The registers and macro pins that those pins reach get the gap on top of the clock's hold uncertainty, for the
+# repair only: sign-off reads the constraints as they are.
+proc apply_boundary_hold_margins {} {
+  global boundary_hold_margins boundary_hold_uncertainty
+  if {![info exists boundary_hold_margins]} {
+    return
+  }
+  set margin_of [dict create]
+  foreach {pattern margin} $boundary_hold_margins {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      error "boundary hold margin: no pins match $pattern"
+    }
+    # Walk forward through the combinational cells to the clocked cells, whose clock pins take the margin
+    set front $pins
+    set seen [dict create]
+    for {set depth 0} {$depth < 40 && [llength $front]} {incr depth} {
+      set next {}
+      foreach driver $front {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+          set cell [get_cells -of_objects $load]
+          set cell_name [get_full_name $cell]
+          if {[dict exists $seen $cell_name]} {
+            continue
+          }
+          dict set seen $cell_name 1
+          set clocks {}
+          set outputs {}
+          foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+              lappend clocks $pin
+            } elseif {[get_property $pin direction] eq "output"} {
+              lappend outputs $pin
+            }
+          }
+          if {[llength $clocks]} {
+            foreach pin $clocks {
+              set name [get_full_name $pin]
+              if {![dict exists $margin_of $name] || [dict get $margin_of $name] < $margin} {
+                dict set margin_of $name $margin
+              }
+            }
+          } else {
+            lappend next {*}$outputs
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  set counts [dict create]
+  dict for {name margin} $margin_of {
+    set_clock_uncertainty -hold [expr {$boundary_hold_uncertainty + $margin}] [get_pins $name]
+    dict incr counts $margin
+  }
+  puts "Boundary hold margins: [dict size $margin_of] clock pins,[join [lmap {margin count} \
+    [lsort -stride 2 -integer -index 0 $counts] {format " %d at +%d ps" $count $margin}] ,]"
+}
+
 # Repair setup at SS, then hold at FF with the block's margin
 # estimate is -placement or -global_routing, the parasitics of the stage. With hold_mode pad, hold is mended by the
 # delay cells alone, without repair_timing, which on the global routes reroutes every change it makes.
@@ -93,6 +156,7 @@ proc repair_setup_and_hold {estimate {hold_mode repair}} {
   global hold_margin repair_timing_options dont_use_cells
   repair_timing -setup -repair_tns 100 {*}$repair_timing_options
   unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L}]
+  apply_boundary_hold_margins
   if {$hold_mode eq "repair"} {
     repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options
     repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_options

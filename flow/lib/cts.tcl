@@ -45,7 +45,7 @@ if {[info exists repair_design_after_tree] && $repair_design_after_tree} {
   repair_design {*}$repair_design_options
 }
 
-detailed_placement {*}$detailed_placement_options
+legalize_in_regions
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

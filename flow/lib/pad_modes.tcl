@@ -37,7 +37,7 @@ foreach sdc $hold_repair_sdcs {
   }
   set_dont_use $dont_use_cells
   if {$estimate eq "-placement"} {
-    detailed_placement {*}$detailed_placement_options
+    legalize_in_regions
     estimate_parasitics $estimate
   }
   corner_summary "Reset pins padded, [file rootname [file tail $sdc]]"

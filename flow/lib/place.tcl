@@ -17,11 +17,24 @@ if {$step eq "global"} {
   # are emptied first and filled again after it. Before this, the top's logic was never placed globally (run 015).
   set chip_block [ord::get_db_block]
   set group_members [dict create]
-  foreach group [$chip_block getGroups] {
-    set members [$group getInsts]
-    dict set group_members [$group getName] $members
-    foreach inst $members {
-      $group removeInst $inst
+  if {[info exists ::env(FENCE_GLOBAL)]} {
+    set fence_global $::env(FENCE_GLOBAL)
+  }
+  if {[info exists fence_global] && $fence_global} {
+    # Fence the groups into their regions for global placement too
+    foreach group [$chip_block getGroups] {
+      set region [$chip_block findRegion [$group getName]]
+      if {$region ne "NULL"} {
+        $region addGroup $group
+      }
+    }
+  } else {
+    foreach group [$chip_block getGroups] {
+      set members [$group getInsts]
+      dict set group_members [$group getName] $members
+      foreach inst $members {
+        $group removeInst $inst
+      }
     }
   }
 
@@ -70,15 +83,26 @@ read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Fence the groups into their regions
+# Fence the groups into their regions, or draw them in
+# Global placement runs without the fences, since its regions diverge (GPL-0305). Each cell that it left outside its
+# group's region is moved to the nearest point of the region that holds the whole cell (setup.tcl). With fence_groups
+# the groups then fence every legalization; the fenced legalizer's search for group cells took over ten minutes at the
+# top, so there the groups are drawn in by this move alone, before and after each legalization that ends a stage.
 if {[info exists ::env(FENCE_GROUPS)]} {
   set fence_groups $::env(FENCE_GROUPS)
+}
+if {[info exists ::env(SNAP_GROUPS)]} {
+  set snap_groups $::env(SNAP_GROUPS)
 }
 foreach group [$chip_block getGroups] {
   set region [$chip_block findRegion [$group getName]]
   if {$fence_groups && $region ne "NULL"} {
     $region addGroup $group
   }
+}
+if {$fence_groups || ([info exists snap_groups] && $snap_groups)} {
+  lassign [snap_groups_into_regions] moved distance
+  puts [format "Placed: %d cells moved into their regions before legalization, %.0f um in all" $moved $distance]
 }
 
 # Block the macros and their halos
@@ -94,7 +118,9 @@ foreach inst [$chip_block getInsts] {
 }
 
 # Legalize the global placement into the regions
-detailed_placement {*}$detailed_placement_options
+# Where the groups are drawn in without fences, legalization pushes some cells out of the narrow regions again: they
+# are drawn in once more and legalized again.
+legalize_in_regions
 
 # Give every tie load a tie cell of its own nearby, where the block asks for it
 if {[info exists tie_separation]} {
@@ -174,7 +200,7 @@ if {[info exists place_repair_timing] && $place_repair_timing} {
 }
 
 # Legalize the repair buffers
-detailed_placement {*}$detailed_placement_options
+legalize_in_regions
 optimize_mirroring
 check_placement -verbose
 global_connect

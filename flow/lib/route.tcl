@@ -58,7 +58,7 @@ if {$step eq "global"} {
   }
   repair_setup_and_hold -global_routing $global_route_hold_repair
   global_route -start_incremental
-  detailed_placement {*}$detailed_placement_options
+  legalize_in_regions
   global_route -end_incremental {*}$incremental_options \
     -congestion_report_file $build_dir/reports/5_congestion_repair_timing.rpt
   check_placement -verbose

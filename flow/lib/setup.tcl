@@ -371,3 +371,97 @@ proc check_macros {} {
   }
   puts "Macros: [llength $macros] fixed in the core, on grid and apart"
 }
+
+# Draw the module groups into their regions
+# Each member of a group that stands outside its group's region is moved to the nearest point of the region that holds
+# the whole cell. Gives the number of cells moved and their distance in um.
+proc snap_groups_into_regions {{inset_um 0}} {
+  set chip_block [ord::get_db_block]
+  set inset [expr {round($inset_um * [$chip_block getDbUnitsPerMicron])}]
+  # The site grid, so that a moved cell lands on a site inside its region and legalization keeps it there
+  set row [lindex [$chip_block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set origin_x [[$row getBBox] xMin]
+  set origin_y [[$row getBBox] yMin]
+  set moved 0
+  set moved_distance 0.0
+  foreach group [$chip_block getGroups] {
+    set region [$chip_block findRegion [$group getName]]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set boxes [$region getBoundaries]
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set width [$box getDX]
+      set height [$box getDY]
+      set best ""
+      set best_distance -1
+      foreach region_box $boxes {
+        # The nearest site origin that puts the whole cell inside this box, inset from its edges where it is wide
+        # enough, so that legalization, looking for a free site nearby, finds one inside
+        set x0 [expr {[$region_box xMin] + $inset}]
+        set x1 [expr {[$region_box xMax] - $inset}]
+        set y0 [expr {[$region_box yMin] + $inset}]
+        set y1 [expr {[$region_box yMax] - $inset}]
+        if {$x1 - $x0 < $width} {
+          set x0 [$region_box xMin]
+          set x1 [$region_box xMax]
+        }
+        if {$y1 - $y0 < $height} {
+          set y0 [$region_box yMin]
+          set y1 [$region_box yMax]
+        }
+        set x_low [expr {$origin_x + int(ceil(($x0 - $origin_x) / double($site_width))) * $site_width}]
+        set x_high [expr {$origin_x + int(floor(($x1 - $width - $origin_x) / double($site_width))) * $site_width}]
+        set y_low [expr {$origin_y + int(ceil(($y0 - $origin_y) / double($row_height))) * $row_height}]
+        set y_high [expr {$origin_y + int(floor(($y1 - $height - $origin_y) / double($row_height))) * $row_height}]
+        if {$x_low > $x_high || $y_low > $y_high} {
+          continue
+        }
+        set x [expr {min(max([$box xMin], $x_low), $x_high)}]
+        set y [expr {min(max([$box yMin], $y_low), $y_high)}]
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best [list $x $y]
+          set best_distance $distance
+        }
+      }
+      # A cell inside its region stays where it is, even off the site grid
+      set inside 0
+      foreach region_box $boxes {
+        if {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] &&
+            [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside && $best ne ""} {
+        $inst setLocation {*}$best
+        incr moved
+        set moved_distance [expr {$moved_distance + $best_distance / double([$chip_block getDbUnitsPerMicron])}]
+      }
+    }
+  }
+  return [list $moved $moved_distance]
+}
+
+# Legalize, and where the block draws its groups into their regions without fences, draw in the members that
+# legalization pushed out and legalize again, up to three rounds, each further inside the regions (0, 1 and 3 um)
+proc legalize_in_regions {} {
+  detailed_placement {*}$::detailed_placement_options
+  if {[info exists ::env(SNAP_GROUPS)]} {
+    set ::snap_groups $::env(SNAP_GROUPS)
+  }
+  if {$::fence_groups || ![info exists ::snap_groups] || !$::snap_groups} {
+    return
+  }
+  foreach inset {0 1 3} {
+    lassign [snap_groups_into_regions $inset] moved distance
+    puts [format "Placed: %d group cells drawn into their regions, %.0f um in all" $moved $distance]
+    if {!$moved} {
+      break
+    }
+    detailed_placement {*}$::detailed_placement_options
+  }
+}

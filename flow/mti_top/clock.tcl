@@ -8,10 +8,30 @@
 set hold_margin 20
 set repair_timing_options {-max_passes 200}
 
+# Hold margins at the tile boundary
+# The tile's timing view gives each output one clock-to-output arc, from its latest path. The handshake outputs are
+# gated by the tile's synchronized reset, whose register's path is the later one, so the view reads them 45 to 87 ps
+# later at FF than flat timing does; the data outputs and every input differ by at most 13.3 ps, which the 20 ps hold
+# margin covers (runs/view_flat_gap.txt, run 019). In the repair, the registers that take a handshake output get its
+# measured gap, rounded up, on top of the SDC's 10 ps hold uncertainty.
+set boundary_hold_uncertainty 10
+set boundary_hold_margins {
+  u_lane_*/res_valid 88
+  u_lane_*/his_req 70
+  u_lane_*/fac_req 69
+  u_lane_*/bin_ready 59
+  u_lane_*/sts_sat 46
+}
+
 # SRAM clock offset
 # The SRAM clock pins are clocked early, so that their inputs meet the SRAMs' hold without delay cells. The lead is
-# counted from the mean arrival at the registers of the pair access that drives the SRAM.
-set sram_clock_lead 70
+# counted from the mean arrival at the registers of the pair access that drives the SRAM. Aimed at 70 ps on placement
+# estimates, run 019's routed leads came to 47.7 ps on average, from -11.5 to 74.4 ps (runs/sram_clock_slack.txt), so
+# the tree aims 30 ps further. Routed, every SRAM's lead must lie in the window below, which flat timing checks at
+# SS: never after its registers, and no further ahead than the 141 ps at which run 019's worst SRAM paths (setup into
+# the SRAMs at SS, hold out of their read data at FF) would keep only 10 ps of slack.
+set sram_clock_lead 100
+set sram_clock_lead_window {0 140}
 set sram_masters {fakeram7_256x256 fakeram_256x128}
 set tile_clock_pin core_clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L

@@ -148,29 +148,48 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 source flow/lib/pdn.tcl
 
-# Draw the bands and gaps as regions
+# Draw each module's region where its data flow puts it
+# The pair access logic stands beside its SRAMs' pins, in the column between its row's two tiles: the gaps and the free
+# rows above and below the SRAMs. The merge takes each row's two results in that row's column and the east band, joins
+# the halves and keeps the order queue in the middle rows' columns, where the rows' results and the dispatch's order
+# meet, and drives out_* from the east band. The dispatch takes in_* in the west band and sends the order to the
+# merge from the middle rows' columns. The register port, status and clear logic stay in the south band.
 proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 set core [$chip_block getCoreArea]
 set rows_bottom [to_dbu [expr {$register_band_height - $macro_halo}]]
+set column_x0 [to_dbu [expr {$west_tile_x + $tile_width + $macro_halo}]]
+set column_x1 [to_dbu [expr {$east_tile_x - $macro_halo}]]
+set sram_x0 [to_dbu [expr {$factor_x - $macro_halo}]]
+set sram_x1 [to_dbu [expr {$history_x + $history_width + $macro_halo}]]
+set column_boxes {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  # The gaps beside the tiles and the free rows below and above the SRAMs, with the SRAMs and their halos left out
+  set row_y [expr {$register_band_height + $pair * $row_pitch}]
+  set y0 [to_dbu $row_y]
+  set y1 [to_dbu [expr {$row_y + $tile_height}]]
+  set sram_y0 [to_dbu [expr {$row_y + $sram_offset - $macro_halo}]]
+  set sram_y1 [to_dbu [expr {$row_y + $sram_offset + $row_height_macro + $macro_halo}]]
+  lappend column_boxes [list [list $column_x0 $y0 $sram_x0 $y1] [list $sram_x1 $y0 $column_x1 $y1] \
+    [list $sram_x0 $y0 $sram_x1 $sram_y0] [list $sram_x0 $sram_y1 $sram_x1 $y1]]
+}
+set middle_rows [list [expr {$pairs / 2 - 1}] [expr {$pairs / 2}]]
 set band_boxes [dict create \
-  west [list [list [$core xMin] $rows_bottom [to_dbu [expr {$west_tile_x - $macro_halo}]] [$core yMax]]] \
-  east [list [list [to_dbu [expr {$east_tile_x + $tile_width + $macro_halo}]] $rows_bottom [$core xMax] \
-    [$core yMax]]] \
+  west [concat [list [list [$core xMin] $rows_bottom [to_dbu [expr {$west_tile_x - $macro_halo}]] [$core yMax]]] \
+    {*}[lmap row $middle_rows {lindex $column_boxes $row}]] \
+  east [concat [list [list [to_dbu [expr {$east_tile_x + $tile_width + $macro_halo}]] $rows_bottom [$core xMax] \
+    [$core yMax]]] {*}$column_boxes] \
   south [list [list [$core xMin] [$core yMin] [$core xMax] $rows_bottom]]]
 for {set pair 0} {$pair < $pairs} {incr pair} {
-  set y0 [to_dbu [expr {$register_band_height + $pair * $row_pitch}]]
-  set y1 [to_dbu [expr {$register_band_height + $pair * $row_pitch + $tile_height}]]
-  dict set band_boxes pair_$pair [list \
-    [list [to_dbu [expr {$west_tile_x + $tile_width + $macro_halo}]] $y0 [to_dbu [expr {$factor_x - $macro_halo}]] $y1] \
-    [list [to_dbu [expr {$history_x + $history_width + $macro_halo}]] $y0 [to_dbu [expr {$east_tile_x - $macro_halo}]] \
-      $y1]]
+  dict set band_boxes pair_$pair [lindex $column_boxes $pair]
 }
 
-# Gather each module's cells
-# Registers carry their module's name. The unnamed logic joins, pass by pass, the group to which most of the
-# instances on its nets belong; nets with more than 16 pins (clocks, resets, enables) take no part.
+# Gather each module's registers
+# In the flat netlist only the registers keep their module's name, and the groups hold those. The logic between them
+# carries no module's name and is placed by wirelength alone: joined to the group that most of its nets' cells belong
+# to, as the plan once had it, gates of the merge's output queue joined the register band through their reset and
+# configuration nets and were drawn 350 um south, which cost 670 ps at placement.
 set module_groups [dict create]
 dict for {band modules} $module_bands {
   foreach module $modules {
@@ -190,37 +209,7 @@ foreach inst [$chip_block getInsts] {
     dict set group_of $inst [dict get $module_groups $prefix]
   }
 }
-set named [dict size $group_of]
-for {set pass 0} {$pass < 6} {incr pass} {
-  set added 0
-  foreach inst [$chip_block getInsts] {
-    if {[dict exists $group_of $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set votes [dict create]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour ne $inst && [dict exists $group_of $neighbour]} {
-          dict incr votes [dict get $group_of $neighbour]
-        }
-      }
-    }
-    if {[dict size $votes]} {
-      set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
-      dict set group_of $inst [lindex $ranked 0]
-      incr added
-    }
-  }
-  if {!$added} {
-    break
-  }
-}
-puts "Top: $named registers named, [expr {[dict size $group_of] - $named}] cells joined by their nets"
+puts "Top: [dict size $group_of] registers named by their modules"
 
 # Draw the regions and gather the groups
 # The groups join their regions only where placement is asked to fence them, since global placement diverges with

@@ -84,9 +84,12 @@ set global_placement_options {}
 # Detailed placement may move a cell up to 300 um across and 100 um up or down. It brings the repair buffers out from
 # over the tiles, which are up to 92 um wide, into the bands and gaps.
 set detailed_placement_options {-max_displacement {300 100}}
-# Leave the modules unfenced
-# Fenced into their bands, global placement diverges (GPL-0305, run 015), so the groups serve only the floorplan check.
+# Draw the modules into their regions
+# Fenced into their regions, global placement diverges (GPL-0305, runs 015 and 020), and the fenced legalizer searched
+# for over ten minutes without ending. Global placement therefore runs unfenced, and each module register that it left
+# outside its region is moved to the region's nearest point before legalization and again after it.
 set fence_groups 0
+set snap_groups 1
 
 # Port buffers
 # Every data input and every output gets a buffer of its own, as the port buffer check asks: run 016 left 48 ports,
