@@ -55,3 +55,12 @@ draw). The tile's views for the top were written from run 014, one corner a sess
    :width: 250
 
 The picture shows M4 to M6 of run 014: the M6 straps, with the tracks between them left to the top.
+
+.. image:: img/lane_final_014.png
+   :width: 600
+
+The cells of run 014's routed tile by module (``make lane-module-picture``, ``flow/lib/module_picture.tcl`` and
+``module_picture.py``): the 18 CORDIC units of the three row stages, each with its clock gate, the three scalers, the
+residual power update, the 823 port registers (one for each port bit, beside the pins on the east and west edges), the
+controller and other logic, and the clock tree and buffers. Registers are placed in their module by name; a gate joins
+the module of the nearest register that it feeds, so gates at a module's boundary can show in the neighbour's colour.
