@@ -27,7 +27,7 @@ TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture lane-module-picture top-synth top-floorplan top-place \
 	top-picture lane-cts lane-route lane-eco lane-gds top-cts top-route top-eco top-gds scan-shift reset-x \
-	scan-shift-selftest reset-x-selftest signoff own-checks top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
+	scan-shift-selftest reset-x-selftest signoff own-checks loop-slack top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -209,6 +209,11 @@ flat-timing: $(LANE)/6_final.odb $(TOP)/6_final.odb
 		grep -E '^flat_timing: (FAIL|PASS|NOT JUDGED)' $$log; \
 	done; done; exit $$status
 
+# Micro-rotation loop slack per tile instance, from the recorded flat timing; RUN names the run that made it
+RUN ?= unrecorded
+loop-slack:
+	$(PYTHON_EXE) scripts/loop_slack_report.py --run $(RUN)
+
 # Show that the checks fail on a bad input
 flat-timing-selftest: $(LANE)/6_final.odb $(TOP)/6_final.odb
 	scripts/flat_timing_selftest.sh
@@ -237,10 +242,11 @@ own-checks: $(LANE)/6_final.odb $(TOP)/6_final.odb
 	$(MAKE) reset-x || failed="$$failed reset-x"; \
 	$(PYTHON_EXE) scripts/tile_reset_fanout.py $(LANE)/6_final.v || failed="$$failed tile-reset-fanout"; \
 	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) loop-slack || failed="$$failed loop-slack"; \
 	CHECK_DATABASES="mti_lane:$(LANE)/6_final.odb mti_top:$(TOP)/6_final.odb" $(OPENROAD) -no_init -exit \
 		scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL ($$failed )"; exit 1; fi; \
-	echo "own checks: PASS (scan-shift, reset-x, tile-reset-fanout, flat-timing, check-floorplan)"
+	echo "own checks: PASS (scan-shift, reset-x, tile-reset-fanout, flat-timing, loop-slack, check-floorplan)"
 
 include flow/views.mk
 

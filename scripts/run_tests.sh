@@ -44,6 +44,7 @@ step top-coverage signoff_step build/test/top-coverage.out run signoff/mti_top.t
 step lane-flow make ci-flow
 step reset-x-rtl python3 scripts/reset_x_sim.py --runs mti_lane-rtl,mti_top-rtl --work build/test/reset_x
 step reset-x-selftest scripts/reset_x_sim_selftest.sh
+step loop-slack-selftest scripts/loop_slack_report_selftest.sh
 step tile-reset-fanout python3 scripts/tile_reset_fanout.py build/synth/mti_lane/1_synth.v
 step tile-reset-fanout-selftest env LANE_NETLIST=build/synth/mti_lane/1_synth.v scripts/tile_reset_fanout_selftest.sh
 step lane-scan-shift python3 scripts/scan_shift_sim.py --level mti_lane --lane-netlist build/ci/mti_lane/3_1_global.odb --lane-chains build/ci/mti_lane/scan_chains.tsv --work build/test/scan_shift
