@@ -443,9 +443,13 @@ merge              east band, and the column between the tiles of every row     
                                                                                 the order queue, ``out_*`` on the east
                                                                                 edge
 pair access ``p``  the column between the tiles of row ``p``                    beside its SRAMs' pins
-register file,     south band                                                   the register port on the south edge
-status, clear
+register side      south band                                                   the register port on the south edge
 =================  ===========================================================  ========================================
+
+The register side is every register on ``cfg_clk``: the register file, its reset synchronizer and the register side of
+the configuration crossing. The core side of the crossing, the status collection and the clear control talk to every
+row and have no region; drawn into the register band, they missed setup by up to 79 ps after the tree, on paths from
+the far rows' tiles (run 021).
 
 The column between a row's tiles is its two gaps and the free rows below and above its SRAMs. The merge's first stage
 takes a row's two results in that column: in run 019 the west tile's results ran a median 202 um (at most 479 um)

@@ -358,7 +358,7 @@ proc check_block {block database} {
       }
     }
     verdict $block "module bands" [expr {$grouped > 0 && [llength $strays] == 0}] \
-      "$grouped cells of dispatch, merge, register and pair access logic in their bands and gaps[expr {[llength $strays] ? ", outside: $strays" : ""}]"
+      "$grouped registers of the dispatch, merge, register side and pair access in their regions[expr {[llength $strays] ? ", outside: $strays" : ""}]"
   }
 
   # Pin sides and layers

@@ -188,8 +188,8 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 # Gather each module's registers
 # In the flat netlist only the registers keep their module's name, and the groups hold those. The logic between them
 # carries no module's name and is placed by wirelength alone: joined to the group that most of its nets' cells belong
-# to, as the plan once had it, gates of the merge's output queue joined the register band through their reset and
-# configuration nets and were drawn 350 um south, which cost 670 ps at placement.
+# to, as the plan once had it, gates of the merge's output queue joined the register band's group and were drawn
+# 350 um south, which cost 670 ps at placement (run 020).
 set module_groups [dict create]
 dict for {band modules} $module_bands {
   foreach module $modules {
@@ -205,9 +205,23 @@ foreach inst [$chip_block getInsts] {
     continue
   }
   set prefix [lindex [split [$inst getName] .] 0]
-  if {[dict exists $module_groups $prefix]} {
-    dict set group_of $inst [dict get $module_groups $prefix]
+  if {![dict exists $module_groups $prefix]} {
+    continue
   }
+  set band [dict get $module_groups $prefix]
+  if {[dict exists $band_clocks $band]} {
+    # Take only the registers on the band's clock
+    set clock ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        set clock [[$iterm getNet] getName]
+      }
+    }
+    if {$clock ne [dict get $band_clocks $band]} {
+      continue
+    }
+  }
+  dict set group_of $inst $band
 }
 puts "Top: [dict size $group_of] registers named by their modules"
 

@@ -24,13 +24,16 @@ set core_margin 0.540
 set macro_halo 1.080
 
 # Module placement
-# Each group's registers are found by name; the unnamed logic between them joins the group that most of its small
-# nets lead to.
+# Each group holds its modules' registers, found by name, and the floorplan draws its region.
 set module_bands {
   west     {u_dispatch}
   east     {u_merge}
-  south    {u_regs u_cfg_cdc u_status u_cfg_reset_sync u_clear_control}
+  south    {u_regs u_cfg_cdc u_cfg_reset_sync}
 }
+# The register band holds the register clock's side alone. The core side of the configuration crossing, the status
+# collection and the clear control talk to every row, and drawn into the band they missed setup by up to 79 ps after
+# the tree, from the far rows (run 021).
+set band_clocks {south cfg_clk}
 set pair_module_prefix u_pair_access_
 
 # Layers
