@@ -1,48 +1,251 @@
 Integration notes
 =================
 
-These notes are for you if you place ``mti_top`` in the sensing processor. The ports and protocols are specified in
-``interface.rst``.
+``mti_top`` is Uberaba-MTI, the adaptive MTI clutter canceller of one antenna panel. It takes range-beam bins from the
+range FFT at its west edge, whitens every bin in slow time in 12 lane tiles (``mti_lane``) with 12 SRAMs, and hands the
+residuals to the Doppler FFT at its east edge. The sensing processor carries two instances, one per panel. They share no
+logic, so each has its own resets, register port and scan buses, and they may share clock sources.
 
-Hand-off views
---------------
+The top's figures come from run 019 (commit e36b690), whose whole ``signoff`` run ended in SIGNOFF PASS with 29
+checks, and the tile's from run 014, also signed off. The ports and registers are specified in ``interface.rst``.
 
-``make`` builds the views of both levels under ``build/``. Nothing in the table is committed, because every view is
-rebuilt from the repository.
+Outline and pins
+----------------
 
-==============================  ===================================================================
-View                            Path
-==============================  ===================================================================
-Tile layout                     ``build/mti_lane/6_final.gds`` (``make lane-gds``)
-Tile abstract                   ``build/mti_lane/views/mti_lane.lef``
-Tile timing models              ``build/mti_lane/views/mti_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``
-Top layout                      ``build/mti_top/6_final.gds`` (``make top-gds``)
-Top abstract and timing models  ``build/mti_top/views/mti_top.lef``, ``mti_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
-Final netlists and parasitics   ``build/<level>/6_final.v``, ``build/<level>/6_final.spef``
-Constraints                     ``constraints/<level>_func.sdc``, ``constraints/<level>_shift.sdc``
-==============================  ===================================================================
+The block is a hard macro (LEF class BLOCK) of 293.220 x 751.488 um, signed off in R0. Its 286 signal pins reach
+0.24 um into the outline, and each edge's pins alternate between two layers on neighbouring tracks. Positions are
+from the block's origin (run 019's final database and its LEF).
 
-The tile's signal pins are on M4 at its edges. Its abstract obstructs M1 to M5 over the whole tile and M6 only under
-its supply straps, so that the top routes across the tiles on M6 between the straps and on M7.
+==============  ===================  ======  ==============================================================
+Edge            Position (um)        Layers  Pins
+==============  ===================  ======  ==============================================================
+west            y 371.3 to 380.0     M4, M6  ``in_valid``, ``in_ready``, ``in_i[15:0]``, ``in_q[15:0]``,
+                                             ``in_bin[10:0]``, ``core_rst_n``
+west            y 375.76, middle     M6      ``core_clk``
+east            y 371.0 to 380.4     M4, M6  ``out_valid``, ``out_ready``, ``out_i[15:0]``, ``out_q[15:0]``,
+                                             ``out_power[15:0]``
+south           x 21.1 to 85.6       M5, M7  ``cfg_clk`` (M5), ``cfg_rst_n`` (M7), ``reg_req``, ``reg_we``,
+                                             ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+                                             ``reg_rdata[31:0]``
+south           x 86.4 to 165.5      M5, M7  ``test_mode``, ``scan_en``, ``scan_in[50:0]``, ``scan_out[50:0]``
+over the block  y 0.531 to 750.879   M9      ``VDD`` (5 straps), ``VSS`` (6 straps)
+==============  ===================  ======  ==============================================================
 
-The tile's timing models are written in one session per corner from an SDC without ``set_driving_cell``, because a
-session with several corners loaded gives the fast model the slow clock-to-output and hides hold misses at the top.
+The sample and result buses meet the block at mid-height, so leave a routing channel beside the west and east edges.
+Two instances cannot abut east to west, because their pins would meet. No register reads ``reg_wdata[31:2]``.
 
-Clocks and resets
------------------
+Layers and keep-outs
+--------------------
 
-``core_clk`` enters at the middle of the west edge and ``cfg_clk`` at the south edge. The two clocks are asynchronous,
-and every path between them is bounded by a maximum delay of 1 ns in the block's constraints. Both resets may be
-asserted asynchronously and must be held for their minimum lengths (``interface.rst``).
+Signals are routed on M2 to M7 and the clocks on M4 to M7, inside the specification's M1 to M7 (M1 holds only cell
+pins and rails). M8 and M9 carry only the supply mesh. The abstract obstructs M1 to M9 over the outline, so you connect
+only at the edge pins and the M9 straps, and nothing of yours may cross the block. The obstruction stops at
+y = 750.893 um, 0.6 um short of the north edge, so block that strip too if your router reads only the abstract.
 
-Scan
-----
+Supply pins and IR drop
+-----------------------
 
-In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The scan buses have 51 bits, one per
-chain (``interface.rst``). The ``cfg_clk`` chain shifts on ``cfg_clk``, every other chain on ``core_clk``.
+The grid runs from the M1 and M2 rails through straps on M5 to M7 and an M8 mesh at a 21.6 um pitch to the M9
+straps, 1.6 um wide at a 50 um pitch, which are the supply pins. Each lies under a column of 16 um bump pads:
+
+=====  ===========================  ===================================  =====
+Rail   M9 straps, left edge (um)    Bump centres (um)                    Bumps
+=====  ===========================  ===================================  =====
+VDD    x = 48.4 + 50 i, i = 0 to 4  (50 + 50 i, 50 + 50 j), j = 0 to 13  70
+VSS    x = 23.4 + 50 i, i = 0 to 5  (25 + 50 i, 25 + 50 j), j = 0 to 14  90
+=====  ===========================  ===================================  =====
+
+Place each instance with its origin on a multiple of 50 um in x and y, so that your bump array lands every bump on a
+strap of its own rail. The specification allows 3% of static drop per rail. Because the drops of the two levels add, the
+top has 2.5% from its bumps to its own cells and the tile pins, and the tile 0.5% from its M6 pins to its cells.
+
+========  =====  ===========================  ===========================  =====
+Level     Share  VDD                          VSS                          Run
+========  =====  ===========================  ===========================  =====
+mti_top   2.5%   1.91% (13.4 mV), estimate    1.37% (9.6 mV), estimate     019
+mti_lane  0.5%   0.23% (1.6 mV)               0.23% (1.6 mV)               014
+Sum       3%     2.14%, estimate              1.60%, estimate
+========  =====  ===========================  ===========================  =====
+
+Sign-off draws the sustained 201.4 mW below from ideal 0.7 V sources under each pad (``signoff/mti_top.power.toml``),
+so your package, bumps and grid are not in these figures. The top's drop is an estimate because the SRAMs' power is.
 
 Power
 -----
 
-The top's grid ends in an M8 and M9 mesh for a 50 um bump array of each rail. The static IR drop share of the top is
-2.5% and that of the tile 0.5%, which add to the specification's 3% per rail.
+One instance draws 201.4 mW at TT in the sustained workload of the top bench (``+test=workload``, full symbols at the
+full rate), in run 019's sign-off. The activity comes from a simulation without cell delays, so glitches are left out.
+
+==========================================  =======================  =====
+Part                                        Power                    Run
+==========================================  =======================  =====
+12 lane tiles, 11.82 mW each                141.8 mW                 014
+12 SRAMs                                    49.2 mW, estimate        019
+Top's own cells (clock tree 4.7 mW)         10.4 mW                  019
+One instance                                201.4 mW, estimate       019
+Two instances                               402.7 mW, estimate       019
+==========================================  =======================  =====
+
+The SRAMs count with the access power of their typical-only Liberty views (34.2 mW) and the specification's estimates
+of 1.5 mW per 256x256 and 1.0 mW per 256x128 SRAM (15.0 mW), which sign-off adds to it.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the west edge and runs to a spine in the SRAM column, and ``cfg_clk`` enters at
+the south edge. The two clocks are asynchronous, and every crossing between them lies inside the block. Insertion
+delay is the late rising edge with 5% OCV, as the flat timing of run 019 reads it (``runs/flat_timing``):
+
+============================  ======  ========================  ========================
+Clock and sinks               Sinks   SS mean (min to max), ps  FF mean (min to max), ps
+============================  ======  ========================  ========================
+core_clk, top registers       2,861   719.0 (686.1 to 779.9)    448.7 (423.4 to 477.2)
+core_clk, tile registers      59,640  726.9 (687.6 to 781.9)    453.5 (420.5 to 495.1)
+core_clk, SRAM clock pins     12      687.7 (651.5 to 763.5)    419.9 (399.1 to 455.7)
+cfg_clk, top registers        216     125.4 (122.2 to 133.7)    71.5 (69.2 to 77.0)
+============================  ======  ========================  ========================
+
+The tile's own share, from its pin, is 213.8 ps at SS and 125.0 ps at FF (mean of early and late, run 014). The timing
+views carry the insertion delay in their arcs. The port budgets count from the mean of the early and late arrival at the
+top's registers, 675.3 ps at SS and 422.3 ps at FF for ``core_clk`` and 117.0 ps and 66.9 ps for ``cfg_clk`` (run 019's
+sign-off), so drive each instance's clock pins that much ahead of your registers on its buses. Clock slew is at most
+40.8 ps at TT, and the port registers lie within 25.8 ps of the mean at SS (run 019).
+
+The SRAMs are clocked early on purpose, so that their inputs meet their 50 ps of hold without delay cells. Each SRAM
+leads the registers that drive it by 47.7 ps on average at SS (from -11.5 to 74.4 ps), and the worst SRAM paths keep
+184.3 ps of setup at SS and 9.4 ps of hold at FF (run 019, ``runs/sram_clock_slack.txt``). These are estimates, because
+the SRAMs have only a typical Liberty view, which the constraints derate by 10%.
+
+Port budgets
+------------
+
+The functional mode's constraints (``constraints/mti_top_func.sdc``) give the outside these delays, with minimum
+delays of 0. The slacks are the integration check's worst over two instances with the outside at exactly its budget,
+setup at SS and hold at FF (run 019's views).
+
+=================  ============================================  ===  ========  ===========  ========
+Interface          Ports                                         Dir  Budget    Setup        Hold
+=================  ============================================  ===  ========  ===========  ========
+Range-FFT input    ``in_valid``, ``in_i``, ``in_q``, ``in_bin``  in   400 ps    65.9 ps      52.3 ps
+Range-FFT ready    ``in_ready``                                  out  400 ps    18.8 ps      253.0 ps
+Doppler ready      ``out_ready``                                 in   450 ps    47.1 ps      41.4 ps
+Doppler output     ``out_valid``, ``out_i``, ``out_q``,          out  450 ps    282.4 ps     36.0 ps
+                   ``out_power``
+Register port in   ``reg_req``, ``reg_we``, ``reg_addr``,        in   2,250 ps  2,258.4 ps   37.3 ps
+                   ``reg_wdata``
+Register port out  ``reg_ack``, ``reg_rdata``                    out  2,500 ps  2,139.2 ps   104.0 ps
+=================  ============================================  ===  ========  ===========  ========
+
+Sign-off drove every input with a BUFx2_ASAP7_75t_L, loaded every output with 10 fF, and used 30 ps of setup and 10 ps
+of hold uncertainty with 5% OCV. The functional mode holds ``test_mode`` and ``scan_en`` at 0 and does not time the
+scan buses, which carry nothing then. The resets have no budget there, since each is bounded to 1 ns inside the block
+and its release is synchronized. In the shift mode (``constraints/mti_top_shift.sdc``) every port, the resets
+included, gets 4 ns of the 10 ns cycle.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously, and no port accepts a transfer while the logic behind it is in
+reset. Their order is free. Either can be asserted and released alone, in any cycle of traffic, and after both
+releases the block is as after power-up. At power-up, hold both low until both clocks run and both minimum lengths
+have passed (``interface.rst``, Reset). Keep ``test_mode`` and ``scan_en`` at 0 in the functional mode, and change
+``test_mode`` only while both resets are asserted.
+
+==============  ==========================  =========================================================================
+Reset           Minimum length              After the release
+==============  ==========================  =========================================================================
+``core_rst_n``  16 ``core_clk`` cycles,     The SRAMs are swept to zero in 256 cycles, and ``in_ready`` rises at
+                ``core_clk`` running        ``core_clk`` edge 267 (266 or 268 for a release near an edge).
+``cfg_rst_n``   4 ``cfg_clk`` cycles,       An access may start in the next cycle, and ``reg_ack`` rises at most 3
+                ``cfg_clk`` running         ``cfg_clk`` cycles after ``reg_req``. ``STATUS.MIRROR_VALID`` rises within
+                                            100 ``cfg_clk`` cycles of the release of both resets.
+==============  ==========================  =========================================================================
+
+Test mode and scan
+------------------
+
+To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks in phase at 100 MHz. ``test_mode`` bypasses the
+top's two reset synchronizers, so the tester drives the top's reset from the pins, and ``scan_en`` opens the 18 CORDIC
+clock gates of every tile. Each chain stays in one clock domain and has its own bit of ``scan_in`` and ``scan_out``:
+
+=======================================  =================================  ============  ===========
+Bits                                     Chain                              Flops         Clock
+=======================================  =================================  ============  ===========
+4n + c (n = 0 to 11, c = 0 to 3)         chain c of tile ``u_lane_n``       1,242 each    core_clk
+48                                       top                                1,428         core_clk
+49                                       top                                1,429         core_clk
+50                                       top                                214           cfg_clk
+=======================================  =================================  ============  ===========
+
+The lengths, from the scan chain files and floorplan checks of runs 014 and 019, stay within the specification's 2,000
+flops, and the scan shift simulation passes through all 51 chains of run 019's netlist. A chain's ``scan_out`` is
+its last flop's QN, so chain 49, of odd length, shifts its data out inverted. A full load takes 1,429 shift cycles
+(14.3 us). The two flops of each tile's reset synchronizer and the six of the top's three synchronizers are on no
+chain, because the kit has no scan flop with an asynchronous reset.
+
+Hand-off views
+--------------
+
+``make views LANE_RUN=014 TOP_RUN=019`` writes the views of both levels into ``build/views/<level>/`` and runs the
+integration check on two instances at SS and FF. With ``VIEWS_FROM_BUILD=1`` it takes the databases in ``build/`` as
+they stand, and without it make first reruns every stage whose inputs changed. Below, ``<corner>`` is ``ss``, ``tt``
+or ``ff`` and ``<mode>`` is ``func`` or ``shift``.
+
+================================  ===================================================================================
+File in ``build/views/mti_top/``  Contents
+================================  ===================================================================================
+``mti_top.gds``                   Layout, with the tiles merged and the SRAMs as empty cells
+``mti_top.lef``                   Abstract
+``mti_top_<corner>.lib``          Timing model of the functional mode
+``mti_top.v``                     Final netlist
+``mti_top_pwr.v``                 Final netlist with ``VDD`` and ``VSS`` pins
+``mti_top_<corner>.spef``         Sign-off's extraction (one RC corner, so the three files are the same in run 019)
+``mti_top_<mode>_<corner>.sdc``   Constraints as signed off, self-contained, with each clock's reference register
+``MANIFEST.tsv``                  Run, commit, SHA-256 and source of every file
+================================  ===================================================================================
+
+``build/views/mti_lane/`` holds the same files for the tile, and ``build/views/integration/`` the check's wrapper and
+worst paths. The Liberty views cover the functional mode only, so time the shift mode with the netlists and SPEF.
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Limitation
+     - Figure
+     - Shown by
+   * - Stored ``R`` and ``z`` stop forgetting (R2)
+     - A stored value of 19, 39, 79 or 159 LSB or less (k = 4 to 7) comes back unchanged, so a quiet bin keeps a
+       stale factor.
+     - ``design_review.rst`` R2, model ``test_quiet_bin_forgets_stale_factor`` (expected to fail)
+   * - Residual floor (M1)
+     - The CORDIC's arithmetic shifts add about 29 output LSB rms per update, near -61 dBFS. Clutter with a pole
+       radius of 0.99 at -20 dBFS is cancelled by 28 dB, against 42 dB in floating point.
+     - ``design_review.rst`` M1, model ``test_model_matches_float_reference``
+   * - Tile reset synchronizers in test mode
+     - Each tile keeps its two-stage synchronizer on ``core_rst_n``, off the chains. Run 019's shift-mode flat timing
+       read its removal check at -39.3 ps (SS) and -28.5 ps (FF). The constraints now drop the check, because a late
+       release only moves the tile's frame by one cycle. To compare the ports cycle by cycle, release ``core_rst_n``
+       away from the rising edge of ``core_clk``.
+     - ``runs/flat_timing`` (run 019), ``scripts/tile_reset_fanout.py`` (run 014), ``+test=test_mode``
+   * - Tile output drive
+     - The tile budgets 10 fF per output. Before the ECO stage, 2,095 of the 5,124 tile output pins at the top
+       drove more, up to 36.3 fF (run 018). The top buffers them with 997 ECO buffers, and 1,009 pins stay over
+       10 fF, up to 31.2 fF, within sign-off's slew and capacitance limits (run 019).
+     - ``runs/tile_port_loads.txt``, ``plan.rst`` Budgets
+   * - One clock-to-output arc per output pin
+     - A timing view cannot hold both the earliest and the latest path to a pin, so it reads hold at the outputs late.
+       The tile's five outputs gated by its reset read 39 to 87 ps late at FF, the rest at most 13.3 ps. Flat hold at
+       FF is -6.0 ps from ``u_lane_4`` ``bin_ready`` into the dispatch, where the view reads +52.9 ps (run 019). The
+       top's views are written alike, and its ``in_ready``, ``out_valid`` and ``reg_ack`` are gated by its reset
+       synchronizers too. Their gap is not measured, so time hold at these ports with the netlists and SPEF.
+     - ``runs/view_flat_gap.txt`` (the tile in run 019's top)
+   * - SRAM layouts, and what sign-off checked of the layout
+     - The kit has only LEF and Liberty for ``fakeram7_256x256`` and ``fakeram_256x128``, so ``mti_top.gds`` holds the
+       12 SRAMs as empty cells, and DRC and LVS took them as black boxes with their LEF pins. The DRC deck ran on 456
+       of the top's 2,280 windows. The kit has no LVS deck, so the wiring was traced to the cells' pins without
+       device extraction, and it has no antenna rules.
+     - top sign-off (run 019)

@@ -68,8 +68,12 @@ Open items:
 | `make test` | The test command: model tests, both benches with mutants and coverage through `signoff`, the four-state reset run, the tile flow through global placement with the scan shift check, `signoff --early` at both levels and the floorplan check. CI runs it. |
 | `make lane-gds`, `make lane-views` | The tile from synthesis to GDS, and its LEF and SS, TT and FF Liberty for the top. |
 | `make top-gds`, `make top-views` | The top from synthesis to GDS, through the ECO stage on the routed database (`make top-eco`), and its own views. |
-| `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the scan shift, four-state and floorplan checks on the final databases. It takes hours and runs outside CI. |
+| `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the project's own checks (`make own-checks`). It takes hours and runs outside CI. |
+| `make own-checks` | On the final databases: scan shift, four-state reset, the tile's reset fan-out, flat timing at SS and FF in both modes, the loop-slack report and the floorplan check. Every check runs, and the target fails if one failed. |
+| `make views` | Copies and writes the hand-off views of both levels into `build/views/<level>/` with a manifest, and checks the top's views as an integrator would (two instances at SS and FF). |
+| `make loop-slack RUN=n` | Writes `runs/loop_slack.rst`, the micro-rotation loop's slack in every tile instance, from the recorded flat timing. |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets. |
+| `make lane-module-picture` | Draws the routed tile's cells by module (`runs/img/lane_final_014.png`). |
 
 The project needs these installed tools: `signoff` (the sign-off command; only its `SIGNOFF PASS` is a sign-off),
 OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of
