@@ -1,59 +1,12 @@
 # Flat timing across the tile and the top
 
-# Report progress and verdicts
-set checks 0
-set failures {}
-proc progress {text} {
-  puts "flat_timing: $text"
-  flush stdout
-}
-
-proc verdict {item ok detail} {
-  global checks failures
-  incr checks
-  if {$ok} {
-    progress "ok    $item: $detail"
-  } else {
-    progress "FAIL  $item: $detail"
-    lappend failures $item
-  }
-}
-
-proc environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require_file {file what} {
-  if {![file isfile $file]} {
-    stop "missing $what: $file"
-  }
-  return $file
-}
-
-# Run a command and keep what it prints
-# OpenSTA's with_output_to_variable runs its body in its own scope and drops errors, so this one is used instead.
-proc capture {variable body} {
-  upvar 1 $variable text
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $body} result options]
-  set text [sta::redirect_string_end]
-  if {$code} {
-    return -options $options $result
-  }
-  return $result
-}
+# Load the common procs
+set check_name flat_timing
+set check_stop unjudged
+source scripts/check_common.tcl
 
 proc format_ps {value} {
   return [format %.1f $value]
-}
-
-proc stop {text} {
-  progress "FAIL  $text"
-  puts "flat_timing: FAIL (stopped, nothing after this point was judged)"
-  exit 1
 }
 
 # Refuse OpenROAD

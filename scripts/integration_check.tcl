@@ -1,44 +1,9 @@
 # Integration check of the top's hand-off views
 
-# Report progress and verdicts
-set checks 0
-set failures {}
-proc progress {text} {
-  puts "integration_check: $text"
-  flush stdout
-}
-
-proc verdict {item ok detail} {
-  global checks failures
-  incr checks
-  if {$ok} {
-    progress "ok    $item: $detail"
-  } else {
-    progress "FAIL  $item: $detail"
-    lappend failures $item
-  }
-}
-
-proc stop {text} {
-  global failures
-  progress "FAIL  $text"
-  puts "integration_check: FAIL ([join [concat $failures [list "stopped: $text"]] {, }])"
-  exit 1
-}
-
-proc environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require_file {file what} {
-  if {![file isfile $file]} {
-    stop "missing $what: $file"
-  }
-  return $file
-}
+# Load the common procs
+set check_name integration_check
+set check_stop failures
+source scripts/check_common.tcl
 
 # Run a command and keep its warnings and errors
 proc run_logged {variable command} {

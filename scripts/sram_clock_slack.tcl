@@ -1,54 +1,8 @@
 # SRAM clock lead at the top
 
-proc progress {text} {
-  puts "sram_clock_slack: $text"
-  flush stdout
-}
-
-proc stop {text} {
-  puts "sram_clock_slack: FAIL $text"
-  exit 1
-}
-
-proc environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require_file {file what} {
-  if {![file isfile $file]} {
-    stop "missing $what: $file"
-  }
-  return $file
-}
-
-# Run a command and keep what it prints
-proc capture {variable body} {
-  upvar 1 $variable text
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $body} result options]
-  set text [sta::redirect_string_end]
-  if {$code} {
-    return -options $options $result
-  }
-  return $result
-}
-
-# Write a paragraph of the report, wrapped at 110 columns
-proc paragraph {file text} {
-  set line ""
-  foreach word [split $text " "] {
-    if {$line ne "" && [string length "$line $word"] > 110} {
-      puts $file $line
-      set line $word
-    } else {
-      set line [expr {$line eq "" ? $word : "$line $word"}]
-    }
-  }
-  puts $file $line
-}
+# Load the common procs
+set check_name sram_clock_slack
+source scripts/check_common.tcl
 
 # Margin and plan
 # Every slack must keep the margin after the SRAM clock is moved; the design plan (Clock trees) asks for a lead of

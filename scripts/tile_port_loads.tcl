@@ -1,40 +1,8 @@
 # Tile port loads at the top
 
-proc progress {text} {
-  puts "tile_port_loads: $text"
-  flush stdout
-}
-
-proc stop {text} {
-  puts "tile_port_loads: FAIL $text"
-  exit 1
-}
-
-proc environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require_file {file what} {
-  if {![file isfile $file]} {
-    stop "missing $what: $file"
-  }
-  return $file
-}
-
-# Run a command and keep what it prints
-proc capture {variable body} {
-  upvar 1 $variable text
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $body} result options]
-  set text [sta::redirect_string_end]
-  if {$code} {
-    return -options $options $result
-  }
-  return $result
-}
+# Load the common procs
+set check_name tile_port_loads
+source scripts/check_common.tcl
 
 # Tile pins by interface class
 # A pin that no class matches stops the script, so that a new port is not left out.
@@ -85,20 +53,6 @@ proc median {values} {
     return [lindex $values [expr {$count / 2}]]
   }
   return [expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}]
-}
-
-# Write a paragraph of the report, wrapped at 110 columns
-proc paragraph {file text} {
-  set line ""
-  foreach word [split $text " "] {
-    if {$line ne "" && [string length "$line $word"] > 110} {
-      puts $file $line
-      set line $word
-    } else {
-      set line [expr {$line eq "" ? $word : "$line $word"}]
-    }
-  }
-  puts $file $line
 }
 
 proc class_of {direction pin_name} {

@@ -1,40 +1,8 @@
 # Tile boundary timing, view against netlist
 
-proc progress {text} {
-  puts "view_flat_gap: $text"
-  flush stdout
-}
-
-proc stop {text} {
-  puts "view_flat_gap: FAIL $text"
-  exit 1
-}
-
-proc environment {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc require_file {file what} {
-  if {![file isfile $file]} {
-    stop "missing $what: $file"
-  }
-  return $file
-}
-
-# Run a command and keep what it prints
-proc capture {variable body} {
-  upvar 1 $variable text
-  sta::redirect_string_begin
-  set code [catch {uplevel 1 $body} result options]
-  set text [sta::redirect_string_end]
-  if {$code} {
-    return -options $options $result
-  }
-  return $result
-}
+# Load the common procs
+set check_name view_flat_gap
+source scripts/check_common.tcl
 
 # Write a time in ps, or inf where the timer has none
 proc value {time} {
