@@ -6,8 +6,10 @@
 # output slew is over eco_resistive_share of the worst (a weak driver), beside the cell. Any other net's wire is
 # resistive: it gets a repeater halfway to its farthest load, which takes the loads farther than that from the
 # driver. The changed nets are routed again in the global router's incremental mode, and the detailed route is done
-# again (see below). The stage writes 5_3_eco.odb, which the final stage reads, and the nets over the target before
-# and after it to reports/5_3_eco_before.rpt and reports/5_3_eco_after.rpt.
+# again (see below). Where the block sets eco_hold_margin_ps, each endpoint under that hold slack at FF, in each mode
+# that the block repairs, first gets delay cells in front of its pin. The stage writes 5_3_eco.odb, which the final
+# stage reads, and the nets over the target before and after it to reports/5_3_eco_before.rpt and
+# reports/5_3_eco_after.rpt.
 #
 # Blocks that set no eco_max_slew_ps pass 5_route.odb through unchanged.
 
@@ -91,6 +93,51 @@ if {![llength $rows]} {
   exit
 }
 
+# Hold endpoints short of the ECO's hold margin at FF, in every mode that the block repairs
+# The registers that take a tile's handshake outputs get the boundary margins first (corners.tcl). Gives the endpoint
+# pins with the number of delay cells that each needs, at eco_hold_cell_ps each; an endpoint whose setup slack at SS
+# could not take them is reported and left.
+proc eco_hold_endpoints {margin} {
+  global eco_hold_cell_ps hold_repair_sdcs
+  set needs [dict create]
+  # The block's SDC goes last, so that it stands for the setup test below and for the rest of the stage
+  set sdcs [concat [expr {[info exists hold_repair_sdcs] ? $hold_repair_sdcs : {}}] [list $::env(SDC)]]
+  foreach sdc $sdcs {
+    read_constraints $sdc
+    if {$sdc eq $::env(SDC)} {
+      apply_boundary_hold_margins
+    }
+    set candidates {}
+    foreach path [find_timing_paths -corner ff -path_delay min -slack_max $margin -group_path_count 10000 \
+        -endpoint_path_count 1] {
+      lappend candidates [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach candidate $candidates {
+      lassign $candidate name slack
+      set cells [expr {int(ceil(($margin - $slack) / $eco_hold_cell_ps))}]
+      if {![dict exists $needs $name] || [dict get $needs $name] < $cells} {
+        dict set needs $name $cells
+      }
+    }
+  }
+  set endpoints {}
+  foreach {name cells} $needs {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "ECO: hold endpoint $name is a port; left as it is"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 60.0 * $cells} {
+      puts [format "ECO: hold endpoint %s needs %d delay cells but has %.1f ps of setup; left as it is" $name \
+        $cells $setup]
+      continue
+    }
+    lappend endpoints $name $cells
+  }
+  return $endpoints
+}
+
 # Where a buffer for this driver goes, in database units
 # A pin on a macro's edge gets its buffer 2 um outside the edge nearest the pin.
 proc eco_buffer_location {iterm} {
@@ -114,6 +161,15 @@ proc eco_buffer_location {iterm} {
   }
   return [list $x $y]
 }
+
+# Find the hold misses on the routed extraction, before any change
+if {[info exists eco_hold_margin_ps]} {
+  set hold_endpoints [eco_hold_endpoints $eco_hold_margin_ps]
+} else {
+  set hold_endpoints {}
+}
+puts [format "ECO: %d hold endpoints short of %s ps at FF" [expr {[llength $hold_endpoints] / 2}] \
+  [expr {[info exists eco_hold_margin_ps] ? $eco_hold_margin_ps : "no margin"}]]
 
 # Record every cell's place, to find any cell that legalization moves
 set places [dict create]
@@ -193,6 +249,38 @@ foreach row $rows {
 }
 puts "ECO: $buffered buffers inserted, $beside beside their drivers and $halfway halfway along resistive wires"
 
+# Put delay cells in front of the hold endpoints
+# Each goes beside its endpoint pin; a chain of them for an endpoint that needs more than one. The delay cells are
+# barred with the other xp cells, so they are freed for this alone.
+set delay_cells 0
+set hold_targets {}
+if {[llength $hold_endpoints]} {
+  unset_dont_use [get_lib_cells */$eco_hold_cell]
+}
+foreach {name cells} $hold_endpoints {
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [eco_buffer_location $iterm] x y
+    }
+    insert_buffer -buffer_cell $eco_hold_cell -net $net -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_hold -net_name eco_hold_net
+    lappend changed_nets $net
+    lappend hold_targets [list $x $y]
+    incr delay_cells
+  }
+}
+set_dont_use $dont_use_cells
+puts "ECO: $delay_cells delay cells in front of [expr {[llength $hold_endpoints] / 2}] hold endpoints"
+
 # Legalize the buffers into free sites
 # Every placed cell is held (FIRM) while the buffers are legalized, so that the clock tree and the routed logic stay
 # where they are; a cell that moves anyway has its nets counted as changed.
@@ -226,10 +314,28 @@ puts "ECO: $moved placed cells moved by legalization"
 # How far legalization took each buffer from its planned place
 # The buffers are named in the order they were inserted.
 set buffers {}
+set hold_cells {}
 foreach inst [$chip_block getInsts] {
   if {![dict exists $places [$inst getName]] && [string match eco_buffer* [$inst getName]]} {
     lappend buffers [list [regsub {^eco_buffer} [$inst getName] {}] $inst]
   }
+  if {![dict exists $places [$inst getName]] && [string match eco_hold* [$inst getName]]} {
+    lappend hold_cells [list [regsub {^eco_hold} [$inst getName] {}] $inst]
+  }
+}
+set hold_distances {}
+foreach cell [lsort -integer -index 0 $hold_cells] target $hold_targets {
+  lassign $target x y
+  lassign [[lindex $cell 1] getLocation] bx by
+  lappend hold_distances [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+}
+if {[llength $hold_cells] != [llength $hold_targets]} {
+  error "ECO: [llength $hold_cells] delay cells found for [llength $hold_targets] inserted"
+}
+if {[llength $hold_distances]} {
+  set hold_distances [lsort -real $hold_distances]
+  puts [format "ECO: delay cells legalized %.1f um from their pins at the median, %.1f um at most" \
+    [lindex $hold_distances [expr {[llength $hold_distances] / 2}]] [lindex $hold_distances end]]
 }
 set distances {}
 foreach buffer [lsort -integer -index 0 $buffers] target $targets {
