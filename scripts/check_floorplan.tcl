@@ -203,13 +203,12 @@ proc check_block {block database} {
     }
     set figure [format "cell area %.1f um2 over free core %.1f um2 is %.1f%%" $cell_area \
       [expr {$core_area - $macro_area}] [expr {100 * $utilization}]]
+    set floor [format "%.0f%%" [expr {100 * $limit}]]
     if {$routed} {
-      verdict $block utilization [expr {$utilization >= $limit}] [format \
-        "routed $figure, at least %.0f%%, so that the die is no larger than the specification's utilization gives" \
-        [expr {100 * $limit}]]
+      verdict $block utilization [expr {$utilization >= $limit}] \
+        "routed $figure, at least $floor, so that the die is no larger than the specification's utilization gives"
     } else {
-      puts [format "check_floorplan: $block: note  utilization: placed $figure (held at least to %.0f%% once routed)" \
-        [expr {100 * $limit}]]
+      puts "check_floorplan: $block: note  utilization: placed $figure (held at least to $floor once routed)"
     }
   } else {
     puts [format "check_floorplan: $block: note  utilization %.1f%% of the free core (no target at this level)" \
