@@ -6,8 +6,8 @@
 # output slew is over eco_resistive_share of the worst (a weak driver), beside the cell. Any other net's wire is
 # resistive: it gets a repeater halfway to its farthest load, which takes the loads farther than that from the
 # driver. The changed nets are routed again in the global router's incremental mode, and the detailed route is done
-# again (see below). Where the block sets eco_hold_margin_ps, each endpoint under that hold slack at FF, in each mode
-# that the block repairs, first gets delay cells in front of its pin. The stage writes 5_3_eco.odb, which the final
+# again (see below). Where the block sets eco_hold_margin_ps, each endpoint under that hold slack at FF gets delay
+# cells on its hold path, where setup has room for them. The stage writes 5_3_eco.odb, which the final
 # stage reads, and the nets over the target before and after it to reports/5_3_eco_before.rpt and
 # reports/5_3_eco_after.rpt.
 #
@@ -93,49 +93,58 @@ if {![llength $rows]} {
   exit
 }
 
-# Hold endpoints short of the ECO's hold margin at FF, in every mode that the block repairs
-# The registers that take a tile's handshake outputs get the boundary margins first (corners.tcl). Gives the endpoint
-# pins with the number of delay cells that each needs, at eco_hold_cell_ps each; an endpoint whose setup slack at SS
-# could not take them is reported and left.
-proc eco_hold_endpoints {margin} {
-  global eco_hold_cell_ps hold_repair_sdcs
-  set needs [dict create]
-  # The block's SDC goes last, so that it stands for the setup test below and for the rest of the stage
-  set sdcs [concat [expr {[info exists hold_repair_sdcs] ? $hold_repair_sdcs : {}}] [list $::env(SDC)]]
-  foreach sdc $sdcs {
-    read_constraints $sdc
-    if {$sdc eq $::env(SDC)} {
-      apply_boundary_hold_margins
-    }
-    set candidates {}
-    foreach path [find_timing_paths -corner ff -path_delay min -slack_max $margin -group_path_count 10000 \
-        -endpoint_path_count 1] {
-      lappend candidates [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    }
-    foreach candidate $candidates {
-      lassign $candidate name slack
-      set cells [expr {int(ceil(($margin - $slack) / $eco_hold_cell_ps))}]
-      if {![dict exists $needs $name] || [dict get $needs $name] < $cells} {
-        dict set needs $name $cells
+# Hold misses short of the ECO's hold margin at FF, in the block's functional constraints
+# The registers that take a tile's handshake outputs get the boundary margins first (corners.tcl). Each miss gets its
+# delay cells in front of the last input pin on its worst hold path whose setup slack at SS can take them (about
+# eco_hold_cell_setup_ps each and 20 ps to spare), so that a register whose hold path shares its last gates with a
+# setup-critical path (run 022: out_ready into the merge's output registers, -3.8 ps of setup with the cell at the D
+# pin) is padded on the short branch alone. Gives pin names with the number of delay cells for each; a miss without
+# such a pin is reported and left.
+proc eco_hold_pins {margin} {
+  global eco_hold_cell_ps eco_hold_cell_setup_ps
+  apply_boundary_hold_margins
+
+  # Collect each miss's path before any slack query, which frees the path list
+  set misses {}
+  foreach path [find_timing_paths -corner ff -path_delay min -slack_max $margin -group_path_count 10000 \
+      -endpoint_path_count 1] {
+    set inputs {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input" && [llength [get_cells -quiet -of_objects $pin]] &&
+          ![get_property [get_cells -of_objects $pin] is_hierarchical]} {
+        lappend inputs [get_full_name $pin]
       }
     }
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $inputs]
   }
-  set endpoints {}
-  foreach {name cells} $needs {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      puts "ECO: hold endpoint $name is a port; left as it is"
+
+  # Choose the pin of each miss, from its endpoint back
+  set needs [dict create]
+  foreach miss $misses {
+    lassign $miss endpoint slack inputs
+    set cells [expr {int(ceil(($margin - $slack) / $eco_hold_cell_ps))}]
+    set chosen ""
+    foreach name [lreverse $inputs] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      if {[get_property $pin slack_max] >= $cells * $eco_hold_cell_setup_ps + 20.0} {
+        set chosen $name
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "ECO: hold endpoint %s (%.1f ps) has no pin on its path with setup slack for %d delay cells; left \
+as it is" $endpoint $slack $cells]
       continue
     }
-    set setup [get_property $pin slack_max]
-    if {$setup < 60.0 * $cells} {
-      puts [format "ECO: hold endpoint %s needs %d delay cells but has %.1f ps of setup; left as it is" $name \
-        $cells $setup]
-      continue
+    if {![dict exists $needs $chosen] || [dict get $needs $chosen] < $cells} {
+      dict set needs $chosen $cells
     }
-    lappend endpoints $name $cells
   }
-  return $endpoints
+  return $needs
 }
 
 # Where a buffer for this driver goes, in database units
@@ -164,11 +173,11 @@ proc eco_buffer_location {iterm} {
 
 # Find the hold misses on the routed extraction, before any change
 if {[info exists eco_hold_margin_ps]} {
-  set hold_endpoints [eco_hold_endpoints $eco_hold_margin_ps]
+  set hold_endpoints [eco_hold_pins $eco_hold_margin_ps]
 } else {
   set hold_endpoints {}
 }
-puts [format "ECO: %d hold endpoints short of %s ps at FF" [expr {[llength $hold_endpoints] / 2}] \
+puts [format "ECO: %d pins to pad for hold misses short of %s ps at FF" [expr {[llength $hold_endpoints] / 2}] \
   [expr {[info exists eco_hold_margin_ps] ? $eco_hold_margin_ps : "no margin"}]]
 
 # Record every cell's place, to find any cell that legalization moves
@@ -279,7 +288,7 @@ foreach {name cells} $hold_endpoints {
   }
 }
 set_dont_use $dont_use_cells
-puts "ECO: $delay_cells delay cells in front of [expr {[llength $hold_endpoints] / 2}] hold endpoints"
+puts "ECO: $delay_cells delay cells in front of [expr {[llength $hold_endpoints] / 2}] pins"
 
 # Legalize the buffers into free sites
 # Every placed cell is held (FIRM) while the buffers are legalized, so that the clock tree and the routed logic stay

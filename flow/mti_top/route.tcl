@@ -42,8 +42,9 @@ set eco_buffer_cell BUFx4f_ASAP7_75t_L
 
 # Hold misses on the routed extraction
 # The routed clock tree departs from its global-route estimates, and run 022's routed top missed hold at FF by up to
-# 8.1 ps on the flow's extraction. Each endpoint under 10 ps gets delay cells, counted at 25 ps each (an HB4xp67 gives
-# 28 to 35 ps at FF for the loads here).
+# 8.1 ps on the flow's extraction. Each endpoint under 10 ps gets delay cells, counted at 25 ps each at FF (an HB4xp67
+# gives 28 to 35 ps at FF for the loads here) and 80 ps at SS (77 ps on run 022's out_power[3]).
 set eco_hold_margin_ps 10
 set eco_hold_cell HB4xp67_ASAP7_75t_L
 set eco_hold_cell_ps 25
+set eco_hold_cell_setup_ps 80
