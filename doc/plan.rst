@@ -380,12 +380,17 @@ delay cells on the SRAM inputs, which need 50 ps of hold. Routed, each SRAM's le
 the flat timing checks at SS: an SRAM is never clocked after its registers, and at 141 ps the worst SRAM paths of run
 019 (setup into the SRAMs at SS, hold out of their read data at FF) would keep only 10 ps of slack
 (``runs/sram_clock_slack.txt``). Run 019 aimed at 70 ps and routed to 47.7 ps on average, from -11.5 to 74.4 ps, so the
-tree now aims 30 ps further ahead.
+tree now aims 30 ps further ahead; run 023 routed to 93.5 ps on average, from 59.6 to 123.7 ps.
 
 Placement estimates do not hold for the clock wires once they are routed, so the branches are balanced again on the
 global routes, each round of delay buffers routed incrementally before it is timed, and the SRAM clocks are retimed.
 Hold is repaired at FF with a margin of 20 ps at the tree, on placement estimates, and again on the global routes,
-where delay cells go in front of the endpoints that still miss. The port budgets count from the register nearest the
+where delay cells go in front of the endpoints that still miss. The tile's timing view gives each output one
+clock-to-output arc, from its latest path, and the five handshake outputs that the tile's synchronized reset gates
+(``bin_ready``, ``res_valid``, ``fac_req``, ``his_req``, ``sts_sat``) arrive 39 to 87 ps earlier at FF in flat timing
+than the view says (``runs/view_flat_gap.txt``). The registers that take them get that gap, per output, on top of the
+hold uncertainty for the repair (``boundary_hold_margins``); every other tile pin differs by at most 13.3 ps, inside
+the 20 ps margin. The port budgets count from the register nearest the
 mean arrival, which the SDC picks as it is read, so the flow reads the SDC again whenever the parasitics change their
 source. In the shift mode the reset synchronizers' removal checks, which the functional mode drops, get delay cells in
 front of their reset and set pins.
@@ -399,7 +404,10 @@ buffers are legalized into free sites with every other cell held, the changed ne
 incremental mode, and the detailed route is then done again in full from the guides, since the detailed router routes
 every net when it starts, whether or not the net has wires. The target lies 100 ps under the limit because routing a
 net again moves its slew by up to about 70 ps. The stage extracts the result again and writes the nets still over the
-target to its report.
+target to its report. Before the buffers, the stage also pads the hold misses
+of the routed extraction: every endpoint under 10 ps at FF gets HB4xp67 delay cells on the last input pin of its hold
+path whose setup slack at SS can take them (80 ps a cell and 20 ps to spare), so that a miss whose last gates also
+carry a setup-critical path is padded on its own branch (run 023).
 
 Size
 ----

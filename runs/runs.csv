@@ -18,3 +18,7 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 017,mti_top,5fbe35e,signoff (GDS),-4400.0,-4400.0,-5.1,0,0,3950.7,not recorded,strip clock trees balanced again on the global routes; functional setup met (+27.6 ps extracted at SS); shift setup -4.4 ns on the reset crossing; hold -5.1 ps at FF; 12 clock pins over 60 ps at TT; 336 slew misses at SS; IR and DRC pass
 018,mti_top,e008804,signoff (GDS),6.2,0.0,1.8,0,0,4374.4,not recorded,RTL change for the shift reset crossing; hold margin 20 ps routed; clock wires cut at 50 um; sign-off OPEN on 99 slew misses at SS alone; IR 1.91% VDD
 019,mti_top,e36b690,signoff (GDS),6.4,0.0,5.3,0,0,4499.9,not recorded,ECO stage on run 018's routed top: 1076 BUFx4f where the extracted slew at SS was over 220 ps; routed again to 0 markers; SIGNOFF PASS (29 checks); IR 1.91% VDD; power 201.37 mW
+020,mti_top,da98183,detailed placement (trials),-38.3,-104.2,not timed,not routed,not routed,3889.2,5.5,module regions by data flow; fenced global placement diverged and fenced legalization did not end; registers drawn into their regions instead (trial F)
+021,mti_top,da98183,clock tree (stopped at global route),-66.8,not recorded,17.8,not routed,not routed,not recorded,not recorded,register band's core-side registers drawn south missed setup by 78.9 ps after the tree; band cut to the register clock's side
+022,mti_top,9822525 and 3a6d066,signoff (GDS),-4.8,-4.8,not read,0,0,not recorded,not recorded,ECO stage pads 85 hold misses at their endpoints; sign-off FAIL on out_ready to out_power[3] by 4.8 ps; stopped in DRC
+023,mti_top,10f3a5e,signoff (GDS),20.0,0.0,4.4,0,0,4212.2,not recorded,run 022's routed top through the ECO stage with hold cells on each miss's own branch; SIGNOFF PASS (29 checks); every own check passes; IR 1.80% VDD; power 201.5 mW

@@ -15,16 +15,16 @@ mti_lane,timed_endpoints,20768
 mti_lane,wire_length_um,229280
 mti_top,bench_symbol_cycles,8192
 mti_top,bench_symbol_drain_cycles,8551
-mti_top,cell_area_um2,4499.88
+mti_top,cell_area_um2,4212.21
 mti_top,core_area_um2,219201
 mti_top,die_area_um2,220351
-mti_top,excepted_endpoints,834
-mti_top,exceptions,16
-mti_top,hold_slack_ns,0.005313
+mti_top,excepted_endpoints,846
+mti_top,exceptions,17
+mti_top,hold_slack_ns,0.004352
 mti_top,max_delays_ns,1
 mti_top,period_ns,1
-mti_top,power_mw,201.371
-mti_top,setup_slack_ns,0.006392
+mti_top,power_mw,201.482
+mti_top,setup_slack_ns,0.020003
 mti_top,synth_cells,16364
 mti_top,timed_endpoints,26676
-mti_top,wire_length_um,830776
+mti_top,wire_length_um,834108
