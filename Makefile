@@ -224,14 +224,16 @@ reset-x-selftest:
 
 # Rebuild every level to GDS and sign it off
 # The tile goes first, since the top reads its routed views and its own sign-off run. Outside CI: it takes hours.
+# SIGNOFF_FLAGS go to both sign-off runs (--record for a recorded run); RUN names the run in the loop-slack report.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) lane-gds lane-views
-	signoff run signoff/mti_lane.toml -j 8
+	signoff run signoff/mti_lane.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) top-gds top-views
 	BUMP_OUTPUT=$(TOP)/power.toml $(OPENROAD) -no_init -exit scripts/bump_sources.tcl
 	@tail -n +3 $(TOP)/power.toml | cmp -s - <(tail -n +3 signoff/mti_top.power.toml) || \
 		{ echo "signoff/mti_top.power.toml differs from the routed top's straps: regenerate it"; exit 1; }
-	signoff run signoff/mti_top.toml -j 8
+	signoff run signoff/mti_top.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # The project's own checks on the final databases

@@ -66,7 +66,7 @@ set_output_delay {*}$cfg_outside -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains
-# Chains 0 to 63 are the tiles' own and run on core_clk, as do the top's core chains. The last chain holds the
+# Chains 0 to 47 are the tiles' own and run on core_clk, as do the top's core chains. The last chain holds the
 # register clock's flops. The chains carry nothing in this mode, and get half the core cycle or the register port's
 # budgets.
 set last_chain [expr {[llength [get_ports scan_in[*]]] - 1}]

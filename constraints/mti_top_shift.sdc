@@ -65,7 +65,7 @@ set_output_delay {*}$cfg_outside -max 4000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan chains
-# Chains 0 to 63 are the tiles' own and run on core_clk, as do the top's core chains. The last chain holds the
+# Chains 0 to 47 are the tiles' own and run on core_clk, as do the top's core chains. The last chain holds the
 # register clock's flops.
 set last_chain [expr {[llength [get_ports scan_in[*]]] - 1}]
 set core_scan_in {}
