@@ -26,7 +26,7 @@ LANE_SOURCES := $(call design_files,designs/mti_lane.json) flow/lib/synth.tcl
 TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture lane-module-picture top-synth top-floorplan top-place \
-	top-picture lane-cts lane-route lane-eco lane-gds top-cts top-route top-eco top-gds scan-shift reset-x \
+	top-picture top-final-picture lane-cts lane-route lane-eco lane-gds top-cts top-route top-eco top-gds scan-shift reset-x \
 	scan-shift-selftest reset-x-selftest signoff own-checks loop-slack top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
@@ -127,6 +127,13 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb flow/lib/picture.tcl flow/lib/picture.py
 	BLOCK=mti_top $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(TOP)/logs/picture.log 2>&1
 	$(PYTHON_EXE) flow/lib/picture.py $(TOP)/3_place.boxes $@
 top-picture: $(TOP)/3_place.png
+
+# Top picture of the final database, fill left out; TOP_PICTURE_RUN names the run that made it
+TOP_PICTURE_RUN ?= unrecorded
+runs/img/top_final_$(TOP_PICTURE_RUN).png: $(TOP)/6_final.odb flow/lib/picture.tcl flow/lib/picture.py
+	BLOCK=mti_top PICTURE_STAGE=6_final $(OPENROAD) -no_init -exit flow/lib/picture.tcl > $(TOP)/logs/final_picture.log 2>&1
+	$(PYTHON_EXE) flow/lib/picture.py $(TOP)/6_final.boxes $@
+top-final-picture: runs/img/top_final_$(TOP_PICTURE_RUN).png
 
 # Clock tree, routing, fill and GDS of one level
 # later_stages(block, build folder, SDC, macro LEFs, macro GDS)

@@ -24,7 +24,7 @@ First review
      - high
      - The SRAMs are simulated with the project's own models, which overwrite the word and give X on read data when
        the SRAM was not enabled. They are named as the macros' models in sign-off.
-     - ``+test=basic``, ``+test=reset_sweep`` (start from all ones)
+     - ``+test=basic`` (registers start as all ones), ``+test=reset_sweep`` (random start state)
    * - O2
      - A 16-bit linear residual energy formed as ``E - (E >> k)`` stops decaying below 128 LSB, which freezes the power
        of every well-cancelled bin.
@@ -65,14 +65,15 @@ First review
      - A tile outline sized at 62% of the synthesized area would end at 75 to 86% after scan and repair.
      - high
      - The core is sized so that the final routed area is 62%, from the growth that a routed tile showed.
-     - the utilization check on the placed tile, and the routed utilization in runs 010 and 014
+     - the floorplan check's utilization on the routed tile (``make own-checks``), and the routed utilization in runs
+       010 and 014
    * - B2
      - One source point per bump reads 2.3 to 2.6% of drop at the top against a 2.0% share.
      - medium
      - The 3% per rail is split 0.5% to the tile and 2.5% to the top, and the sources are spread across each bump pad.
      - ``signoff`` ir at both levels
    * - B3
-     - The top is 3:1.
+     - The top is about 2.6:1 (293 x 752 um).
      - medium, if the bound applied to the top
      - No change. The 1.3:1 bound of the specification belongs to the tile. Four rows of two pairs would double the
        nets in each channel and need a third band.
@@ -100,7 +101,7 @@ Second review
      - model ``test_fold_needed_for_negative_real_axis`` and ``test_model_matches_float_reference``, top bench ``+test=basic`` (left half-plane case)
    * - R2
      - With k = 7 a stored 100 LSB scaled by ``sqrt(lambda)`` rounds back to 100, so ``R`` and ``z`` stop forgetting
-       below about 128 LSB and weak clutter is never learned.
+       below 159 LSB (k = 7) and weak clutter is never learned.
      - medium
      - Open. A stored value of 19, 39, 79 or 159 LSB or less (k = 4 to 7) comes back unchanged, so a quiet bin keeps
        a stale factor. A per-bin block exponent in the spare bits of the history word is the planned fix.
@@ -129,7 +130,8 @@ Second review
      - medium
      - The core was sized for 1.36 times the synthesized area until a routed tile gave the real growth (1.10, run
        010), and is now sized for 1.08 times it over 0.62.
-     - the utilization check on the placed tile, and the routed utilization in runs 010 and 014
+     - the floorplan check's utilization on the routed tile (``make own-checks``), and the routed utilization in runs
+       010 and 014
 
 Found during model work
 -----------------------
@@ -176,6 +178,7 @@ Changes after the reviews
      - The tile synthesized to 46,447 cells against the estimate of 24,000. As tall as an SRAM (84 um) at 62% final
        utilization it would be 152 um wide, an aspect ratio of 1.81 against the limit of 1.3.
      - high
-     - ``LANES`` = 12 by the size rule in the plan, and the tile is no longer as tall as an SRAM. Its height is chosen
-       for an aspect ratio near 1.0, and each row of the top is as tall as a tile, with the SRAMs centred in it.
+     - ``LANES`` = 12 by the size rule in the plan, and the tile is no longer as tall as an SRAM. Its height (415 rows,
+       112.1 um) was chosen for an aspect ratio near 1.0; narrowed to 62% utilization, its core is 1.24:1. Each row
+       of the top is as tall as a tile, with the SRAMs centred in it.
      - the floorplan check on the placed tile and top (``runs/``)

@@ -168,7 +168,7 @@ Minimum reset lengths
    for ``in_ready``.
 
 Test mode
-   With ``test_mode`` = 1 the top's two reset synchronizers are bypassed, so that a scan tester controls the reset of
+   With ``test_mode`` = 1 the top's three reset synchronizers are bypassed, so that a scan tester controls the reset of
    the top's logic directly from ``core_rst_n`` and ``cfg_rst_n``. The logic enters reset as in functional mode and
    leaves it two cycles of its clock sooner. ``in_ready`` and ``out_valid`` are low while ``core_rst_n`` is low, and
    ``reg_ack`` while ``cfg_rst_n`` is low, because the pins themselves gate them. The first access after the release of

@@ -319,7 +319,9 @@ cfg_clk       5.0 ns        south edge of the top           register file
 ============  ============  ==============================  =================================
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset
-synchronizer in its own domain, and each tile has its own synchronizer on ``core_rst_n``. Every other flop has a
+synchronizer in its own domain, and each tile has its own synchronizer on ``core_rst_n``. The merge has a second
+``core_clk`` synchronizer of its own, placed beside the ``out_valid`` pin, whose output gates ``out_valid``, so the top
+has three. Every other flop has a
 synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The handshake outputs (``in_ready``,
 ``out_valid``, ``reg_ack``, ``bin_ready``, ``res_valid``) are gated by their domain's synchronizer output, so they fall
 in the cycle in which the reset is asserted. The effect of each reset and its minimum length are in ``interface.rst``.
@@ -335,7 +337,7 @@ Scan is full. Each clock domain has its own chains and no chain is longer than 2
 enable is driven by ``scan_en``. The tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings every
 tile chain and its own chains to its ``scan_in`` and ``scan_out`` buses.
 
-In test mode the top bypasses its two reset synchronizers, so a tester drives the reset of the top's own logic
+In test mode the top bypasses its three reset synchronizers, so a tester drives the reset of the top's own logic
 directly. The lane tiles have no ``test_mode`` pin and keep their own two-stage synchronizers on ``core_rst_n`` in both
 modes; a bypass in the tile needs a tile pin and waits for the next rebuild of the tile. The two flops of each tile's
 synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset, and
@@ -404,8 +406,8 @@ buffers are legalized into free sites with every other cell held, the changed ne
 incremental mode, and the detailed route is then done again in full from the guides, since the detailed router routes
 every net when it starts, whether or not the net has wires. The target lies 100 ps under the limit because routing a
 net again moves its slew by up to about 70 ps. The stage extracts the result again and writes the nets still over the
-target to its report. Before the buffers, the stage also pads the hold misses
-of the routed extraction: every endpoint under 10 ps at FF gets HB4xp67 delay cells on the last input pin of its hold
+target to its report. The stage also pads the hold misses that it finds on the routed extraction before any change,
+in the functional mode only: every endpoint under 10 ps at FF gets HB4xp67 delay cells on the last input pin of its hold
 path whose setup slack at SS can take them (80 ps a cell and 20 ps to spare), so that a miss whose last gates also
 carry a setup-critical path is padded on its own branch (run 023).
 
@@ -473,7 +475,7 @@ region's nearest point, and legalized with the rest, twice.
 
 The nets that cross a row (the east tile's samples from the west band, the west tile's results to the east band, and
 the control, status and scan nets) do not fit in a 9.84 um channel, as a trial global route showed. The tile therefore
-routes its signals on M1 to M5 only, and M6 carries only its supply straps and its edge pins. Its abstract obstructs M6
+routes its signals on M2 to M5 only, with its pins on M4, and M6 carries only its supply straps. Its abstract obstructs M6
 just under the straps, which leaves about nine in ten M6 tracks over every tile to the top's horizontal wiring, and M7
 to its vertical wiring.
 
@@ -489,7 +491,7 @@ The tile is sized so that the final routed cell area, with scan flops, the clock
 its core. Scan, the tree and repair grew the routed tile of run 010 to 1.10 times its synthesized area, so the core is
 sized for 1.08 times the synthesized area over 0.62. With 5,815 um2 synthesized that is 10,129 um2. The tile keeps the
 415 rows (112.05 um) of its first outline, around which the top's rows and SRAM offsets are built, so its core is
-90.4 um wide, an aspect ratio of 1.24, and the die is 91.5 x 112.1 um. Each SRAM stands centred in its row, 14.016 um
+90.4 um wide, an aspect ratio of 1.24 (1.23 for the die), and the die is 91.5 x 112.1 um. Each SRAM stands centred in its row, 14.016 um
 above the tile's lower edge (73 steps of the 0.192 um grid on which the M4 pin tracks lie). Every tile pin is on M4,
 the tile's own signal layer. Each factor pin takes the M4 track of its SRAM pin, so the near tile meets its SRAM with
 straight wires, and each history pin takes the nearest free M4 track to its SRAM pin. The row pitch of the top is
@@ -531,7 +533,8 @@ Level      Grid                                              Static IR drop shar
 =========  ================================================  ======================
 mti_lane   M1 and M2 rails, M5 and M6 straps, pins on M6     0.5%
 mti_top    rails and straps up to M7, M8 and M9 mesh,        2.5%
-           SRAM macro grids on M5
+           SRAM macro grids on M5, reaching M7 through a
+           sparse M6
 =========  ================================================  ======================
 
 The shares add to the specification's 3% per rail. The top's drop is analysed with source points spread across each
@@ -547,7 +550,7 @@ Top port delays are the specification's: 400 ps on the range-FFT input, 450 ps o
 2.5 ns out on the register port, with minimum delays of 0. In shift mode every port gets 4 ns of the 10 ns period. Every
 tile port is registered next to its pin, and the tile's port budgets give the outside 0.5 ns of each cycle, counted from
 the mean clock arrival at the tile's registers. At most 25% of the cells at each level are SLVT. Flops and the clock
-tree use LVT.
+tree use LVT. The SRAMs' delays are derated by 10% in every mode and corner, since their Liberty is a typical view.
 
 The tile's constraints budget 10 fF on every output, but at the top the far tile's memory buses cross the SRAM column,
 and the near tile's history buses cross the factor SRAM. Before the top's ECO stage (run 018), 2,095 of the 5,124 tile
