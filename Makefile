@@ -99,14 +99,15 @@ $(LANE)/3_place.png: $(LANE)/3_place.odb flow/lib/picture.tcl flow/lib/picture.p
 	$(PYTHON_EXE) flow/lib/picture.py $(LANE)/3_place.boxes $@
 lane-picture: $(LANE)/3_place.png
 
-# Tile picture by module; LANE_RUN names the run that made the routed database
-LANE_RUN ?= 014
+# Tile picture by module; LANE_PICTURE_RUN names the run that made the routed database
+# Its own name, since LANE_RUN names the tile's run in the views' manifest (flow/views.mk).
+LANE_PICTURE_RUN ?= unrecorded
 $(LANE)/6_final.modules: $(LANE)/6_final.odb flow/lib/module_picture.tcl flow/mti_lane/setup.tcl
 	BLOCK=mti_lane $(OPENROAD) -no_init -exit flow/lib/module_picture.tcl > $(LANE)/logs/module_picture.log 2>&1; \
 		status=$$?; grep -E '^(Module picture|Error)' $(LANE)/logs/module_picture.log; exit $$status
-runs/img/lane_final_$(LANE_RUN).png: $(LANE)/6_final.modules flow/lib/module_picture.py
-	$(PYTHON_EXE) flow/lib/module_picture.py $< $@ $(LANE_RUN)
-lane-module-picture: runs/img/lane_final_$(LANE_RUN).png
+runs/img/lane_final_$(LANE_PICTURE_RUN).png: $(LANE)/6_final.modules flow/lib/module_picture.py
+	$(PYTHON_EXE) flow/lib/module_picture.py $< $@ $(LANE_PICTURE_RUN)
+lane-module-picture: runs/img/lane_final_$(LANE_PICTURE_RUN).png
 
 # Top
 $(TOP)/stamps/floorplan.sha256: $(TOP_NETLIST) $(TOP_SDC) $(FLOORPLAN_SCRIPTS) flow/mti_top/setup.tcl \

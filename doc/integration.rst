@@ -6,15 +6,17 @@ range FFT at its west edge, whitens every bin in slow time in 12 lane tiles (``m
 residuals to the Doppler FFT at its east edge. The sensing processor carries two instances, one per panel. They share no
 logic, so each has its own resets, register port and scan buses, and they may share clock sources.
 
-The top's figures come from run 019 (commit e36b690), whose whole ``signoff`` run ended in SIGNOFF PASS with 29
-checks, and the tile's from run 014, also signed off. The ports and registers are specified in ``interface.rst``.
+The figures come from run 024, release 1.0 (commit 045e759): both levels rebuilt from a clean checkout by one
+``make signoff`` and signed off, the tile's whole ``signoff`` run ending in SIGNOFF PASS with 27 checks and the top's
+with 29, and the views written by ``make views``. Where a figure comes from another run, it names that run. The ports
+and registers are specified in the interface specification (``doc/interface.rst``).
 
 Outline and pins
 ----------------
 
 The block is a hard macro (LEF class BLOCK) of 293.220 x 751.488 um, signed off in R0. Its 286 signal pins reach
 0.24 um into the outline, and each edge's pins alternate between two layers on neighbouring tracks. Positions are
-from the block's origin (run 019's final database and its LEF).
+from the block's origin (run 024's final database and its LEF).
 
 ==============  ===================  ======  ==============================================================
 Edge            Position (um)        Layers  Pins
@@ -62,28 +64,28 @@ top has 2.5% from its bumps to its own cells and the tile pins, and the tile 0.5
 ========  =====  ===========================  ===========================  =====
 Level     Share  VDD                          VSS                          Run
 ========  =====  ===========================  ===========================  =====
-mti_top   2.5%   1.91% (13.4 mV), estimate    1.37% (9.6 mV), estimate     019
-mti_lane  0.5%   0.23% (1.6 mV)               0.23% (1.6 mV)               014
-Sum       3%     2.14%, estimate              1.60%, estimate
+mti_top   2.5%   1.80% (12.6 mV), estimate    1.37% (9.6 mV), estimate     024
+mti_lane  0.5%   0.23% (1.6 mV)               0.23% (1.6 mV)               024
+Sum       3%     2.03%, estimate              1.60%, estimate
 ========  =====  ===========================  ===========================  =====
 
-Sign-off draws the sustained 201.4 mW below from ideal 0.7 V sources under each pad (``signoff/mti_top.power.toml``),
+Sign-off draws the sustained 201.6 mW below from ideal 0.7 V sources under each pad (``signoff/mti_top.power.toml``),
 so your package, bumps and grid are not in these figures. The top's drop is an estimate because the SRAMs' power is.
 
 Power
 -----
 
-One instance draws 201.4 mW at TT in the sustained workload of the top bench (``+test=workload``, full symbols at the
-full rate), in run 019's sign-off. The activity comes from a simulation without cell delays, so glitches are left out.
+One instance draws 201.6 mW at TT in the sustained workload of the top bench (``+test=workload``, full symbols at the
+full rate), in run 024's sign-off. The activity comes from a simulation without cell delays, so glitches are left out.
 
 ==========================================  =======================  =====
 Part                                        Power                    Run
 ==========================================  =======================  =====
-12 lane tiles, 11.82 mW each                141.8 mW                 014
-12 SRAMs                                    49.2 mW, estimate        019
-Top's own cells (clock tree 4.7 mW)         10.4 mW                  019
-One instance                                201.4 mW, estimate       019
-Two instances                               402.7 mW, estimate       019
+12 lane tiles, 11.82 mW each                141.9 mW                 024
+12 SRAMs                                    49.2 mW, estimate        024
+Top's own cells (clock tree 4.8 mW)         10.5 mW                  024
+One instance                                201.6 mW, estimate       024
+Two instances                               403.1 mW, estimate       024
 ==========================================  =======================  =====
 
 The SRAMs count with the access power of their typical-only Liberty views (34.2 mW) and the specification's estimates
@@ -94,26 +96,26 @@ Clocks
 
 ``core_clk`` enters at the middle of the west edge and runs to a spine in the SRAM column, and ``cfg_clk`` enters at
 the south edge. The two clocks are asynchronous, and every crossing between them lies inside the block. Insertion
-delay is the late rising edge with 5% OCV, as the flat timing of run 019 reads it (``runs/flat_timing``):
+delay is the late rising edge with 5% OCV, as the flat timing of run 024 reads it (``runs/flat_timing``):
 
 ============================  ======  ========================  ========================
 Clock and sinks               Sinks   SS mean (min to max), ps  FF mean (min to max), ps
 ============================  ======  ========================  ========================
-core_clk, top registers       2,861   719.0 (686.1 to 779.9)    448.7 (423.4 to 477.2)
-core_clk, tile registers      59,640  726.9 (687.6 to 781.9)    453.5 (420.5 to 495.1)
-core_clk, SRAM clock pins     12      687.7 (651.5 to 763.5)    419.9 (399.1 to 455.7)
-cfg_clk, top registers        216     125.4 (122.2 to 133.7)    71.5 (69.2 to 77.0)
+core_clk, top registers       2,861   771.8 (734.0 to 835.7)    481.8 (448.2 to 518.3)
+core_clk, tile registers      59,640  759.7 (724.1 to 810.4)    475.6 (446.4 to 514.2)
+core_clk, SRAM clock pins     12      684.2 (647.7 to 747.2)    418.7 (400.8 to 452.9)
+cfg_clk, top registers        216     123.6 (121.0 to 131.4)    70.6 (68.1 to 76.2)
 ============================  ======  ========================  ========================
 
-The tile's own share, from its pin, is 213.8 ps at SS and 125.0 ps at FF (mean of early and late, run 014). The timing
+The tile's own share, from its pin, is 213.8 ps at SS and 124.8 ps at FF (mean of early and late, run 024). The timing
 views carry the insertion delay in their arcs. The port budgets count from the mean of the early and late arrival at the
-top's registers, 675.3 ps at SS and 422.3 ps at FF for ``core_clk`` and 117.0 ps and 66.9 ps for ``cfg_clk`` (run 019's
-sign-off), so drive each instance's clock pins that much ahead of your registers on its buses. Clock slew is at most
-40.8 ps at TT, and the port registers lie within 25.8 ps of the mean at SS (run 019).
+top's registers, 725.0 ps at SS and 453.4 ps at FF for ``core_clk`` and 115.3 ps and 66.1 ps for ``cfg_clk`` (run 024's
+sign-off and integration check), so drive each instance's clock pins that much ahead of your registers on its buses.
+Clock slew is at most 41.9 ps at TT, and the port registers lie within 34.5 ps of the mean at SS (run 024).
 
 The SRAMs are clocked early on purpose, so that their inputs meet their 50 ps of hold without delay cells. Each SRAM
-leads the registers that drive it by 47.7 ps on average at SS (from -11.5 to 74.4 ps), and the worst SRAM paths keep
-184.3 ps of setup at SS and 9.4 ps of hold at FF (run 019, ``runs/sram_clock_slack.txt``). These are estimates, because
+leads the registers that drive it by 92.5 ps on average at SS (from 57.6 to 110.8 ps; the tree aims at 100 ps), and the
+worst SRAM paths keep 181.4 ps of setup at SS and 13.3 ps of hold at FF (run 024, ``runs/sram_clock_slack.txt``). These are estimates, because
 the SRAMs have only a typical Liberty view, which the constraints derate by 10%.
 
 Port budgets
@@ -121,19 +123,19 @@ Port budgets
 
 The functional mode's constraints (``constraints/mti_top_func.sdc``) give the outside these delays, with minimum
 delays of 0. The slacks are the integration check's worst over two instances with the outside at exactly its budget,
-setup at SS and hold at FF (run 019's views).
+setup at SS and hold at FF (run 024's views, ``make views``).
 
 =================  ============================================  ===  ========  ===========  ========
 Interface          Ports                                         Dir  Budget    Setup        Hold
 =================  ============================================  ===  ========  ===========  ========
-Range-FFT input    ``in_valid``, ``in_i``, ``in_q``, ``in_bin``  in   400 ps    65.9 ps      52.3 ps
-Range-FFT ready    ``in_ready``                                  out  400 ps    18.8 ps      253.0 ps
-Doppler ready      ``out_ready``                                 in   450 ps    47.1 ps      41.4 ps
-Doppler output     ``out_valid``, ``out_i``, ``out_q``,          out  450 ps    282.4 ps     36.0 ps
+Range-FFT input    ``in_valid``, ``in_i``, ``in_q``, ``in_bin``  in   400 ps    72.3 ps      71.2 ps
+Range-FFT ready    ``in_ready``                                  out  400 ps    75.4 ps      228.3 ps
+Doppler ready      ``out_ready``                                 in   450 ps    53.2 ps      49.0 ps
+Doppler output     ``out_valid``, ``out_i``, ``out_q``,          out  450 ps    250.3 ps     20.5 ps
                    ``out_power``
-Register port in   ``reg_req``, ``reg_we``, ``reg_addr``,        in   2,250 ps  2,258.4 ps   37.3 ps
+Register port in   ``reg_req``, ``reg_we``, ``reg_addr``,        in   2,250 ps  2,256.6 ps   36.0 ps
                    ``reg_wdata``
-Register port out  ``reg_ack``, ``reg_rdata``                    out  2,500 ps  2,139.2 ps   104.0 ps
+Register port out  ``reg_ack``, ``reg_rdata``                    out  2,500 ps  2,138.2 ps   102.8 ps
 =================  ============================================  ===  ========  ===========  ========
 
 Sign-off drove every input with a BUFx2_ASAP7_75t_L, loaded every output with 10 fF, and used 30 ps of setup and 10 ps
@@ -177,8 +179,8 @@ Bits                                     Chain                              Flop
 50                                       top                                214           cfg_clk
 =======================================  =================================  ============  ===========
 
-The lengths, from the scan chain files and floorplan checks of runs 014 and 019, stay within the specification's 2,000
-flops, and the scan shift simulation passes through all 51 chains of run 019's netlist. A chain's ``scan_out`` is
+The lengths, from the scan chain files and floorplan checks of run 024, stay within the specification's 2,000
+flops, and the scan shift simulation passes through all 51 chains of run 024's netlist. A chain's ``scan_out`` is
 its last flop's QN, so chain 49, of odd length, shifts its data out inverted. A full load takes 1,429 shift cycles
 (14.3 us). The two flops of each tile's reset synchronizer and the six of the top's three synchronizers are on no
 chain, because the kit has no scan flop with an asynchronous reset.
@@ -186,7 +188,7 @@ chain, because the kit has no scan flop with an asynchronous reset.
 Hand-off views
 --------------
 
-``make views LANE_RUN=014 TOP_RUN=019`` writes the views of both levels into ``build/views/<level>/`` and runs the
+``make views RUN=024`` writes the views of both levels into ``build/views/<level>/`` and runs the
 integration check on two instances at SS and FF. With ``VIEWS_FROM_BUILD=1`` it takes the databases in ``build/`` as
 they stand, and without it make first reruns every stage whose inputs changed. Below, ``<corner>`` is ``ss``, ``tt``
 or ``ff`` and ``<mode>`` is ``func`` or ``shift``.
@@ -199,13 +201,17 @@ File in ``build/views/mti_top/``  Contents
 ``mti_top_<corner>.lib``          Timing model of the functional mode
 ``mti_top.v``                     Final netlist
 ``mti_top_pwr.v``                 Final netlist with ``VDD`` and ``VSS`` pins
-``mti_top_<corner>.spef``         Sign-off's extraction (one RC corner, so the three files are the same in run 019)
+``mti_top_<corner>.spef``         Sign-off's extraction (one RC corner, so the three files are the same in run 024)
 ``mti_top_<mode>_<corner>.sdc``   Constraints as signed off, self-contained, with each clock's reference register
 ``MANIFEST.tsv``                  Run, commit, SHA-256 and source of every file
 ================================  ===================================================================================
 
 ``build/views/mti_lane/`` holds the same files for the tile, and ``build/views/integration/`` the check's wrapper and
-worst paths. The Liberty views cover the functional mode only, so time the shift mode with the netlists and SPEF.
+worst paths. In run 024 each level's manifest lists 16 files from run 024 at commit 045e759, with the one file that
+the run itself changed (``runs/signoff.csv``, by ``--record``) named as a dirty tree. The integration check passed at
+SS and FF: 286 signal pins agree across netlist, LEF and Liberty, both instances link, and every port class has its
+arcs and meets its budget; its self-test then failed it, as it must, on a LEF without ``out_power[7]`` and on a
+``core_clk`` reference 500 ps late. The Liberty views cover the functional mode only, so time the shift mode with the netlists and SPEF.
 
 Known limitations
 -----------------
@@ -230,17 +236,20 @@ Known limitations
        read its removal check at -39.3 ps (SS) and -28.5 ps (FF). The constraints now drop the check, because a late
        release only moves the tile's frame by one cycle. To compare the ports cycle by cycle, release ``core_rst_n``
        away from the rising edge of ``core_clk``.
-     - ``runs/flat_timing`` (run 019), ``scripts/tile_reset_fanout.py`` (run 014), ``+test=test_mode``
+     - ``runs/019_top_eco.rst``, ``scripts/tile_reset_fanout.py`` (run 024), ``+test=test_mode``
    * - Tile output drive
      - The tile budgets 10 fF per output. Before the ECO stage, 2,095 of the 5,124 tile output pins at the top
        drove more, up to 36.3 fF (run 018). The top buffers them with 997 ECO buffers, and 1,009 pins stay over
-       10 fF, up to 31.2 fF, within sign-off's slew and capacitance limits (run 019).
+       10 fF, up to 31.2 fF, within sign-off's slew and capacitance limits (run 019). Run 024's ECO stage put in
+       1,133 buffers (1,126 beside their drivers), and its sign-off found no pin over the slew or capacitance
+       limits; its tile pin loads were not measured again.
      - ``runs/tile_port_loads.txt``, ``plan.rst`` Budgets
    * - One clock-to-output arc per output pin
      - A timing view cannot hold both the earliest and the latest path to a pin, so it reads hold at the outputs late.
-       The tile's five outputs gated by its reset read 39 to 87 ps late at FF, the rest at most 13.3 ps. Flat hold at
-       FF is -6.0 ps from ``u_lane_4`` ``bin_ready`` into the dispatch, where the view reads +52.9 ps (run 019). The
-       top's views are written alike, and its ``in_ready``, ``out_valid`` and ``reg_ack`` are gated by its reset
+       The tile's five outputs gated by its reset read 39 to 87 ps late at FF, the rest at most 13.3 ps. In run 019,
+       before the top's repair took these gaps as hold margins, flat hold at FF was -6.0 ps from ``u_lane_4``
+       ``bin_ready`` into the dispatch, where the view read +52.9 ps; in run 024 flat hold at FF is +5.9 ps in the
+       functional mode and +3.6 ps in the shift mode, both from input ports. The top's views are written alike, and its ``in_ready``, ``out_valid`` and ``reg_ack`` are gated by its reset
        synchronizers too. Their gap is not measured, so time hold at these ports with the netlists and SPEF.
      - ``runs/view_flat_gap.txt`` (the tile in run 019's top)
    * - SRAM layouts, and what sign-off checked of the layout
@@ -248,4 +257,4 @@ Known limitations
        12 SRAMs as empty cells, and DRC and LVS took them as black boxes with their LEF pins. The DRC deck ran on 456
        of the top's 2,280 windows. The kit has no LVS deck, so the wiring was traced to the cells' pins without
        device extraction, and it has no antenna rules.
-     - top sign-off (run 019)
+     - top sign-off (run 024)

@@ -381,8 +381,9 @@ before the mean arrival at their pair access's registers, with delay buffers add
 delay cells on the SRAM inputs, which need 50 ps of hold. Routed, each SRAM's lead must lie between 0 and 140 ps, which
 the flat timing checks at SS: an SRAM is never clocked after its registers, and at 141 ps the worst SRAM paths of run
 019 (setup into the SRAMs at SS, hold out of their read data at FF) would keep only 10 ps of slack
-(``runs/sram_clock_slack.txt``). Run 019 aimed at 70 ps and routed to 47.7 ps on average, from -11.5 to 74.4 ps, so the
-tree now aims 30 ps further ahead; run 023 routed to 93.5 ps on average, from 59.6 to 123.7 ps.
+(``runs/sram_clock_slack.txt`` as it stood for run 019 up to commit 4aad5b7; it now holds the release run's). Run 019 aimed at 70 ps and routed to 47.7 ps on average, from -11.5 to 74.4 ps, so the
+tree now aims 30 ps further ahead; run 023 routed to 93.5 ps on average, from 59.6 to 123.7 ps, and the release run
+(024) to 92.5 ps, from 56.9 to 111.4 ps.
 
 Placement estimates do not hold for the clock wires once they are routed, so the branches are balanced again on the
 global routes, each round of delay buffers routed incrementally before it is timed, and the SRAM clocks are retimed.

@@ -22,3 +22,5 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 021,mti_top,da98183,clock tree (stopped at global route),-66.8,not recorded,17.8,not routed,not routed,not recorded,not recorded,register band's core-side registers drawn south missed setup by 78.9 ps after the tree; band cut to the register clock's side
 022,mti_top,9822525 and 3a6d066,signoff (GDS),-4.8,-4.8,not read,0,0,not recorded,not recorded,ECO stage pads 85 hold misses at their endpoints; sign-off FAIL on out_ready to out_power[3] by 4.8 ps; stopped in DRC
 023,mti_top,10f3a5e,signoff (GDS),20.0,0.0,4.4,0,0,4212.2,not recorded,run 022's routed top through the ECO stage with hold cells on each miss's own branch; SIGNOFF PASS (29 checks); every own check passes; IR 1.80% VDD; power 201.5 mW
+024,mti_lane,045e759,signoff (GDS),28.0,0.0,7.1,0,0,6313.1,62.7,release 1.0: clean rebuild by make signoff; SIGNOFF PASS (27 checks) and --release SIGNOFF PASS (28)
+024,mti_top,045e759,signoff (GDS),11.6,0.0,3.6,0,0,4223.6,69.8,release 1.0: clean rebuild by make signoff with the tile above; SIGNOFF PASS (29 checks); IR 1.80% VDD; power 201.6 mW

@@ -1,30 +1,30 @@
 name,figure,value
 mti_lane,bench_lane_bin_cycles,64
-mti_lane,cell_area_um2,6311.57
+mti_lane,cell_area_um2,6313.1
 mti_lane,core_area_um2,10128.9
 mti_lane,die_area_um2,10252.6
 mti_lane,excepted_endpoints,8
 mti_lane,exceptions,6
-mti_lane,hold_slack_ns,0.007205
+mti_lane,hold_slack_ns,0.007083
 mti_lane,max_delays_ns,11
 mti_lane,period_ns,1
-mti_lane,power_mw,11.8161
-mti_lane,setup_slack_ns,0.028469
+mti_lane,power_mw,11.823
+mti_lane,setup_slack_ns,0.028015
 mti_lane,synth_cells,49845
 mti_lane,timed_endpoints,20768
-mti_lane,wire_length_um,229280
+mti_lane,wire_length_um,229492
 mti_top,bench_symbol_cycles,8192
 mti_top,bench_symbol_drain_cycles,8551
-mti_top,cell_area_um2,4212.21
+mti_top,cell_area_um2,4223.64
 mti_top,core_area_um2,219201
 mti_top,die_area_um2,220351
 mti_top,excepted_endpoints,846
 mti_top,exceptions,17
-mti_top,hold_slack_ns,0.004352
+mti_top,hold_slack_ns,0.003592
 mti_top,max_delays_ns,1
 mti_top,period_ns,1
-mti_top,power_mw,201.482
-mti_top,setup_slack_ns,0.020003
+mti_top,power_mw,201.552
+mti_top,setup_slack_ns,0.011614
 mti_top,synth_cells,16364
 mti_top,timed_endpoints,26676
-mti_top,wire_length_um,834108
+mti_top,wire_length_um,831488
