@@ -182,3 +182,47 @@ Changes after the reviews
        112.1 um) was chosen for an aspect ratio near 1.0; narrowed to 62% utilization, its core is 1.24:1. Each row
        of the top is as tall as a tile, with the SRAMs centred in it.
      - the floorplan check on the placed tile and top (``runs/``)
+   * - C3
+     - Mutant survivor of the tile's control draw: the output of ``u_ctrl.slot2_row1_sat`` inverted
+       (``rtl/mti_lane_ctrl.sv`` line 406) passes every lane bench run.
+     - low
+     - No change, because no input can observe it. The mutant inverts the flop's output for every reader, and one
+       reader is the flop's own hold path, so the flop toggles in each cycle between loads. ``frame_last`` is high
+       once in exactly 64 cycles while the tile is out of reset, so the flop toggles 63 times between its load and the
+       transfer into ``slot3_row1_sat``, and the transfer takes the loaded value. Only an interval cut by a reset is
+       shorter, and the reset clears ``slot_valid``, so no bin whose flag crosses it is written back or counted.
+     - none can observe it (the lane bench checks ``sts_sat`` at every factor write)
+   * - C4
+     - Mutant survivor of the top's draw: bit 5 of ``u_dispatch.row_word[3]`` inverted at its flop's output
+       (``rtl/mti_dispatch.sv`` line 343) passes every top bench run.
+     - low
+     - No change, because it only moves words inside pair 3's SRAMs. The inverted output feeds the row's hold path and
+       the address pins of lanes 6 and 7, which register them in every cycle. A lane's ``bin_valid`` is high in the
+       cycle after the row load, before any toggle, so both lanes take bit 5 of every accepted word inverted and keep
+       bin word ``w`` in word ``w XOR 32`` of their own halves, for reads and writes alike. A lane uses the word only
+       to address its SRAMs and to compare the words in flight, and the XOR keeps every comparison. The pair port's
+       arbitration does not depend on the address, and the reset and clear sweeps write all 256 words of both SRAMs
+       before input is accepted, so results, power, status, counters and timing are unchanged.
+     - none can observe it
+   * - C5
+     - Mutant survivor of the top's draw: bit 2 of ``u_clear_control.memory_active_q`` stuck at 0
+       (``rtl/mti_clear_control.sv`` line 59), so pair 2's SRAM traffic is left out of the drain's quiet check.
+     - low
+     - No change, because the merge's idle flag covers the term. Every SRAM request of a lane belongs to a bin whose
+       order entry the merge keeps until that bin's result is delivered. The last request of a bin is its factor
+       write, raised in the cycle after the result is pushed and granted within two cycles, because a pair port serves
+       the older of two requests and no sweep runs while the sequence drains. The result takes at least six more
+       cycles through the merge to the output. The memory term of every pair therefore falls at least four cycles
+       before the merge's idle flag rises at the quiet check, and the check is the same without any one pair's term.
+       A probe of the clear sequence, run outside the bench over all eleven top bench runs, found no cycle in which a
+       pair was active while the dispatch and the merge were idle.
+     - none can observe it (``+test=clear`` checks the results and status after each clear)
+   * - C6
+     - Mutant survivor of the top's draw: bit 2 of a constant of ``u_lane_11.u_power.group_position`` inverted. The
+       constant is ``3'(1)`` of group 4 (``rtl/mti_power.sv`` line 178), which would then read as 5.
+     - low
+     - No change, because that write is never enabled. It is enabled by search bit 33, which is ``result[40]`` at
+       step 9, when ``result`` holds ``eps_re^2 + eps_im^2 + (lambda E >> 12)``. Each square of a 20-bit signed
+       residual is at most 2^38, and ``lambda E`` is below 4095 * 2^37 < 2^49 for every stored code and k, so the sum
+       is below 2^39 + 2^37 and bit 40 is never set. The default and the other constants of the group are unchanged.
+     - none can observe it

@@ -194,5 +194,9 @@ and the report header of ``scripts/sram_clock_slack.tcl``; no flow input, constr
 .. image:: img/top_final_024.png
    :width: 250
 
+.. image:: img/lane_final_024.png
+   :width: 400
+
 The final top of run 024, fill left out: tiles and SRAMs dark grey, the top's registers and logic by module, ECO
-buffers and delay cells in black (``make top-final-picture TOP_PICTURE_RUN=024``).
+buffers and delay cells in black (``make top-final-picture TOP_PICTURE_RUN=024``); and the tile of run 024 by module
+(``make lane-module-picture LANE_PICTURE_RUN=024``).
