@@ -191,7 +191,7 @@ Changes after the reviews
        once in exactly 64 cycles while the tile is out of reset, so the flop toggles 63 times between its load and the
        transfer into ``slot3_row1_sat``, and the transfer takes the loaded value. Only an interval cut by a reset is
        shorter, and the reset clears ``slot_valid``, so no bin whose flag crosses it is written back or counted.
-     - none can observe it (the lane bench checks ``sts_sat`` at every factor write)
+     - none; argued, not proved, to be unobservable (the lane bench checks ``sts_sat`` at every factor write)
    * - C4
      - Mutant survivor of the top's draw: bit 5 of ``u_dispatch.row_word[3]`` inverted at its flop's output
        (``rtl/mti_dispatch.sv`` line 343) passes every top bench run.
@@ -203,7 +203,7 @@ Changes after the reviews
        to address its SRAMs and to compare the words in flight, and the XOR keeps every comparison. The pair port's
        arbitration does not depend on the address, and the reset and clear sweeps write all 256 words of both SRAMs
        before input is accepted, so results, power, status, counters and timing are unchanged.
-     - none can observe it
+     - none; argued, not proved, to be unobservable
    * - C5
      - Mutant survivor of the top's draw: bit 2 of ``u_clear_control.memory_active_q`` stuck at 0
        (``rtl/mti_clear_control.sv`` line 59), so pair 2's SRAM traffic is left out of the drain's quiet check.
@@ -215,8 +215,10 @@ Changes after the reviews
        cycles through the merge to the output. The memory term of every pair therefore falls at least four cycles
        before the merge's idle flag rises at the quiet check, and the check is the same without any one pair's term.
        A probe of the clear sequence, run outside the bench over all eleven top bench runs, found no cycle in which a
-       pair was active while the dispatch and the merge were idle.
-     - none can observe it (``+test=clear`` checks the results and status after each clear)
+       pair was active while the dispatch and the merge were idle, and at least six cycles from a pair's last active
+       cycle to the rise of both idle flags.
+     - none; argued, not proved, to be unobservable (``+test=clear`` checks the results and status after each
+       clear); the argument rests on the merge's latency and must be redone if it shortens
    * - C6
      - Mutant survivor of the top's draw: bit 2 of a constant of ``u_lane_11.u_power.group_position`` inverted. The
        constant is ``3'(1)`` of group 4 (``rtl/mti_power.sv`` line 178), which would then read as 5.
@@ -224,5 +226,6 @@ Changes after the reviews
      - No change, because that write is never enabled. It is enabled by search bit 33, which is ``result[40]`` at
        step 9, when ``result`` holds ``eps_re^2 + eps_im^2 + (lambda E >> 12)``. Each square of a 20-bit signed
        residual is at most 2^38, and ``lambda E`` is below 4095 * 2^37 < 2^49 for every stored code and k, so the sum
-       is below 2^39 + 2^37 and bit 40 is never set. The default and the other constants of the group are unchanged.
-     - none can observe it
+       is below 2^39 + 2^37 and bit 40 is never set. Group 4 starts at bit 51 of the total, and the highest power code
+       of the top bench (exponent 26, in ``power_peak``) has its leading one at bit 43.
+     - none; argued, not proved, to be unobservable

@@ -86,6 +86,9 @@ Open items and known weaknesses:
   residual floor near -61 dBFS (M1).
 - The SRAMs' timing and power rest on the kit's typical-only views, so their paths, the IR drop and the power are
   estimates; the SRAMs have no layout to merge into the GDS, and DRC and LVS take them as black boxes.
+- Four mutants of the sign-off draws survive (tile: 19 of 20 in the control draw; top: 27 of 30 in the full draw),
+  above the bars. Each is argued, not proved, to be unobservable at the ports, and no test was added (design review
+  C3 to C6); only the default draw was examined.
 - make's stage stamps hash every script that a stage runs, the shared ones included, so an edit to a shared flow
   script redoes both levels' stages from that stage on, even where only one level's result would change. This costs
   a rebuild and never leaves a stale result.
