@@ -21,8 +21,16 @@ FACTOR_FIELDS = (
     "E",
 )
 FACTOR_BITS = 256
-HISTORY_BITS = 98
+HISTORY_BITS = 113
 COUNT_SHIFT = 96
+EXPONENT_SHIFT = 98
+EXPONENT_MAX = 31
+
+# Scales
+# A value at scale s is the release 1.0 array value times 2^(s - 2). A sample x enters at s as x * 2^(s - 5)
+# datapath LSBs, and every part that enters a stage is at most 2.0 (2^15 LSBs) in magnitude.
+SAMPLE_SHIFT = 5
+PART_BITS = 15
 
 
 def round_ta(p, s):
@@ -44,6 +52,25 @@ def wrap(v, bits=CORDIC_BITS):
     mask = (1 << bits) - 1
     v &= mask
     return v - (1 << bits) if v >> (bits - 1) else v
+
+
+def round_shift(p, d):
+    """p * 2^d, rounded to nearest with ties away from zero when d is negative."""
+    if d >= 0:
+        return p << d
+    return round_ta(p, -d)
+
+
+def magnitude_bits(values):
+    """Bit length of the OR of the parts' one's complement magnitudes (|v| for v >= 0, |v| - 1 below)."""
+    combined = 0
+    for value in values:
+        combined |= value if value >= 0 else ~value
+    return combined.bit_length()
+
+
+def fits(value, bits=CORDIC_BITS):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
 
 
 # Constant scaler table
@@ -76,21 +103,63 @@ assert (GAIN_K, INV_K, INV_K2, INV_K3) == (431688, 159188, 96667, 58701)
 assert all(c < (1 << 19) for c in SQRT_LAMBDA + SQRT_LAMBDA_K + (GAIN_K, INV_K, INV_K2, INV_K3))
 
 
+# The vectoring unit's arithmetic shifts leave K^2 r_kk' about 5 LSBs high, 2 LSBs after 1/K^2, in every update. The
+# new diagonal is lowered by that much, since a diagonal that forgets too slowly keeps a stronger scene's factor.
+DIAG_BIAS = 2
+
+
 def scale(v, constant):
     """Constant scaler: sat20(round(v * C, 18))."""
     return sat(round_ta(v * constant, SCALE_FRACTION_BITS), CORDIC_BITS)
 
 
 def to_datapath(q412):
-    """Stored Q4.12 value to the Q6.14 datapath."""
+    """Stored Q4.12 value to the Q6.14 datapath at its own exponent."""
     return q412 << 2
 
 
-def writeback(v):
-    """Datapath value to stored Q4.12, as (value, saturated)."""
-    rounded = round_ta(v, 2)
+def load_stored(q412, shift):
+    """Stored Q4.12 value to the datapath, shifted right by exponent minus stage scale and rounded once."""
+    return round_ta(q412 << 2, shift)
+
+
+def writeback(v, shift=0):
+    """Datapath value times 2^shift to stored Q4.12, as (value, saturated)."""
+    rounded = round_shift(v, shift - 2)
     stored = sat(rounded, STORED_BITS)
     return stored, stored != rounded
+
+
+def row_exponent(values, scale_value):
+    """Exponent that puts a row's largest part, now at the given scale, in [1, 2] of Q4.12."""
+    return max(0, min(EXPONENT_MAX, scale_value + PART_BITS - magnitude_bits(values)))
+
+
+def renormalize(diag, elems, scale_value):
+    """Write a row back at its new exponent: (diag, elems, exponent, saturated)."""
+    parts = [diag] + [part for pair in elems for part in pair]
+    exponent = row_exponent(parts, scale_value)
+    shift = exponent - scale_value
+    diag_out, saturated = writeback(diag, shift)
+    elems_out = []
+    for re, im in elems:
+        re_out, re_sat = writeback(re, shift)
+        im_out, im_sat = writeback(im, shift)
+        elems_out.append((re_out, im_out))
+        saturated = saturated or re_sat or im_sat
+    return diag_out, elems_out, exponent, saturated
+
+
+def next_scale(row, scale_value, exponent):
+    """Scale of the next stage: its row's exponent, lowered until the incoming parts are at most 2.0."""
+    parts = [part for pair in row for part in pair]
+    return max(0, min(exponent, scale_value + PART_BITS - magnitude_bits(parts)))
+
+
+def sample_scale(samples, exponent):
+    """Scale of stage 1: the first row's exponent, lowered until the snapshot and d are at most 2.0."""
+    parts = [part for pair in samples for part in pair]
+    return min(exponent, PART_BITS + SAMPLE_SHIFT - magnitude_bits(parts))
 
 
 def forget_k(k_sel):
@@ -148,22 +217,23 @@ def _negate_if(pair, f):
 
 
 def row_stage(row, gamma, diag, elems, k_sel, trace=None):
-    """One row stage.
+    """One row stage at one scale.
 
-    row is x_k ... x_4 as (re, im) Q6.14 pairs, gamma is Q6.14, diag and elems are row k of the factor in Q4.12.
-    Returns (row_out, gamma_out, diag_out, elems_out, factor_sat), with diag_out and elems_out in Q4.12.
+    row is x_k ... x_4 as (re, im) Q6.14 pairs, gamma is Q6.14, diag and elems are row k of the factor already loaded
+    into the datapath at the stage's scale. Returns (row_out, gamma_out, diag_new, elems_new), all in the datapath at
+    the same scale; the row is written back by renormalize.
 
     When trace is a dict it receives the unit values in datapath units: zero; fold, folded, mag and phi of the
     first vectoring pass; diag_scaled, diag_gain2 and theta of the second; per column in columns, load and turned
     (unit A before and after the +phi turn), x_scaled, unit_a and unit_b (after the theta rotation), out,
-    back_load and back (unit A before and after the -phi turn) and element; gamma_unit; then diag_new and
-    elems_new before write-back, row_out, gamma_out, diag_out, elems_out and factor_sat.
+    back_load and back (unit A before and after the -phi turn) and element; gamma_unit; then diag_new, elems_new,
+    row_out and gamma_out.
     """
     columns = len(elems)
     assert len(row) == columns + 1
     x_k = row[0]
-    diag_dp = to_datapath(diag)
-    elems_dp = [(to_datapath(re), to_datapath(im)) for re, im in elems]
+    diag_dp = diag
+    elems_dp = list(elems)
     record = {} if trace is None else trace
     record["zero"] = x_k[0] == 0 and x_k[1] == 0
     record["columns"] = []
@@ -184,7 +254,7 @@ def row_stage(row, gamma, diag, elems, k_sel, trace=None):
         # Vector the scaled diagonal against mag
         diag_scaled = scale(diag_dp, SQRT_LAMBDA_K[k_sel])
         diag_gain2, theta = cordic_vector(diag_scaled, mag)
-        diag_new = scale(diag_gain2, INV_K2)
+        diag_new = max(0, scale(diag_gain2, INV_K2) - DIAG_BIAS)
         record.update(diag_scaled=diag_scaled, diag_gain2=diag_gain2, theta=theta)
 
         row_out = []
@@ -220,17 +290,8 @@ def row_stage(row, gamma, diag, elems, k_sel, trace=None):
         gamma_out = scale(gamma_unit[1], INV_K)
         record["gamma_unit"] = gamma_unit
 
-    # Write the row back in Q4.12
-    diag_out, factor_sat = writeback(diag_new)
-    elems_out = []
-    for re, im in elems_new:
-        re_out, re_sat = writeback(re)
-        im_out, im_sat = writeback(im)
-        elems_out.append((re_out, im_out))
-        factor_sat = factor_sat or re_sat or im_sat
-    record.update(diag_new=diag_new, elems_new=elems_new, row_out=row_out, gamma_out=gamma_out,
-                  diag_out=diag_out, elems_out=elems_out, factor_sat=factor_sat)
-    return row_out, gamma_out, diag_out, elems_out, factor_sat
+    record.update(diag_new=diag_new, elems_new=elems_new, row_out=row_out, gamma_out=gamma_out)
+    return row_out, gamma_out, diag_new, elems_new
 
 
 # Residual power
@@ -243,12 +304,19 @@ def power_fields(code):
     return 2048 + mantissa, exponent
 
 
-def power_sum(E_code, eps_re, eps_im, k_sel):
-    """Exact lambda E + |eps|^2 as an integer with 40 fraction bits."""
+def square_term(eps_re, eps_im, scale_value):
+    """|eps|^2 of a residual at the given scale, with 40 fraction bits, cut below bit 0."""
+    squares = eps_re * eps_re + eps_im * eps_im
+    shift = 16 - 2 * scale_value
+    return squares << shift if shift >= 0 else squares >> -shift
+
+
+def power_sum(E_code, eps_re, eps_im, k_sel, scale_value=2):
+    """lambda E + |eps|^2 as an integer with 40 fraction bits, eps at the given scale."""
     k = forget_k(k_sel)
     significand, exponent = power_fields(E_code)
     decayed = significand * ((1 << k) - 1) << (exponent + 6 - k)
-    return decayed + ((eps_re * eps_re + eps_im * eps_im) << 12)
+    return decayed + square_term(eps_re, eps_im, scale_value)
 
 
 def encode_power_sum(total):
@@ -268,9 +336,9 @@ def encode_power_sum(total):
     return (exponent << 11) | (significand - 2048), False
 
 
-def power_update(E_code, eps_re, eps_im, k_sel):
+def power_update(E_code, eps_re, eps_im, k_sel, scale_value=2):
     """Return (code, saturated) of E' = lambda E + |eps|^2."""
-    return encode_power_sum(power_sum(E_code, eps_re, eps_im, k_sel))
+    return encode_power_sum(power_sum(E_code, eps_re, eps_im, k_sel, scale_value))
 
 
 def decode_power(code):
@@ -327,17 +395,24 @@ def rows_to_fields(rows, E_code):
 
 
 def unpack_history(word):
-    """History word to ([(i, q) of x[n-1], x[n-2], x[n-3]], count)."""
+    """History word to ([(i, q) of x[n-1], x[n-2], x[n-3]], count, [e1, e2, e3])."""
     samples = [(_field(word, 2 * j), _field(word, 2 * j + 1)) for j in range(3)]
-    return samples, (word >> COUNT_SHIFT) & 0x3
+    codes = [(word >> (EXPONENT_SHIFT + 5 * j)) & 0x1F for j in range(3)]
+    return samples, (word >> COUNT_SHIFT) & 0x3, [EXPONENT_MAX - code for code in codes]
 
 
-def pack_history(samples, count):
-    """Samples x[n-1], x[n-2], x[n-3] as (i, q) and the count to a history word."""
+def pack_history(samples, count, exponents=(EXPONENT_MAX,) * 3):
+    """Samples x[n-1], x[n-2], x[n-3] as (i, q), the count and the row exponents to a history word.
+
+    Each exponent is stored as 31 - e, so that a cleared word reads as the finest scale.
+    """
     word = 0
     for j, (i_part, q_part) in enumerate(samples):
         word |= (int(i_part) & 0xFFFF) << (32 * j)
         word |= (int(q_part) & 0xFFFF) << (32 * j + 16)
+    for j, exponent in enumerate(exponents):
+        assert 0 <= exponent <= EXPONENT_MAX
+        word |= (EXPONENT_MAX - int(exponent)) << (EXPONENT_SHIFT + 5 * j)
     return word | ((int(count) & 0x3) << COUNT_SHIFT)
 
 
@@ -346,54 +421,77 @@ def bin_update(factor_word, history_word, x_i, x_q, k_sel, enable=1, trace=None)
     """One bin update of a lane.
 
     Returns a dict: res_i, res_q, power, sat, factor (new factor word, or None when it is not written),
-    history (new history word), warm_up. When trace is a dict it receives the row, eps, gamma, the power sum
-    and one row_stage trace per stage.
+    history (new history word), warm_up. When trace is a dict it receives the row as it enters stage 1, the stage
+    scales, the row exponents read and written, eps, gamma, the power sum and one row_stage trace per stage.
     """
     x_i = int(x_i)
     x_q = int(x_q)
-    samples, count = unpack_history(history_word)
-    history = pack_history([(x_i, x_q)] + samples[:2], min(count + 1, 3))
+    samples, count, exponents = unpack_history(history_word)
+    count_next = min(count + 1, 3)
+    shifted = [(x_i, x_q)] + samples[:2]
     record = {} if trace is None else trace
-    record["count"] = count
+    record.update(count=count, exponents=list(exponents))
 
-    # Pass the sample through when disabled
+    # Pass the sample through when disabled, keeping the exponents read
     if not enable:
+        history = pack_history(shifted, count_next, exponents)
         return dict(res_i=x_i, res_q=x_q, power=0, sat=False, factor=None, history=history, warm_up=count < 3)
 
-    # Form the row
-    row = [(round_ta(i_part, 3), round_ta(q_part, 3)) for i_part, q_part in samples]
-    row.append((round_ta(x_i, 3), round_ta(x_q, 3)))
+    # Form the row at stage 1's scale
+    stage_scale = sample_scale(samples + [(x_i, x_q)], exponents[0])
+    row = [(round_shift(i_part, stage_scale - SAMPLE_SHIFT), round_shift(q_part, stage_scale - SAMPLE_SHIFT))
+           for i_part, q_part in samples + [(x_i, x_q)]]
     record["row"] = list(row)
 
-    # Run the three stages
+    # Run the three stages, each at its own scale
     rows, E_code = factor_rows(unpack_factor(factor_word))
     gamma = ONE
     factor_sat = False
     new_rows = []
+    new_exponents = []
+    record["scales"] = []
     record["stages"] = []
-    for diag, elems in rows:
-        stage_trace = {}
-        row, gamma, diag_out, elems_out, stage_sat = row_stage(row, gamma, diag, elems, k_sel, stage_trace)
+    for index, (diag, elems) in enumerate(rows):
+        shift = exponents[index] - stage_scale
+        diag_dp = load_stored(diag, shift)
+        elems_dp = [(load_stored(re, shift), load_stored(im, shift)) for re, im in elems]
+        assert all(fits(part) for part in [part for pair in row for part in pair])
+        stage_trace = {"scale": stage_scale, "load_shift": shift, "row_in": list(row), "diag_in": diag_dp,
+                       "elems_in": list(elems_dp)}
+        row, gamma, diag_new, elems_new = row_stage(row, gamma, diag_dp, elems_dp, k_sel, stage_trace)
+        diag_out, elems_out, exponent, stage_sat = renormalize(diag_new, elems_new, stage_scale)
+        stage_trace.update(diag_out=diag_out, elems_out=elems_out, exponent_out=exponent, factor_sat=stage_sat)
         record["stages"].append(stage_trace)
+        record["scales"].append(stage_scale)
         new_rows.append((diag_out, elems_out))
+        new_exponents.append(exponent)
         factor_sat = factor_sat or stage_sat
+
+        # Rescale the outgoing row to the next stage's scale
+        if index < 2:
+            scale_next = next_scale(row, stage_scale, exponents[index + 1])
+            row = [(round_shift(re, scale_next - stage_scale), round_shift(im, scale_next - stage_scale))
+                   for re, im in row]
+            stage_scale = scale_next
     eps = row[0]
 
-    # Form the residual
+    # Form the residual, taking the stage 3 scale out in its rounding
     residual = []
     residual_sat = False
     for part in eps:
-        rounded = round_ta(part * gamma, 11)
+        rounded = round_ta(part * gamma, 9 + stage_scale)
         value = sat(rounded, SAMPLE_BITS)
         residual.append(value)
         residual_sat = residual_sat or value != rounded
 
     # Update the residual power
-    total = power_sum(E_code, eps[0], eps[1], k_sel)
+    total = power_sum(E_code, eps[0], eps[1], k_sel, stage_scale)
     power, power_sat = encode_power_sum(total)
-    record.update(eps=eps, gamma=gamma, power_sum=total, residual_raw=tuple(residual), power_raw=power)
+    record.update(eps=eps, gamma=gamma, power_sum=total, residual_raw=tuple(residual), power_raw=power,
+                  exponents_out=list(new_exponents))
 
     factor = pack_factor(rows_to_fields(new_rows, power))
+    history = pack_history(shifted, count_next, new_exponents)
     if count < 3:
         return dict(res_i=0, res_q=0, power=0, sat=factor_sat, factor=factor, history=history, warm_up=True)
     return dict(res_i=residual[0], res_q=residual[1], power=power, sat=factor_sat or residual_sat or power_sat,
