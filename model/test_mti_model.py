@@ -18,6 +18,7 @@ from model.mti_model import (
     pack_history, power_update, round_ta, row_stage, sat, scale, sigma_angle, to_datapath, unpack_factor,
     unpack_history, write_hex, writeback,
 )
+from model.float_reference import FloatQrRls
 
 FULL_SCALE = 32768.0
 ARRAY_ONE = float(ONE)
@@ -31,50 +32,18 @@ def db(ratio):
     return 10.0 * math.log10(ratio) if ratio > 0 else -math.inf
 
 
-# Floating-point QR-RLS reference
-class FloatQrRls:
-    """Complex Givens QR-RLS of order 3 in the array scale (x/4), with [R z] as a 3 x 4 array."""
-
-    def __init__(self, lam):
-        self.lam = lam
-        self.factor = np.zeros((3, 4), complex)
-        self.energy = 0.0
-
-    def update(self, snapshot, desired):
-        self.factor *= math.sqrt(self.lam)
-        row = np.array(list(snapshot) + [desired], complex)
-        gamma = 1.0
-        for k in range(3):
-            a = self.factor[k, k].real
-            b = row[k]
-            rho = math.hypot(a, abs(b))
-            if rho == 0.0:
-                continue
-            c = a / rho
-            s = b / rho
-            old_factor = self.factor[k, k:].copy()
-            old_row = row[k:].copy()
-            self.factor[k, k:] = c * old_factor + np.conj(s) * old_row
-            row[k:] = -s * old_factor + c * old_row
-            gamma *= c
-        eps = row[3]
-        self.energy = self.lam * self.energy + abs(eps) ** 2
-        return eps * gamma, eps, gamma
-
-    def weights(self):
-        return np.linalg.solve(self.factor[:, :3], self.factor[:, 3])
-
-
-def factor_matrix(word):
-    """Factor word as a 3 x 4 complex array in the array scale."""
+def factor_matrix(word, history=0):
+    """Factor word, at the row exponents of its history word, as a 3 x 4 complex array in the array scale."""
     f = unpack_factor(word)
+    exponents = unpack_history(history)[2]
     c = lambda name: complex(f[name + "_re"], f[name + "_im"])
     matrix = np.array([
         [f["r11"], c("r12"), c("r13"), c("z1")],
         [0, f["r22"], c("r23"), c("z2")],
         [0, 0, f["r33"], c("z3")],
     ], complex)
-    return matrix / 4096.0
+    rows = np.array([[2.0 ** (2 - e)] for e in exponents])
+    return matrix * rows / 4096.0
 
 
 def to_int16(values):
@@ -103,7 +72,7 @@ def run_bin(samples_i, samples_q, k_sel, factor=0, history=0, reference=None):
         trace = {}
         result = bin_update(factor, history, int(x_i), int(x_q), k_sel, trace=trace)
         factor, history = result["factor"], result["history"]
-        record = dict(result=result, trace=trace, factor_word=factor)
+        record = dict(result=result, trace=trace, factor_word=factor, history_word=history)
         if reference is not None:
             x = complex(int(x_i), int(x_q)) / FULL_SCALE
             e, _, _ = reference.update(np.array(past) / 4, x / 4)
@@ -245,8 +214,11 @@ def test_row_stage_matches_givens_rotation():
         elems = [(int(a), int(b)) for a, b in rng.integers(-8000, 8000, size=(columns, 2))]
         gamma = int(rng.integers(6000, ONE + 1))
         trace = {}
-        row_out, gamma_out, diag_out, elems_out, factor_sat = row_stage(row, gamma, diag, elems, k_sel, trace)
-        assert not factor_sat
+        datapath_elems = [(to_datapath(re), to_datapath(im)) for re, im in elems]
+        row_out, gamma_out, diag_new, elems_new = row_stage(row, gamma, to_datapath(diag), datapath_elems, k_sel,
+                                                            trace)
+        diag_out = diag_new / 4
+        elems_out = [(re / 4, im / 4) for re, im in elems_new]
         assert "phi" in trace and "theta" in trace and len(trace["columns"]) == columns
 
         # Rotate the same row in floating point
@@ -279,14 +251,14 @@ def test_zero_vector_rule_in_stage():
     elems = [(1000, -2000), (-300, 50), (7, -9)]
     trace = {}
     row = [(0, 0), (123, -456), (-789, 1011), (5, 6)]
-    row_out, gamma_out, diag_out, elems_out, factor_sat = row_stage(row, 12345, 3000, elems, 0, trace)
+    row_out, gamma_out, diag_new, elems_new = row_stage(row, 12345, 3000, elems, 0, trace)
     assert trace["zero"]
     assert row_out == row[1:]
     assert gamma_out == 12345
-    assert diag_out == writeback(scale(to_datapath(3000), SQRT_LAMBDA[0]))[0]
-    for (re, im), (re_out, im_out) in zip(elems, elems_out):
-        assert re_out == writeback(scale(to_datapath(re), SQRT_LAMBDA[0]))[0]
-        assert im_out == writeback(scale(to_datapath(im), SQRT_LAMBDA[0]))[0]
+    assert diag_new == scale(3000, SQRT_LAMBDA[0])
+    for (re, im), (re_out, im_out) in zip(elems, elems_new):
+        assert re_out == scale(re, SQRT_LAMBDA[0])
+        assert im_out == scale(im, SQRT_LAMBDA[0])
     report("a zero x_k leaves the row and gamma unchanged and scales the factor row by sqrt(lambda)")
 
 
@@ -327,9 +299,10 @@ def test_enable_low_passes_through():
     result = bin_update(top.factor[3], top.history[3], 1234, -4321, 2, enable=0)
     assert (result["res_i"], result["res_q"], result["power"], result["sat"]) == (1234, -4321, 0, False)
     assert result["factor"] is None
-    samples, count = unpack_history(result["history"])
+    samples, count, exponents = unpack_history(result["history"])
     assert samples == [(1234, -4321), (4000, -2000), (3000, -1500)]
     assert count == 3
+    assert exponents == unpack_history(top.history[3])[2]
     assert top.accept(3, 1234, -4321, enable=0) == (1234, -4321, 0)
     assert top.factor[3] == factor_before
     assert unpack_history(top.history[3])[0][0] == (1234, -4321)
@@ -339,22 +312,27 @@ def test_enable_low_passes_through():
 def test_saturation_cases():
     quiet = pack_history([(0, 0)] * 3, 3)
 
-    # Saturate the residual of a full-scale echo
+    # Pass a full-scale echo of a quiet bin exactly
     result = bin_update(0, quiet, 32767, -32768, 2)
     assert (result["res_i"], result["res_q"]) == (32767, -32768)
-    assert result["sat"]
-    result = bin_update(0, quiet, -32768, -32768, 2)
-    assert (result["res_i"], result["res_q"]) == (-32768, -32768)
     assert not result["sat"]
+
+    # Saturate the residual of a step against a learned bin
+    top = TopModel()
+    for _ in range(40):
+        top.accept(7, 29000, 0)
+    assert top.sat_count == 0
+    out_i, _, _ = top.accept(7, -32768, 0)
+    assert out_i == -32768
+    assert top.sat_count == 1 and top.saturated
 
     # Leave residual saturation of a warm-up bin uncounted
-    result = bin_update(0, pack_history([(0, 0)] * 3, 2), 32767, 0, 2)
+    result = bin_update(0, pack_history([(29000, 0)] * 3, 2, (0, 0, 0)), -32768, 0, 2)
     assert (result["res_i"], result["res_q"], result["power"]) == (0, 0, 0)
-    assert not result["sat"]
 
-    # Saturate the factor write-back
+    # Saturate the factor write-back of a row stored beyond the range rule at the coarsest scale
     big = pack_factor(dict(r11=0, r12_re=32767, r22=32767))
-    history = pack_history([(8000, 0), (0, 0), (0, 0)], 3)
+    history = pack_history([(8000, 0), (0, 0), (0, 0)], 3, (0, 0, 0))
     trace = {}
     result = bin_update(big, history, 0, 0, 3, trace=trace)
     assert unpack_factor(result["factor"])["r22"] == 32767
@@ -368,15 +346,8 @@ def test_saturation_cases():
     code, saturated = power_update(0xFFFF, 300000, 300000, 3)
     assert (code, saturated) == (0xFFFF, True)
     loud = pack_factor(dict(z3_re=32767, z3_im=32767, E=0xFFFF))
-    result = bin_update(loud, pack_history([(0, 0), (0, 0), (8000, 0)], 3), 0, 0, 3)
+    result = bin_update(loud, pack_history([(0, 0), (0, 0), (8000, 0)], 3, (0, 0, 0)), 0, 0, 3)
     assert result["power"] == 0xFFFF and result["sat"]
-
-    # Count saturated bins at the top
-    top = TopModel()
-    for _ in range(4):
-        top.accept(7, 0, 0)
-    top.accept(7, 32767, 0)
-    assert top.sat_count == 1 and top.saturated
     report("saturation of residual, factor and power, and its counting")
 
 
@@ -438,7 +409,8 @@ def test_power_decay_after_transient():
     exact = []
     for record in records:
         eps_re, eps_im = record["trace"]["eps"]
-        energy = lam * energy + (eps_re ** 2 + eps_im ** 2) / 2.0 ** 28
+        eps_scale = 2.0 ** (2 - record["trace"]["scales"][2])
+        energy = lam * energy + (eps_re ** 2 + eps_im ** 2) * eps_scale ** 2 / 2.0 ** 28
         exact.append(16 * energy)
 
     start = settle + burst
@@ -484,11 +456,12 @@ def test_float_reference_is_least_squares():
     report("the reference's a posteriori residual equals d - u w of its least-squares weights")
 
 
-def one_step_residual(factor_word, row, k_sel):
-    """Floating-point update from the model's own stored state and rounded row, as an output-scale residual."""
+def one_step_residual(factor_word, history_word, trace, k_sel):
+    """Floating-point update from the model's own stored state and stage 1 row, as an output-scale residual."""
     reference = FloatQrRls(mti.forget_lambda(k_sel))
-    reference.factor = factor_matrix(factor_word)
-    e, _, gamma = reference.update([complex(*x) / ARRAY_ONE for x in row[:3]], complex(*row[3]) / ARRAY_ONE)
+    reference.factor = factor_matrix(factor_word, history_word)
+    row = [complex(*x) / ARRAY_ONE * 2.0 ** (2 - trace["scales"][0]) for x in trace["row"]]
+    e, _, gamma = reference.update(row[:3], row[3])
     return 4 * e, gamma
 
 
@@ -515,8 +488,8 @@ def test_model_matches_float_reference():
         assert abs(model_cancel - reference_cancel) < 1
 
         # Compare every update with floating point from the same stored state
-        steps = [one_step_residual(records[n - 1]["factor_word"], records[n]["trace"]["row"], k_sel)
-                 for n in range(skip, len(records))]
+        steps = [one_step_residual(records[n - 1]["factor_word"], records[n - 1]["history_word"],
+                                   records[n]["trace"], k_sel) for n in range(skip, len(records))]
         step_residual = np.array([e for e, _ in steps])
         step_gamma = np.array([g for _, g in steps])
         model_gamma = np.array([r["trace"]["gamma"] for r in records[skip:]]) / ARRAY_ONE
@@ -545,8 +518,12 @@ def test_word_layouts():
     assert word >> 96 == 3
     assert word & 0xFFFF == 1 and (word >> 16) & 0xFFFF == 0xFFFE and (word >> 80) & 0xFFFF == 0x7FFF
     assert word < (1 << 98)
-    assert unpack_history(word) == (samples, 3)
-    report("factor and history word layouts")
+    assert unpack_history(word) == (samples, 3, [31, 31, 31])
+    word = pack_history(samples, 2, (31, 0, 6))
+    assert (word >> 98) & 0x1F == 0 and (word >> 103) & 0x1F == 31 and (word >> 108) & 0x1F == 25
+    assert word < (1 << 113)
+    assert unpack_history(word) == (samples, 2, [31, 0, 6])
+    report("factor and history word layouts, exponents stored as 31 - e")
 
 
 def test_top_mapping():
@@ -603,22 +580,23 @@ def test_write_hex(tmp_path):
 
 
 # Forgetting of small stored values
-@pytest.mark.xfail(strict=True, reason="R and z stop forgetting below about 128 LSB: at k = 7 a stored value of "
-                                       "159 LSB or less, scaled by sqrt(lambda) and rounded, comes back unchanged")
 def test_quiet_bin_forgets_stale_factor():
     k_sel = 3
     symbols = 300
     stale = dict(r11=100, r22=100, r33=100, z1_re=100, z1_im=-100, z2_re=-60, z3_im=120)
+    rows = dict(r11=0, z1_re=0, z1_im=0, r22=1, z2_re=1, r33=2, z3_im=2)
     factor = pack_factor(stale)
-    history = pack_history([(0, 0)] * 3, 3)
+    history = pack_history([(0, 0)] * 3, 3, (2, 2, 2))
     records = run_bin([0] * symbols, [0] * symbols, k_sel, factor=factor, history=history)
     fields = unpack_factor(records[-1]["factor_word"])
+    exponents = unpack_history(records[-1]["history_word"])[2]
     decay = math.sqrt(mti.forget_lambda(k_sel)) ** symbols
-    worst = max(abs(fields[name]) / abs(value) for name, value in stale.items())
-    report(f"quiet bin, k = 7, {symbols} symbols: stored values kept {worst:.2f} of their size, "
-           f"floating point keeps {decay:.2f}")
-    for name, value in stale.items():
-        assert abs(fields[name]) <= abs(value) * decay + 2, name
+    kept = {name: fields[name] * 2.0 ** (2 - exponents[rows[name]]) / value for name, value in stale.items()}
+    worst = max(abs(ratio) for ratio in kept.values())
+    report(f"quiet bin, k = 7, {symbols} symbols: stored values kept at most {worst:.4f} of their size, "
+           f"floating point keeps {decay:.4f}, exponents now {exponents}")
+    for name, ratio in kept.items():
+        assert abs(ratio - decay) <= 0.01 * decay, name
 
 
 if __name__ == "__main__":
