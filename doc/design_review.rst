@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the specification before design work started, and a second review of the plan followed.
 Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that
-covers it. A test written as ``+test=NAME`` is a run of the top bench. Model tests are in ``model/test_mti_model.py``,
-and flow runs are recorded under ``runs/``.
+covers it. A test written as ``+test=NAME`` is a run of the top bench. Model tests are in ``model/test_mti_model.py``
+and ``model/test_numerics.py``, and flow runs are recorded under ``runs/``.
 
 First review
 ------------
@@ -103,9 +103,12 @@ Second review
      - With k = 7 a stored 100 LSB scaled by ``sqrt(lambda)`` rounds back to 100, so ``R`` and ``z`` stop forgetting
        below 159 LSB (k = 7) and weak clutter is never learned.
      - medium
-     - Open. A stored value of 19, 39, 79 or 159 LSB or less (k = 4 to 7) comes back unchanged, so a quiet bin keeps
-       a stale factor. A per-bin block exponent in the spare bits of the history word is the planned fix.
-     - model ``test_quiet_bin_forgets_stale_factor`` (a listed miss, marked as an expected failure)
+     - Closed in release 1.1 by one exponent per row of ``[R z]`` in the history word, with every row renormalized
+       at write-back (plan, Number formats). A block exponent for the whole factor would leave ``r33`` in the same
+       dead zone wherever the clutter-to-noise ratio exceeds about 36 dB. Release 1.0 kept this row open.
+     - model ``test_quiet_bin_forgets_stale_factor`` (now an ordinary test, passing) and the second review's case in
+       ``model/test_numerics.py`` (``R = diag(100 LSB)``, then clutter of 128 LSB, within 0.2 dB of double precision
+       at every k)
    * - R3
      - The dispatch acted on a stale ``bin_ready``. With one-bin symbols, samples sent in the round trip reach a lane
        that holds off the same word, are lost, and hang the merge.
@@ -151,9 +154,21 @@ Found during model work
        -61 dBFS). Clutter with a pole radius of 0.99 at -20 dBFS is cancelled by 28 dB where floating point reaches 42
        dB, and the small-signal case of O3 lies at this floor.
      - medium
-     - Open. The specification fixes arithmetic shifts. A rounded shift in the micro-rotation loop would lengthen the
-       loop that sets the clock.
-     - model ``test_model_matches_float_reference`` (its tolerances are stated in the test)
+     - The specification fixes arithmetic shifts, since a rounded shift in the micro-rotation loop would lengthen the
+       loop that sets the clock. In release 1.1 every stage works at its rows' own scale, so the floor follows the
+       clutter. With noise 60 dB below the clutter, a cleared bin cancels 40 to 44 dB at k = 7 where double
+       precision cancels 42 to 48 dB, and within 1.1 dB of it at k = 4 and 5 (plan, Numerical accuracy). The
+       vectoring bias itself is removed from the new diagonal (M2).
+     - model ``test_model_matches_float_reference`` (its tolerances are stated in the test) and
+       ``model/numerics.py`` (``runs/numerics.rst``)
+   * - M2
+     - The vectoring unit's bias of about 5 LSBs in ``K^2 r_kk'`` makes every diagonal forget about 1e-4 a symbol
+       more slowly than its row. With the row exponents in place, 4 of the 52 cases of the numerical target missed it
+       after a scene 40 dB stronger, by up to 3.6 dB (128 LSB and -30 dBFS, k = 5 to 7).
+     - medium
+     - The new diagonal of a non-zero vector is lowered by 2 LSBs, the bias after ``1/K^2``, and clamped at 0. One
+       case still misses, by 1.5 dB in one window (plan, Numerical accuracy).
+     - ``model/test_numerics.py`` (the miss is listed there as an expected failure with its cause)
 
 Changes after the reviews
 -------------------------
@@ -229,3 +244,71 @@ Changes after the reviews
        is below 2^39 + 2^37 and bit 40 is never set. Group 4 starts at bit 51 of the total, and the highest power code
        of the top bench (exponent 26, in ``power_peak``) has its leading one at bit 43.
      - none; argued, not proved, to be unobservable
+
+Release 1.1 change review
+-------------------------
+
+The change to row exponents and the tile rebuild were reviewed in one round before design, against the
+specification, the released plan and the second review's case on forgetting. The last row records a change that
+was added to the release after that round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X1
+     - The scaler's last step feeds the CORDIC registers' load in the same cycle, and that path is the released
+       tile's worst at SS (+28 ps, against +94 ps for the loop). A variable shift of 0 to 31 places with saturation
+       there adds five or six mux levels, about 150 to 250 ps, and one more scaler cycle without a new slot table puts
+       stage 1's last tail write into cycle 16, where the factor edge reads unit A and the turn reloads it.
+     - high
+     - No shift enters the stage. The lane controller shifts the snapshot, every stored row and the rows between
+       stages from registered values and registered shift amounts into each stage's start latch, and renormalizes
+       the rows from the stage's registered results. The scaler keeps its latency and the slot table its cycles, so
+       the scaler path and the loop are unchanged.
+     - the tile's placed and routed run of release 1.1, with the scaler paths and the loop's slack at SS and FF
+       before and after (not yet made)
+   * - X2
+     - Under the zero-vector rule the outgoing row is the incoming row, which bypasses the scaler and missed the
+       rescale. With k = 7, clutter at 128 LSB, ``e1 = 7`` and ``e2 = 10``, one exact-zero sample in a learned bin
+       made stage 2 rotate a row one eighth of its size, and the residual and ``E'`` came out 18 dB low. A model
+       written from the same rule agrees.
+     - medium
+     - The zero vector's outgoing row is rescaled like any other (plan, Row exponents and scales).
+     - model ``test_zero_sample_in_learned_bin``, against double precision (it fails on a model without the rescale)
+   * - X3
+     - Zero exponents meant the fixed scale, and the scale can only be lowered at the read, so in a cleared bin
+       samples of 3 LSB or less round to zero at the entry, every stage sees a zero vector and the bin stays at zero.
+     - low
+     - The field holds ``31 - e``, so a cleared word reads as the finest scale. A zero row is also written at its
+       stage's scale plus 15, so it never holds the scale down.
+     - model ``test_cleared_bin_small_samples`` (samples of 1 to 3 LSB against double precision at every k; it fails
+       on a model that keeps the fixed scale)
+   * - X4
+     - Writing every history word at write-back and locking pass-through bins makes one-bin symbols with ``ENABLE``
+       low take one bin every 256 cycles instead of 64, which shows at ``in_ready``.
+     - low
+     - A pass-through bin keeps the early history write with the exponents that it read and holds no word. It waits
+       like any other bin while an earlier bin holds its word.
+     - top bench runs with ``ENABLE`` low and one-bin symbols at the full rate, and a pass-through bin behind an
+       enabled bin of the same word (not yet written)
+   * - X5
+     - The start state "a scene 40 dB stronger" does not exist above -40 dBFS, since clutter at -6 dBFS would need
+       an earlier scene at +34 dBFS.
+     - low
+     - The earlier scene is capped at 0 dBFS.
+     - ``model/test_numerics.py``, whose start states are those of the plan, Numerical accuracy
+   * - X6
+     - The top's worst setup path in every run since run 019 starts at ``out_ready``, which arrives 450 ps into the
+       cycle and fans out to the output queue's enables. It moved from +20.0 to +11.6 ps between runs 023 and 024 on
+       a change of thread count alone.
+     - medium
+     - ``out_ready`` is registered at the east edge before it fans out, with a skid entry in the output queue, so
+       that the valid/ready protocol at the port does not change.
+     - the top bench's runs, a unit bench of the output queue with ``out_ready`` toggling every cycle, and the top's
+       routed run of release 1.1 (not yet made)

@@ -57,8 +57,9 @@ Number formats
 Quantity                                     Format
 ===========================================  ==========================================================
 Input sample and residual (I, Q)             16-bit signed Q1.15
-Snapshot ``u`` and ``d`` in the array        ``x/4`` in the CORDIC format: ``round(x_int / 8)``
-Stored ``R`` and ``z``                       16-bit signed Q4.12
+Snapshot ``u`` and ``d`` in the array        ``x_int * 2^(s_1 - 5)`` in the CORDIC format, rounded
+Stored ``R`` and ``z``                       16-bit signed Q4.12, each row at its own exponent
+Row exponent ``e_k``                         5 bits a row, stored as ``31 - e_k`` in the history word
 CORDIC datapath                              20-bit signed Q6.14, 18 iterations, arithmetic shifts
 ``E`` and ``out_power``                      16-bit floating point, 5-bit exponent, 11-bit mantissa
 Scaler constants                             19-bit unsigned with 18 fraction bits
@@ -69,14 +70,43 @@ Rounding
    ``round(p, s) = (p + 2^(s-1) - (p < 0 ? 1 : 0)) >>> s``. A rounded value that does not fit its format saturates to
    the largest or smallest code.
 
-Loading and write-back
-   A stored Q4.12 value enters the datapath as ``v = r << 2``. It is written back as ``sat16(round(v, 2))``.
+Row exponents and scales
+   Each row ``k`` of ``[R z]`` is stored with its own exponent ``e_k`` from 0 to 31. A row at exponent ``e`` holds its
+   values times ``2^(e - 2)`` in Q4.12, so ``e = 2`` is the array scale ``x/4``. The history word keeps ``31 - e_k``,
+   so that a cleared word reads as the finest scale and a cleared bin takes its first scale from its samples. Stage
+   ``k`` works at one scale ``s_k <= e_k`` for its stored row and its incoming row. Let ``n(v...)`` be the bit length
+   of the OR of the one's complement magnitudes of the parts ``v`` (``v`` for ``v >= 0``, ``-v - 1`` below).
+
+   * Stage 1 takes ``s_1 = min(e_1, 20 - n(x))`` over the eight parts of ``x[n-1]``, ``x[n-2]``, ``x[n-3]`` and
+     ``x[n]``, and each part enters as ``round(x_int, 5 - s_1)``, a left shift for ``s_1`` above 5.
+   * Stage ``k + 1`` takes ``s_(k+1) = max(0, min(e_(k+1), s_k + 15 - n(x_k')))`` over stage ``k``'s outgoing row,
+     which enters as ``round(v, s_k - s_(k+1))``. ``gamma`` has no scale. The outgoing row of a zero vector, which is
+     its incoming row, is rescaled in the same way.
+   * A stored part ``r`` enters stage ``k`` as ``round(r << 2, e_k - s_k)``.
+   * At write-back the row's new parts ``v`` (``2m + 1`` datapath values at ``s_k``) give the new exponent
+     ``e_k' = max(0, min(31, s_k + 15 - n(v)))``, and each part is written as ``sat16(round(v, s_k + 2 - e_k'))``. The
+     row's largest part is then at 1 to 2 in Q4.12. Every row is renormalized, a zero vector's too, so that a quiet
+     bin's row keeps forgetting until its exponent reaches 31.
+
+   ``round(p, s)`` with a negative ``s`` is the exact left shift ``p << -s``, so every right shift rounds once.
 
 Range
-   Because ``R^H R`` and ``z^H z`` are forgetting sums of ``|u|^2`` and ``|d|^2``, every stored magnitude is at most
-   ``max|x/4| / sqrt(1 - lambda)``, which is 4.0 for a full-scale complex input at k = 7. With the CORDIC gains the
-   largest datapath value is below 4 x K^3 = 17.9, inside Q6.14. The CORDIC adders wrap and do not saturate, because a
-   saturating adder would lengthen the micro-rotation loop. Write-back, the residual and ``E`` saturate.
+   Every part that enters a stage, stored or incoming, is at most 2.0 in magnitude at the stage's scale (2^15
+   datapath LSBs), because the bit lengths above stop there and the write-back puts each row's largest part at 1 to 2.
+   A complex Givens rotation keeps ``|r_kj'|^2 + |x_j'|^2 = lambda |r_kj|^2 + |x_j|^2``, so every new element and
+   outgoing part is at most 4.0 and the new diagonal at most 3.5. With the CORDIC gains the largest datapath value is
+   below 4 x K^3 = 17.9, inside Q6.14, and no row saturates at write-back. Only the clamp of a scale at 0 can let a
+   part of up to 4.0 into a stage, and the datapath then stays below 6.3 x K^3 = 28. The clamp does not bind in
+   operation, because ``R^H R`` and ``z^H z`` are forgetting sums of ``|u|^2`` and ``|d|^2`` and every stored
+   magnitude is at most ``max|x/4| / sqrt(1 - lambda)``, 4.0 for a full-scale complex input at k = 7, which is 1.0 at
+   exponent 0. The CORDIC adders wrap and do not saturate, because a saturating adder would lengthen the
+   micro-rotation loop. Write-back, the residual and ``E`` saturate.
+
+Diagonal bias
+   The vectoring unit's arithmetic shifts leave ``K^2 r_kk'`` about 5 LSBs high in every update (design review, M1),
+   and the elements carry no such bias. Kept, it makes the diagonal forget about 1e-4 a symbol more slowly than its
+   row, and after a scene 40 dB stronger the filter stayed up to 3.6 dB behind double precision at k = 5 to 7. The new
+   diagonal of a non-zero vector is therefore ``max(0, scale(K^2 r_kk', 1/K^2) - 2)``.
 
 Residual power format
    A code has exponent ``ex`` (bits 15 to 11) and mantissa ``m`` (bits 10 to 0). Its value in squared input full-scale
@@ -167,13 +197,17 @@ Lane datapath
 
 For each bin the lane reads the history word and the factor word, forms the row and runs the three stages.
 
-1. ``u_j = round(x[n-j]_int, 3)`` for j = 1, 2, 3 and ``d = round(x[n]_int, 3)``, each part separately.
-2. The row ``[u_1, u_2, u_3, d]`` passes stages 1, 2 and 3. The last column after stage 3 is ``eps``, and ``gamma``
-   after stage 3 is ``gamma``.
-3. The residual is ``out = sat16(round(eps * gamma, 11))`` for each part.
-4. ``E' = lambda E + |eps|^2``, formed exactly and rounded once (see below).
-5. The factor word is written back with every ``r'`` and ``z'`` in Q4.12 and ``E'``. The history word is written with
-   ``[x[n], x[n-1], x[n-2]]`` and the count ``min(count + 1, 3)``.
+1. ``s_1`` is found from ``e_1`` and the samples, and ``u_j = round(x[n-j]_int, 5 - s_1)`` for j = 1, 2, 3 and
+   ``d = round(x[n]_int, 5 - s_1)``, each part separately.
+2. The row ``[u_1, u_2, u_3, d]`` passes stages 1, 2 and 3, each at its own scale, and is rescaled between them. The
+   last column after stage 3 is ``eps``, at ``s_3``, and ``gamma`` after stage 3 is ``gamma``.
+3. The residual is ``out = sat16(round(eps * gamma, 9 + s_3))`` for each part, which takes ``s_3`` out.
+4. ``E' = lambda E + |eps|^2``, with ``eps`` taken back to the array scale, formed at full width and rounded once
+   (see below).
+5. The factor word is written back with every ``r'`` and ``z'`` in Q4.12 at its row's new exponent, and ``E'``. The
+   history word is written at the same time with ``[x[n], x[n-1], x[n-2]]``, the count ``min(count + 1, 3)`` and the
+   new exponents, because the exponents are known only at write-back. The address interlock holds both words from
+   their read to their write.
 
 Warm-up
    While the count read for a bin is below 3, the update runs on the history word as read, whose slots not yet filled
@@ -182,12 +216,15 @@ Warm-up
 
 Enable
    A bin that the lane accepts while ``ctl_enable`` is low passes through: the residual is ``x[n]``, also during
-   warm-up, the power is 0, the factor word is not written, and the history word is written as usual.
+   warm-up, the power is 0, and the factor word is not written. Its history word is written as soon as it has been
+   read, with the shifted samples, the incremented count and the exponents that it read, so the bin holds no word. It
+   still waits, like any other bin, while an earlier bin holds its word.
 
 Power update
    Let ``E = M * 2^(e - 34)`` in the array scale, with ``M = 2048 + m`` and ``e = ex`` for ``ex`` of 1 or more, and
-   ``M = m``, ``e = 1`` for ``ex = 0``. The sum ``S = M (2^k - 1) 2^(e + 6 - k) + (eps_I^2 + eps_Q^2) 2^12`` is an
-   exact integer with 40 fraction bits. If ``S = 0`` the code is 0. Otherwise let ``p`` be the position of its leading
+   ``M = m``, ``e = 1`` for ``ex = 0``. The sum ``S = M (2^k - 1) 2^(e + 6 - k) + (eps_I^2 + eps_Q^2) 2^(16 - 2 s_3)``
+   is an integer with 40 fraction bits. When ``2 s_3`` exceeds 16 the square term is shifted right and cut below bit
+   0, which is 2^-40 of the array scale and below the smallest step of the code. If ``S = 0`` the code is 0. Otherwise let ``p`` be the position of its leading
    one. For ``p >= 18`` the exponent is ``p - 17`` and the mantissa with its hidden bit is
    ``round(S, p - 11)``. A carry out of the mantissa raises the exponent by one. An exponent above 31 saturates to
    0xFFFF. For ``p < 18`` the code is ``round(S, 7)`` (a subnormal, which becomes the smallest normal code if it rounds
@@ -196,8 +233,9 @@ Power update
 Saturation
    A bin counts one saturation (``sts_sat``) when its written-back factor, its ``E'`` or its residual saturated. For a
    warm-up bin only the saturation of its written-back ``R`` and ``z`` counts, and a pass-through bin never counts.
-   Note that a full-scale positive sample rounds to exactly 0.25 in the array, so a full-scale echo in a quiet bin
-   saturates the residual and counts.
+   A full-scale echo in a quiet bin passes exactly, since stage 1 then takes the samples at a scale that rounds no
+   bit away. A residual saturates when the prediction error exceeds full scale, as for a full-scale step against a
+   learned bin.
 
 Word layout
    ==============================  ======================================================================
@@ -205,9 +243,46 @@ Word layout
    ==============================  ======================================================================
    Factor word (256 bits)          r11, r12 re, r12 im, r13 re, r13 im, z1 re, z1 im, r22, r23 re,
                                    r23 im, z2 re, z2 im, r33, z3 re, z3 im, E
-   History word (98 of 128 bits)   x[n-1] I, x[n-1] Q, x[n-2] I, x[n-2] Q, x[n-3] I, x[n-3] Q, then the
-                                   2-bit count in bits 97 and 96. Bits 127 to 98 are written 0.
+   History word (113 of 128 bits)  x[n-1] I, x[n-1] Q, x[n-2] I, x[n-2] Q, x[n-3] I, x[n-3] Q, then the
+                                   2-bit count in bits 97 and 96, and ``31 - e_1``, ``31 - e_2``,
+                                   ``31 - e_3`` in bits 102 to 98, 107 to 103 and 112 to 108. Bits 127 to
+                                   113 are written 0.
    ==============================  ======================================================================
+
+   The history word carries more than the three samples and the warm-up count that the specification's SRAM list
+   names. The row exponents belong to the bin and change with every update, the factor word has no spare bit, and the
+   history SRAM has 30, so they are kept there.
+
+Numerical accuracy
+------------------
+
+The model is compared with a double-precision QR-RLS that has the same ``lambda`` and is fed the same integer
+samples. The clutter is zero-mean complex Gaussian with a Gaussian Doppler spectrum (centre 0.03, standard deviation
+0.01 cycles a symbol), and white noise is added 30 dB below it. Levels are RMS magnitudes of the complex clutter
+against 32,768 LSB. Each case runs one bin from a cleared word, or from the state that 8 x 2^k symbols of a scene 40
+dB stronger (at most 0 dBFS) left behind, at levels of 128 LSB, -40, -30, -20, -12 and -6 dBFS and at k = 4 to 7.
+The second review's case (``R = diag(100 LSB)`` at exponent 2, ``z = 0``, then clutter of 128 LSB) is run at every
+k. The target is that from symbol 8 x 2^k on the residual power averaged over 2^k symbols lies within 1 dB of double
+precision's. Four such windows are compared.
+
+The table below is from ``model/numerics.py``, which writes the full table to ``runs/numerics.rst``. Worst is the
+largest difference of any window in dB, and cancellation is the input power over the residual power.
+
+=====================  =====  ================  =====================================================
+Noise below clutter    Cases  Within 1 dB       Worst, and where
+=====================  =====  ================  =====================================================
+30 dB (the target)     52     51                1.50 dB, 128 LSB, k = 7, from the stronger scene
+40 dB                  52     50                5.46 dB, 128 LSB, k = 7, from the stronger scene
+60 dB                  52     12                13.5 dB, 128 LSB, k = 7, from the stronger scene
+=====================  =====  ================  =====================================================
+
+From a cleared word every case at 30 and 40 dB lies within 0.7 dB. The one miss of the target is the first window
+after the stronger scene at the weakest level and k = 7. There the stored rows still carry that scene, and the 13
+significant bits of a stored part and the CORDIC's truncation leave the model 1.5 dB behind double precision for one
+window and 0.6 dB the next. With noise 60 dB below the clutter the model's residual floor shows. From a cleared word
+it cancels 40 to 44 dB at k = 7, where double precision cancels 42 to 48 dB, and comes within 1.1 dB of double
+precision's 43 to 49 dB at k = 4 and 5. The floor now follows the clutter level instead of lying at a fixed level
+below full scale (design review, M1).
 
 Lane schedule
 -------------
@@ -240,7 +315,7 @@ Slot          Operation                                       Constant
 8 to 7+2m     previous bin's ``r_kj'`` (re, im per column)    1/K^3, or for a zero vector the previous bin's
                                                               ``r_kj`` with its sqrt(lambda)
 14 to 13+2m   ``x_j`` (re, im per column)                     K
-36            ``r_kk'``                                       1/K^2, or sqrt(lambda) of ``r_kk`` for a zero
+36            ``r_kk'``                                       1/K^2 less 2 LSBs, or sqrt(lambda) of ``r_kk`` for a zero
                                                               vector
 54 to 53+2m   ``x_j'`` (re, im per column)                    1/K^2
 54+2m         ``gamma'``                                      1/K

@@ -50,7 +50,7 @@ def target_parameters():
 # Residual power against double precision
 @pytest.mark.parametrize("case", target_parameters())
 def test_residual_power_within_1_db(target_results, case):
-    ratios = target_results[case]
+    ratios, _ = target_results[case]
     worst = max(abs(value) for value in ratios)
     report(f"{numerics.case_name(case)}: windows {' '.join(f'{value:+.2f}' for value in ratios)} dB")
     assert worst <= numerics.LIMIT_DB
