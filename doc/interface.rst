@@ -206,8 +206,9 @@ Test mode
 Lane tile pins
 --------------
 
-Every tile port is registered inside the tile next to its pin. ``core_rst_n`` reaches only the tile's own two-stage
-reset synchronizer, in every mode. Its output gates ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and
+Every tile port is registered inside the tile next to its pin. In functional mode ``core_rst_n`` reaches only the
+tile's own two-stage reset synchronizer. With ``test_mode`` = 1 the synchronizer is bypassed and ``core_rst_n`` resets
+the tile directly, as at the top. The selected reset gates ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and
 ``sts_sat``, so they fall in the cycle in which ``core_rst_n`` is asserted.
 
 =================  =====  ======  ==============================================================================
@@ -235,12 +236,13 @@ Pin                Dir    Width   Description
 ``his_gnt``        in     1       one-cycle strobe: the request is granted
 ``his_we``         out    1       write (1) or read (0)
 ``his_addr``       out    7       word
-``his_wdata``      out    98      history word to write
-``his_rdata``      in     98      history word read, in the cycle after ``his_gnt``
+``his_wdata``      out    113     history word to write
+``his_rdata``      in     113     history word read, in the cycle after ``his_gnt``
 ``ctl_k``          in     2       ``K_SEL`` (k = 4 + ``ctl_k``)
 ``ctl_enable``     in     1       ``CTRL.ENABLE``
 ``sts_sat``        out    1       one-cycle strobe: a bin saturated
 ``scan_en``        in     1       scan shift enable
+``test_mode``      in     1       test mode: the tile's reset bypasses its synchronizer
 ``scan_in``        in     4       scan chain inputs
 ``scan_out``       out    4       scan chain outputs
 =================  =====  ======  ==============================================================================
