@@ -156,8 +156,8 @@ Found during model work
      - medium
      - The specification fixes arithmetic shifts, since a rounded shift in the micro-rotation loop would lengthen the
        loop that sets the clock. In release 1.1 every stage works at its rows' own scale, so the floor follows the
-       clutter. With noise 60 dB below the clutter, a cleared bin cancels 40 to 44 dB at k = 7 where double
-       precision cancels 42 to 48 dB, and within 1.1 dB of it at k = 4 and 5 (plan, Numerical accuracy). The
+       clutter. With noise 60 dB below the clutter, a cleared bin cancels 40 to 46 dB at k = 7 where double
+       precision cancels 42 to 48 dB, and comes within 1.1 dB of it at k = 4 to 6 (plan, Numerical accuracy). The
        vectoring bias itself is removed from the new diagonal (M2).
      - model ``test_model_matches_float_reference`` (its tolerances are stated in the test) and
        ``model/numerics.py`` (``runs/numerics.rst``)
@@ -166,9 +166,11 @@ Found during model work
        more slowly than its row. With the row exponents in place, 4 of the 52 cases of the numerical target missed it
        after a scene 40 dB stronger, by up to 3.6 dB (128 LSB and -30 dBFS, k = 5 to 7).
      - medium
-     - The new diagonal of a non-zero vector is lowered by 2 LSBs, the bias after ``1/K^2``, and clamped at 0. One
-       case still misses, by 1.5 dB in one window (plan, Numerical accuracy).
-     - ``model/test_numerics.py`` (the miss is listed there as an expected failure with its cause)
+     - The new diagonal of a non-zero vector is lowered by 2 LSBs, the bias after ``1/K^2``, and clamped at 0. That
+       left one case 1.5 dB behind in one window, from the rounding of the stored rows that k = 7 accumulates, so the
+       stored octave was then raised from 1 to 2 to 2 to 4, one more bit for every stored part. All 52 cases now lie
+       within 0.62 dB (plan, Numerical accuracy).
+     - ``model/test_numerics.py`` (every case of the target)
 
 Changes after the reviews
 -------------------------

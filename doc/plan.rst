@@ -84,22 +84,25 @@ Row exponents and scales
      its incoming row, is rescaled in the same way.
    * A stored part ``r`` enters stage ``k`` as ``round(r << 2, e_k - s_k)``.
    * At write-back the row's new parts ``v`` (``2m + 1`` datapath values at ``s_k``) give the new exponent
-     ``e_k' = max(0, min(31, s_k + 15 - n(v)))``, and each part is written as ``sat16(round(v, s_k + 2 - e_k'))``. The
-     row's largest part is then at 1 to 2 in Q4.12. Every row is renormalized, a zero vector's too, so that a quiet
+     ``e_k' = max(0, min(31, s_k + 16 - n(v)))``, and each part is written as ``sat16(round(v, s_k + 2 - e_k'))``. The
+     row's largest part is then at 2 to 4 in Q4.12. Every row is renormalized, a zero vector's too, so that a quiet
      bin's row keeps forgetting until its exponent reaches 31.
 
    ``round(p, s)`` with a negative ``s`` is the exact left shift ``p << -s``, so every right shift rounds once.
 
 Range
-   Every part that enters a stage, stored or incoming, is at most 2.0 in magnitude at the stage's scale (2^15
-   datapath LSBs), because the bit lengths above stop there and the write-back puts each row's largest part at 1 to 2.
-   A complex Givens rotation keeps ``|r_kj'|^2 + |x_j'|^2 = lambda |r_kj|^2 + |x_j|^2``, so every new element and
-   outgoing part is at most 4.0 and the new diagonal at most 3.5. With the CORDIC gains the largest datapath value is
-   below 4 x K^3 = 17.9, inside Q6.14, and no row saturates at write-back. Only the clamp of a scale at 0 can let a
-   part of up to 4.0 into a stage, and the datapath then stays below 6.3 x K^3 = 28. The clamp does not bind in
-   operation, because ``R^H R`` and ``z^H z`` are forgetting sums of ``|u|^2`` and ``|d|^2`` and every stored
-   magnitude is at most ``max|x/4| / sqrt(1 - lambda)``, 4.0 for a full-scale complex input at k = 7, which is 1.0 at
-   exponent 0. The CORDIC adders wrap and do not saturate, because a saturating adder would lengthen the
+   At a stage's scale every incoming part is at most 2.0 in magnitude (2^15 datapath LSBs) and every stored part at
+   most 4.0 (2^16), because the bit lengths above stop there. A complex Givens rotation keeps
+   ``|r_kj'|^2 + |x_j'|^2 = lambda |r_kj|^2 + |x_j|^2``, so every new element and outgoing part is at most
+   ``sqrt(32 + 8) = 6.3`` and the new diagonal at most 4.9, inside Q4.12, and no row saturates at write-back. With the
+   CORDIC gains the largest datapath value, in the back turn, is below 6.3 x K^3 = 28.3, inside the 32.0 of Q6.14. The
+   stored octave is 2 to 4 rather than 1 to 2 because the extra bit of every stored part halves the rounding that a
+   long memory (k = 7) accumulates, which put the filter 1.5 dB behind double precision after a scene 40 dB stronger
+   (Numerical accuracy). The clamps of an exponent or a scale at 0 would let larger parts in, but they do not bind in
+   operation: ``R^H R`` and ``z^H z`` are forgetting sums of ``|u|^2`` and ``|d|^2``, so every stored magnitude is at
+   most ``max|x/4| / sqrt(1 - lambda)``, 4.0 for a full-scale complex input at k = 7, which is 2.0 at exponent 1. The
+   model's tests run 7,680 updates from cleared bins through scenes from silence to clipping with no CORDIC sum
+   leaving 20 bits. The CORDIC adders wrap and do not saturate, because a saturating adder would lengthen the
    micro-rotation loop. Write-back, the residual and ``E`` saturate.
 
 Diagonal bias
@@ -271,18 +274,17 @@ largest difference of any window in dB, and cancellation is the input power over
 =====================  =====  ================  =====================================================
 Noise below clutter    Cases  Within 1 dB       Worst, and where
 =====================  =====  ================  =====================================================
-30 dB (the target)     52     51                1.50 dB, 128 LSB, k = 7, from the stronger scene
-40 dB                  52     50                5.46 dB, 128 LSB, k = 7, from the stronger scene
-60 dB                  52     12                13.5 dB, 128 LSB, k = 7, from the stronger scene
+30 dB (the target)     52     52                0.62 dB, 128 LSB, k = 7, from the stronger scene
+40 dB                  52     51                3.46 dB, 128 LSB, k = 7, from the stronger scene
+60 dB                  52     33                7.48 dB, 128 LSB, k = 7, from the stronger scene
 =====================  =====  ================  =====================================================
 
-From a cleared word every case at 30 and 40 dB lies within 0.7 dB. The one miss of the target is the first window
-after the stronger scene at the weakest level and k = 7. There the stored rows still carry that scene, and the 13
-significant bits of a stored part and the CORDIC's truncation leave the model 1.5 dB behind double precision for one
-window and 0.6 dB the next. With noise 60 dB below the clutter the model's residual floor shows. From a cleared word
-it cancels 40 to 44 dB at k = 7, where double precision cancels 42 to 48 dB, and comes within 1.1 dB of double
-precision's 43 to 49 dB at k = 4 and 5. The floor now follows the clutter level instead of lying at a fixed level
-below full scale (design review, M1).
+Every case of the target lies within 0.62 dB, and the same hardest cases run with ten seeds (128 LSB, -40 and -30
+dBFS, k = 6 and 7, from the stronger scene) stay within 0.72 dB. With noise 40 or 60 dB below the clutter the
+model's residual floor shows, first after the stronger scene, where the stored rows still carry a scene far above
+the noise. From a cleared word with noise 60 dB below, the model cancels 40 to 46 dB at k = 7 where double precision
+cancels 42 to 48 dB, and comes within 1.1 dB of double precision at k = 4 to 6. The floor now follows the clutter
+level instead of lying at a fixed level below full scale (design review, M1).
 
 Lane schedule
 -------------

@@ -28,9 +28,11 @@ EXPONENT_MAX = 31
 
 # Scales
 # A value at scale s is the release 1.0 array value times 2^(s - 2). A sample x enters at s as x * 2^(s - 5)
-# datapath LSBs, and every part that enters a stage is at most 2.0 (2^15 LSBs) in magnitude.
+# datapath LSBs. Every incoming part of a stage is at most 2.0 (2^15 LSBs) in magnitude, and a stored row's largest
+# part is written at 2.0 to 4.0 (2^16 LSBs), which keeps one more bit of the stored row than an octave lower.
 SAMPLE_SHIFT = 5
 PART_BITS = 15
+STORED_PART_BITS = 16
 
 
 def round_ta(p, s):
@@ -131,8 +133,8 @@ def writeback(v, shift=0):
 
 
 def row_exponent(values, scale_value):
-    """Exponent that puts a row's largest part, now at the given scale, in [1, 2] of Q4.12."""
-    return max(0, min(EXPONENT_MAX, scale_value + PART_BITS - magnitude_bits(values)))
+    """Exponent that puts a row's largest part, now at the given scale, in [2, 4] of Q4.12."""
+    return max(0, min(EXPONENT_MAX, scale_value + STORED_PART_BITS - magnitude_bits(values)))
 
 
 def renormalize(diag, elems, scale_value):

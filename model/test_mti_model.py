@@ -417,7 +417,9 @@ def test_power_decay_after_transient():
     codes = [record["result"]["power"] for record in records]
     values = [decode_power(code) for code in codes]
     worst = max(abs(values[n] - exact[n]) / exact[n] for n in range(4, len(records)))
-    assert worst < 2e-3
+
+    # Each update rounds the code by at most half a mantissa step, 2^-12, and the recursion forgets the errors
+    assert worst < 2.0 ** -12 / (1 - lam)
     for n in range(start + 3, start + 200):
         assert codes[n] < codes[n - 1], n
     peak = max(values[start:])

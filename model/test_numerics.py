@@ -20,11 +20,7 @@ FULL_SCALE = 32768.0
 TARGET_CASES = numerics.cases(30.0)
 
 # Cases of the specification's target that the design misses, each with its figure and cause
-MISSES = {
-    ("128 LSB", 3, "stronger"): "first window 1.50 dB above double precision: after a scene 40 dB stronger the stored "
-                                "rows still carry that scene at k = 7, and the 13 bits of a stored part and the "
-                                "CORDIC's truncation leave the filter behind double precision for one window",
-}
+MISSES = {}
 
 
 def report(message):

@@ -98,9 +98,9 @@ Open items and known weaknesses:
 Release 1.1 is in progress on main, and the status and figures above remain those of release 1.0 (commit 045e759,
 run 024) until its release run is made. What has changed so far:
 - The specification and the model take one exponent per row of `R` and `z`, kept in the history word, which closes
-  R2: a quiet bin now forgets a stale factor, and the model's residual power lies within 1 dB of double-precision
-  QR-RLS in 51 of the 52 cases of the numerical target (`runs/numerics.rst`; plan, Numerical accuracy). The one miss
-  is listed there with its cause.
+  R2: a quiet bin now forgets a stale factor, and the model's residual power lies within 0.62 dB of
+  double-precision QR-RLS in all 52 cases of the numerical target, against the 1 dB asked (`runs/numerics.rst`;
+  plan, Numerical accuracy).
 - The RTL, the benches, the tile and the top have not yet been rebuilt for the change.
 
 ## Using the repository
