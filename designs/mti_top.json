@@ -15,6 +15,7 @@
     "rtl/mti_lane.sv",
     "rtl/mti_fifo.sv",
     "rtl/mti_dispatch.sv",
+    "rtl/mti_output_queue.sv",
     "rtl/mti_merge.sv",
     "rtl/mti_pair_port.sv",
     "rtl/mti_pair_access.sv",

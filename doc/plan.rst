@@ -286,6 +286,16 @@ Top
    pops a lane it waits 8 cycles before it pops that lane again, so that it reads the lane's new head. Consecutive bins
    come from consecutive lanes, so this wait never limits the full rate.
 
+   ``out_ready`` arrives 450 ps into the cycle, so it loads one flop at the east edge and nothing else. The output
+   queue learns of a transfer one cycle late, from that flop and a registered copy of ``out_valid``, and pops the word
+   then. In that cycle the word is still in slot 0, so the port shows slot 1, the skid entry, and ``out_valid`` is high
+   only if the queue holds a second word. ``out_valid`` and ``out_*`` come from the queue's flops through this select
+   and never from ``out_ready``. A word still transfers exactly in a cycle in which ``out_valid`` and ``out_ready`` are
+   both high, and the queue delivers one word a cycle while ``out_ready`` stays high. The registered transfer also
+   returns the word's slot to the issue logic, which counted it one cycle late already, so the skid entry fits in the
+   four entries. The port shows in every cycle what a queue that pops on ``out_ready`` directly would show, and the
+   unit testbench ``tb/unit/mti_output_queue_tb.sv`` compares the two.
+
 ``mti_pair_access``
    One per lane pair. It puts the requests of lanes ``2p`` and ``2p+1`` on the pair's single-port factor and history
    SRAMs, with the SRAM address ``{lane parity, word}``. Each lane makes one read and one write to each SRAM per bin,
@@ -338,16 +348,22 @@ enable is driven by ``scan_en``. The tile has four chains (``scan_in[3:0]``, ``s
 tile chain and its own chains to its ``scan_in`` and ``scan_out`` buses.
 
 In test mode the top bypasses its three reset synchronizers, so a tester drives the reset of the top's own logic
-directly. The lane tiles have no ``test_mode`` pin and keep their own two-stage synchronizers on ``core_rst_n`` in both
-modes; a bypass in the tile needs a tile pin and waits for the next rebuild of the tile. The two flops of each tile's
-synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset, and
-``core_rst_n`` reaches no other cell of the tile than an input buffer (``scripts/tile_reset_fanout.py`` on run 014).
-After ``core_rst_n`` rises, each tile's synchronizer releases at the second ``core_clk`` edge and ``bin_ready`` rises at
-the fourth, while ``in_ready`` rises at edge 265 in test mode (267 in functional mode), after the sweep (the test-mode
-run of the top's testbench). A release inside the first stage's removal window moves that tile and its frame by one
-cycle. That changes no result, order or throughput, so the removal check from ``core_rst_n`` into the tiles'
-synchronizers is dropped in the shift mode's flat timing, as the tile's own constraints drop it; but a tester that
-compares the ports cycle by cycle must release ``core_rst_n`` away from the rising edges of ``core_clk``.
+directly.
+
+Each tile bypasses its own synchronizer in test mode in the same way. The top drives every tile's ``test_mode`` pin
+from its own ``test_mode``. The synchronizer stays behind its wrapper, and a mux after it selects ``core_rst_n``
+itself in test mode. The selected reset resets the tile's logic and gates its five handshake outputs. A tester then
+sees every tile leave reset in the cycle in which ``core_rst_n`` rises, and ``bin_ready`` rise at the second
+``core_clk`` edge after it. The two flops of each tile's synchronizer are not on the scan chains, because the ASAP7 kit
+has no scan flop with an asynchronous reset, but in test mode nothing reads them. For the same reason the removal
+check from ``core_rst_n`` into the tiles' synchronizers is dropped in the shift mode's flat timing, as the tile's own
+constraints drop it.
+
+In functional mode each tile's synchronizer releases at the second ``core_clk`` edge after ``core_rst_n`` rises and
+``bin_ready`` rises at the fourth. ``in_ready`` rises at edge 267 in functional mode and 265 in test mode, after the
+sweep (the test-mode run of the top's testbench). A functional release inside the first stage's removal window moves
+that tile and its frame by one cycle. That changes no result, order or throughput, but a tester that compares the ports
+cycle by cycle in functional mode must release ``core_rst_n`` away from the rising edges of ``core_clk``.
 
 Clock trees
 -----------

@@ -23,24 +23,28 @@ module mti_lane (
   input  logic         his_gnt,
   output logic         his_we,
   output logic [6:0]   his_addr,
-  output logic [97:0]  his_wdata,
-  input  logic [97:0]  his_rdata,
+  output logic [112:0] his_wdata,
+  input  logic [112:0] his_rdata,
   input  logic [1:0]   ctl_k,
   input  logic         ctl_enable,
   output logic         sts_sat,
+  input  logic         test_mode,
   input  logic         scan_en,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out
 );
 
-  // Synchronize the reset release
+  // Synchronize the reset release, bypassed by the reset pin in test mode
+  logic reset_sync_n;
   logic rst_n;
 
   mti_reset_sync u_reset_sync (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
-    .rst_n       (rst_n)
+    .rst_n       (reset_sync_n)
   );
+
+  assign rst_n = test_mode ? core_rst_n : reset_sync_n;
 
   // The chains are stitched after synthesis
   assign scan_out = 4'd0;
@@ -89,7 +93,7 @@ module mti_lane (
       fac_rdata_pin <= fac_rdata;
     end
     if (his_gnt_pin & ~his_we_reg) begin
-      his_rdata_pin <= his_rdata;
+      his_rdata_pin <= his_rdata[97:0];
     end
   end
 
@@ -177,7 +181,7 @@ module mti_lane (
     .his_req            (his_req_reg),
     .his_we             (his_we_reg),
     .his_addr           (his_addr),
-    .his_wdata          (his_wdata),
+    .his_wdata          (his_wdata[97:0]),
     .his_gnt            (his_gnt_pin),
     .his_rdata          (his_rdata_pin),
     .stage1_start       (stage1_start),
@@ -229,6 +233,10 @@ module mti_lane (
 
   assign fac_we = fac_we_reg;
   assign his_we = his_we_reg;
+
+  // Write the row exponents as 0
+  // The controller does not use them yet, so bits 112:98 of the read word are not loaded.
+  assign his_wdata[112:98] = 15'd0;
 
   // Row stages
   mti_row_stage #(.COLUMNS(3)) u_stage_1 (

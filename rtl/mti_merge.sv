@@ -58,7 +58,6 @@ module mti_merge #(
   // Gate the output handshake with a synchronizer of its own at the east edge
   logic gate_sync_n;
   logic gate_n;
-  logic queue_out_valid;
 
   // Take the reset through an OR with test_mode, which is 0 in functional mode, so that synthesis keeps this
   // synchronizer apart from the top's. In test mode the gate takes the reset pin directly.
@@ -73,7 +72,6 @@ module mti_merge #(
   );
 
   assign gate_n = test_mode ? async_rst_n : gate_sync_n;
-  assign out_valid = queue_out_valid && gate_n;
 
   // Entry register in the east band
   logic       entry_valid;
@@ -232,28 +230,25 @@ module mti_merge #(
   end
 
   // Decide the issue
-  // A delivery returns its output slot a cycle late, through deliver_event, to keep out_ready off the issue logic.
+  // The output queue sees out_ready a cycle late, so a delivery returns its output slot in the cycle after the
+  // transfer, through deliver_event. The word stays in its slot for that cycle, so the credit covers the skid entry.
   logic [OUTPUT_BITS:0] pending;
   logic                 credit;
-  logic                 deliver;
 
-  assign credit  = (pending < (OUTPUT_BITS + 1)'(OUTPUT_DEPTH));
-  assign issue   = head_valid && credit && (head_null || lane_open[head_lane]);
-  assign deliver = out_valid && out_ready;
+  assign credit = (pending < (OUTPUT_BITS + 1)'(OUTPUT_DEPTH));
+  assign issue  = head_valid && credit && (head_null || lane_open[head_lane]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending       <= '0;
-      order_pop     <= 1'b0;
-      deliver_event <= 1'b0;
-      row_valid     <= '0;
-      hold_off      <= '0;
-      lane_open     <= '0;
+      pending   <= '0;
+      order_pop <= 1'b0;
+      row_valid <= '0;
+      hold_off  <= '0;
+      lane_open <= '0;
     end else begin
-      pending       <= pending + {{OUTPUT_BITS{1'b0}}, issue} - {{OUTPUT_BITS{1'b0}}, deliver_event};
-      order_pop     <= issue;
-      deliver_event <= deliver;
-      row_valid     <= res_valid;
+      pending   <= pending + {{OUTPUT_BITS{1'b0}}, issue} - {{OUTPUT_BITS{1'b0}}, deliver_event};
+      order_pop <= issue;
+      row_valid <= res_valid;
       for (int n = 0; n < LANES; n++) begin
         if (lane_issue[n]) begin
           hold_off[n] <= 3'(HOLD_OFF - 1);
@@ -340,18 +335,20 @@ module mti_merge #(
 
   assign result = half_result[0] | half_result[1];
 
-  // Output buffer at the east edge
-  mti_fifo #(
+  // Output buffer at the east edge, behind the registered out_ready
+  mti_output_queue #(
     .WIDTH        (48),
     .POINTER_BITS (OUTPUT_BITS)
   ) u_output (
     .clk       (clk),
     .rst_n     (reset_n),
+    .gate_n    (gate_n),
     .push      (half_valid),
     .push_data (result),
-    .pop       (deliver),
-    .head_data ({out_power, out_q, out_i}),
-    .not_empty (queue_out_valid)
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  ({out_power, out_q, out_i}),
+    .delivered (deliver_event)
   );
 
   // Report idle to the clear sequence

@@ -94,7 +94,7 @@ module mti_top #(
   logic [LANES-1:0]        lane_his_gnt;
   logic [LANES-1:0]        lane_his_we;
   logic [LANES-1:0][6:0]   lane_his_addr;
-  logic [LANES-1:0][97:0]  lane_his_wdata;
+  logic [LANES-1:0][112:0] lane_his_wdata;
   logic [LANES-1:0]        lane_sts_sat;
 
   // Core configuration and sequence
@@ -307,8 +307,8 @@ module mti_top #(
   logic [PAIRS-1:0]        history_enable;
   logic [PAIRS-1:0]        history_write;
   logic [PAIRS-1:0][7:0]   history_address;
-  logic [PAIRS-1:0][97:0]  history_write_data;
-  logic [PAIRS-1:0][97:0]  history_read_data;
+  logic [PAIRS-1:0][112:0] history_write_data;
+  logic [PAIRS-1:0][112:0] history_read_data;
 
   // Pair 0: lanes 0 and 1
   mti_pair_access u_pair_access_0 (
@@ -609,6 +609,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[0]),
     .ctl_enable (lane_ctl_enable[0]),
     .sts_sat    (lane_sts_sat[0]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:0]),
     .scan_out   (scan_out[3:0])
@@ -642,6 +643,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[1]),
     .ctl_enable (lane_ctl_enable[1]),
     .sts_sat    (lane_sts_sat[1]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4])
@@ -675,6 +677,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[2]),
     .ctl_enable (lane_ctl_enable[2]),
     .sts_sat    (lane_sts_sat[2]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8])
@@ -708,6 +711,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[3]),
     .ctl_enable (lane_ctl_enable[3]),
     .sts_sat    (lane_sts_sat[3]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12])
@@ -741,6 +745,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[4]),
     .ctl_enable (lane_ctl_enable[4]),
     .sts_sat    (lane_sts_sat[4]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[19:16]),
     .scan_out   (scan_out[19:16])
@@ -774,6 +779,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[5]),
     .ctl_enable (lane_ctl_enable[5]),
     .sts_sat    (lane_sts_sat[5]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[23:20]),
     .scan_out   (scan_out[23:20])
@@ -807,6 +813,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[6]),
     .ctl_enable (lane_ctl_enable[6]),
     .sts_sat    (lane_sts_sat[6]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[27:24]),
     .scan_out   (scan_out[27:24])
@@ -840,6 +847,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[7]),
     .ctl_enable (lane_ctl_enable[7]),
     .sts_sat    (lane_sts_sat[7]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[31:28]),
     .scan_out   (scan_out[31:28])
@@ -873,6 +881,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[8]),
     .ctl_enable (lane_ctl_enable[8]),
     .sts_sat    (lane_sts_sat[8]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[35:32]),
     .scan_out   (scan_out[35:32])
@@ -906,6 +915,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[9]),
     .ctl_enable (lane_ctl_enable[9]),
     .sts_sat    (lane_sts_sat[9]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[39:36]),
     .scan_out   (scan_out[39:36])
@@ -939,6 +949,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[10]),
     .ctl_enable (lane_ctl_enable[10]),
     .sts_sat    (lane_sts_sat[10]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[43:40]),
     .scan_out   (scan_out[43:40])
@@ -972,6 +983,7 @@ module mti_top #(
     .ctl_k      (lane_ctl_k[11]),
     .ctl_enable (lane_ctl_enable[11]),
     .sts_sat    (lane_sts_sat[11]),
+    .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[47:44]),
     .scan_out   (scan_out[47:44])

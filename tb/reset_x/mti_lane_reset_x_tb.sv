@@ -32,8 +32,8 @@ module mti_lane_reset_x_tb;
   logic         his_gnt;
   logic         his_we;
   logic [6:0]   his_addr;
-  logic [97:0]  his_wdata;
-  logic [97:0]  his_rdata;
+  logic [112:0] his_wdata;
+  logic [112:0] his_rdata;
   logic         sts_sat;
   logic [3:0]   scan_out;
 
@@ -67,6 +67,7 @@ module mti_lane_reset_x_tb;
     .ctl_k      (2'd2),
     .ctl_enable (1'b1),
     .sts_sat    (sts_sat),
+    .test_mode  (1'b0),
     .scan_en    (1'b0),
     .scan_in    (4'bxxxx),
     .scan_out   (scan_out)
@@ -89,7 +90,7 @@ module mti_lane_reset_x_tb;
       his_gnt   <= his_delay[1];
     end
     fac_rdata <= (fac_gnt === 1'b1 && fac_we === 1'b0) ? {8{$urandom}} : {256{1'bx}};
-    his_rdata <= (his_gnt === 1'b1 && his_we === 1'b0) ? {4{$urandom}} : {98{1'bx}};
+    his_rdata <= (his_gnt === 1'b1 && his_we === 1'b0) ? {4{$urandom}} : {113{1'bx}};
   end
 
   // Check the control outputs at every falling edge from the release of the reset on

@@ -13,7 +13,7 @@ module mti_lane_scan_tb #(
   // Shift at 100 MHz
   always #5 core_clk = ~core_clk;
 
-  // Hold scan_en high and leave every functional input unknown
+  // Hold test_mode and scan_en high and leave every functional input unknown
   mti_lane u_lane (
     .core_clk   (core_clk),
     .core_rst_n (1'b1),
@@ -38,10 +38,11 @@ module mti_lane_scan_tb #(
     .his_we     (),
     .his_addr   (),
     .his_wdata  (),
-    .his_rdata  ({98{1'bx}}),
+    .his_rdata  ({113{1'bx}}),
     .ctl_k      (2'bxx),
     .ctl_enable (1'bx),
     .sts_sat    (),
+    .test_mode  (1'b1),
     .scan_en    (1'b1),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
