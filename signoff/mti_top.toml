@@ -71,11 +71,12 @@ reason = "the register file's writable fields are CTRL bits 1 and 0 and FORGET b
 
 # Crossings
 # Each tile takes core_rst_n through its own two-stage reset synchronizer, which the tile's own sign-off run checks.
+# In test mode the tile's bypass takes the pin instead, as the top's own logic does.
 [[crossing]]
 scheme = "static"
 from = ["core_rst_n"]
 to = ["u_lane_*.core_rst_n"]
-reason = "the tile's reset pin, which reaches only the tile's own reset synchronizer"
+reason = "the tile's reset pin, which with test_mode at 0 reaches only the tile's own reset synchronizer"
 
 # The chains carry nothing in the functional mode, where scan_en holds every scan flop on its functional input.
 [[crossing]]
