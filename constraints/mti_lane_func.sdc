@@ -20,9 +20,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-# Hold scan shift off, so that the functional paths are timed through the scan flops' data inputs. A flow that needs
-# the shift paths for hold repair sets ::sdc_test_pins_free, and then scan_en is timed as an input.
+# Hold test mode and scan shift off, so that the reset goes through the tile's reset synchronizer and the functional
+# paths are timed through the scan flops' data inputs. A flow that needs the shift paths for hold repair sets
+# ::sdc_test_pins_free, and then both pins are timed as inputs.
 if {![info exists ::sdc_test_pins_free] || !$::sdc_test_pins_free} {
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -31,7 +33,13 @@ if {![info exists ::sdc_test_pins_free] || !$::sdc_test_pins_free} {
 if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load -pin_load 10 [all_outputs]
+
+# Load each class of outputs as the top loads it
+# Each class takes the largest load that the top put on it before its ECO stage, with 30% to spare.
+set_load -pin_load 32 [get_ports {fac_wdata[*] his_wdata[*]}]
+set_load -pin_load 26 [get_ports {fac_req fac_we fac_addr[*] his_req his_we his_addr[*]}]
+set_load -pin_load 48 [get_ports {res_valid res_i[*] res_q[*] res_power[*]}]
+set_load -pin_load 41 [get_ports {bin_ready sts_sat scan_out[*]}]
 
 # Port budgets
 # Every port is registered next to its pin, and the outside gets 500 ps of the cycle, counted from the mean clock
@@ -74,12 +82,13 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 if {[info exists ::sdc_test_pins_free] && $::sdc_test_pins_free} {
-  set_input_delay {*}$outside -max 500 [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$outside -max 500 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 }
 
 # Reset
 # Bound the asynchronous reset to one cycle from the pin to the reset synchronizer and to the handshake outputs that
-# it gates, and drop its hold check, because its assertion is asynchronous and its release is synchronized.
+# it gates, and drop its hold check, because its assertion is asynchronous and its release is synchronized. With
+# test_mode at 0 the bypass passes only the synchronizer's output.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

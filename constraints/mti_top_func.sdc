@@ -29,8 +29,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 # Mode
-# Hold the test pins off, so that the reset synchronizers are in use and every flop loads its functional data. A flow
-# that needs the shift paths for hold repair sets ::sdc_test_pins_free, and then both pins are timed as inputs.
+# Hold the test pins off, so that the reset synchronizers, the tiles' among them, are in use and every flop loads its
+# functional data. A flow that needs the shift paths for hold repair sets ::sdc_test_pins_free, and then both pins are
+# timed as inputs.
 if {![info exists ::sdc_test_pins_free] || !$::sdc_test_pins_free} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]

@@ -28,8 +28,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */f
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
 
 # Mode
-# Hold test mode and scan shift on, so that the reset pins bypass their synchronizers, every flop loads from its chain
-# and every clock gate is open.
+# Hold test mode and scan shift on, so that the reset pins bypass their synchronizers, the tiles' among them, every
+# flop loads from its chain and every clock gate is open.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -84,21 +84,27 @@ set_output_delay {*}$cfg_outside -max 4000 [get_ports scan_out[$last_chain]]
 set_output_delay {*}$cfg_outside -min 0 [get_ports scan_out[$last_chain]]
 
 # Resets
-# The tester drives the reset pins in step with the shift clock, and through the test-mode bypass they reach the
-# handshake outputs directly, so they are timed as inputs of their own clocks.
+# The tester drives the reset pins in step with the shift clock, and through the test-mode bypasses they reach every
+# synchronously reset flop and the handshake outputs directly, in the tiles too, so they are timed as inputs of their
+# own clocks.
 set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside -max 4000 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 
-# The tiles keep their own reset synchronizers in test mode. In each tile core_rst_n reaches only the two stages of
-# u_reset_sync, whose release is synchronized again: the second stage loads the first stage's 0 throughout reset, so a
-# release inside the first stage's removal window only moves the tile's release by one cycle. The tile's constraints
-# drop this hold check for the same reason; the top's flat timing, which times the tiles as netlists, drops it here.
-# scripts/tile_reset_fanout.py shows on the tile netlist that core_rst_n reaches the synchronizer's two reset pins and
-# nothing else, and the test-mode run of the top's testbench shows the release at the ports after a minimum-length
-# reset.
-set_false_path -hold -from [get_ports core_rst_n] -through [get_pins u_lane_*/core_rst_n]
+# Find the reset pins of the tiles' synchronizers
+# Only the flat timing, which reads the tiles as netlists, sees them. A tile's timing view is written in the
+# functional mode and has no hold check on core_rst_n, so sign-off has nothing to drop there.
+set tile_synchronizer_resets [get_pins -quiet {u_lane_*/u_reset_sync.*/RESETN}]
+
+# Drop their removal check
+if {[llength $tile_synchronizer_resets]} {
+  # The tiles' test_mode pins follow the top's, so in this mode each tile's bypass does not select its
+  # synchronizer's output, and the cycle in which the synchronizer releases reaches no other flop and no port, as
+  # scripts/tile_reset_fanout.py shows on the tile netlist. The tile's own shift constraints drop the same check. The
+  # bypass paths from core_rst_n into the tiles keep their hold checks.
+  set_false_path -hold -from [get_ports core_rst_n] -to $tile_synchronizer_resets
+}
 
 # Crossings between the register and core clocks
 # While shifting, every flop that a crossing reaches loads from its chain, and each chain stays within one clock, so

@@ -340,8 +340,10 @@ tile chain and its own chains to its ``scan_in`` and ``scan_out`` buses.
 In test mode the top bypasses its three reset synchronizers, so a tester drives the reset of the top's own logic
 directly. The lane tiles have no ``test_mode`` pin and keep their own two-stage synchronizers on ``core_rst_n`` in both
 modes; a bypass in the tile needs a tile pin and waits for the next rebuild of the tile. The two flops of each tile's
-synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset, and
-``core_rst_n`` reaches no other cell of the tile than an input buffer (``scripts/tile_reset_fanout.py`` on run 014).
+synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset. With
+``test_mode`` at 0, ``core_rst_n`` reaches only the reset pins of those two flops, through an input buffer. With
+``test_mode`` at 1 it reaches, through the bypass, exactly the registers and handshake outputs that the synchronized
+reset reaches in the functional mode, and the synchronizer's output reaches nothing (``scripts/tile_reset_fanout.py``).
 After ``core_rst_n`` rises, each tile's synchronizer releases at the second ``core_clk`` edge and ``bin_ready`` rises at
 the fourth, while ``in_ready`` rises at edge 265 in test mode (267 in functional mode), after the sweep (the test-mode
 run of the top's testbench). A release inside the first stage's removal window moves that tile and its frame by one

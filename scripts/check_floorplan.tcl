@@ -7,7 +7,7 @@ set targets {
     limits signoff/mti_lane.limits.toml
     sides {
       west {bin_valid bin_ready bin_i bin_q bin_addr res_valid res_ready res_i res_q res_power ctl_k ctl_enable sts_sat
-        core_rst_n scan_en scan_in scan_out}
+        core_rst_n test_mode scan_en scan_in scan_out}
       east {fac_req fac_gnt fac_we fac_addr fac_wdata fac_rdata his_req his_gnt his_we his_addr his_wdata his_rdata
         core_clk}
     }

@@ -313,6 +313,27 @@ if {$mode eq "shift"} {
     $gates clock gates"
 }
 
+# Check the tiles' test mode
+# Every tile's test_mode pin must follow the top's, 0 in the functional mode and 1 in the shift mode, where the SDC
+# drops the removal check into the tiles' reset synchronizers because their bypass is on. The SDC finds those by
+# name, two reset pins in each tile.
+set test_value [expr {$mode eq "shift" ? 1 : 0}]
+set wrong_tiles {}
+foreach name $expected {
+  set values {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/test_mode]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend values [sta::pin_sim_logic_value $pin]
+    }
+  }
+  if {[lsort -unique $values] ne $test_value} {
+    lappend wrong_tiles "$name {[lsort -unique $values]}"
+  }
+}
+set synchronizer_resets [llength [get_pins -quiet {u_lane_*/u_reset_sync.*/RESETN}]]
+verdict "tile test mode" [expr {![llength $wrong_tiles] && $synchronizer_resets == 2 * $lanes}] \
+  "test_mode at $test_value in [expr {$lanes - [llength $wrong_tiles]}] of $lanes tile instances, $synchronizer_resets reset synchronizer pins found where [expr {2 * $lanes}] are expected[expr {[llength $wrong_tiles] ? ", not held: [lrange $wrong_tiles 0 3]" : ""}]"
+
 # Report setup and hold over the whole design
 set start [clock seconds]
 set setup_wns [worst_slack -max]

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Flat timing self-test
 
-# Give the flat timing four bad inputs and expect each run to fail on its own item: a missing top SPEF, a tile SPEF
-# that lacks every second net, a top netlist without u_lane_11, and tile settings whose loop pattern matches no
-# register. The inputs are the final netlists and SPEFs, or the FLAT_* paths set in the environment.
+# Give the flat timing five bad inputs and expect each run to fail on its own item: a missing top SPEF, a tile SPEF
+# that lacks every second net, a top netlist without u_lane_11, a top netlist whose tiles have test_mode tied low
+# (timed in the shift mode), and tile settings whose loop pattern matches no register. The inputs are the final
+# netlists and SPEFs, or the FLAT_* paths set in the environment.
 set -u
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -46,6 +47,11 @@ if cmp -s "$top_netlist" "$work/top.v"; then
   echo "flat_timing selftest: could not rename u_lane_11 in $top_netlist"
   exit 1
 fi
+sed "s/\.test_mode([^)]*)/.test_mode(1'b0)/" "$top_netlist" > "$work/top_tied.v"
+if cmp -s "$top_netlist" "$work/top_tied.v"; then
+  echo "flat_timing selftest: could not tie the tiles' test_mode in $top_netlist"
+  exit 1
+fi
 mkdir -p "$work/flow"
 cp -r flow/mti_lane "$work/flow/"
 sed -i 's/^\(set loop_register_pattern .*\)\\\.(x|y)\\\[/\1\\.(p|q)\\[/' "$work/flow/mti_lane/setup.tcl"
@@ -57,5 +63,6 @@ fi
 expect_failure missing_top_spef 'FAIL  missing top SPEF' FLAT_TOP_SPEF="$work/none.spef"
 expect_failure half_tile_spef 'FAIL  parasitic annotation' FLAT_LANE_SPEF="$work/half.spef"
 expect_failure missing_tile 'FAIL  tile instances: .*missing: u_lane_11' FLAT_TOP_NETLIST="$work/top.v"
+expect_failure tiles_test_mode_tied 'FAIL  tile test mode' FLAT_TOP_NETLIST="$work/top_tied.v" MODE=shift
 expect_failure unmatched_loop_pattern 'FAIL  loop registers' SETTINGS_DIR="$work/flow"
 echo "flat_timing selftest: PASS, every bad input was caught"

@@ -129,6 +129,59 @@ if {[info exists tie_separation]} {
   }
 }
 
+# Drive each class of outputs for its load
+# Where the block gives a buffer for each class of outputs, every output gets one at its pin before repair, so that
+# repair sees the outputs driven as the top loads them. buffer_ports leaves a port that a buffer drives already, such
+# as a constant's, and that buffer is sized and moved instead. An output in no class stops the stage.
+if {[info exists output_buffers]} {
+  set class_cells [dict create]
+  foreach {buses cell} $output_buffers {
+    foreach bus $buses {
+      foreach port [bus_ports $bus] {
+        dict set class_cells $port $cell
+      }
+    }
+  }
+  set unclassed {}
+  foreach port [get_ports -filter "direction == output"] {
+    if {![dict exists $class_cells [get_full_name $port]]} {
+      lappend unclassed [get_full_name $port]
+    }
+  }
+  if {[llength $unclassed]} {
+    error "[llength $unclassed] outputs in no output buffer class: [lrange $unclassed 0 9]"
+  }
+  buffer_ports -outputs -buffer_cell [lindex $output_buffers 1]
+
+  # Size each port's buffer for its class and stand it at the core's edge beside the pin
+  set core [$chip_block getCoreArea]
+  set class_counts [dict create]
+  dict for {port cell} $class_cells {
+    set bterm [$chip_block findBTerm $port]
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [llength [$net getITerms]] != 1} {
+      error "$port is not driven by a buffer of its own"
+    }
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] getName] ne $cell} {
+      replace_cell [$buffer getName] $cell
+    }
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {[$pin_box xMin] <= [$core xMin] ? [$core xMin] : [$core xMax] - $width}]
+    set y [expr {max([$core yMin], min(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMax] - $height))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict incr class_counts $cell
+  }
+  dict for {cell count} $class_counts {
+    puts "Port buffers: $count outputs driven by $cell at their pins"
+  }
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design {*}$repair_design_options

@@ -59,6 +59,43 @@ report_tns -digits 1
 report_worst_slack -max -digits 1
 timing_summary "Detailed placement"
 
+# Report the output drive
+# For each output buffer cell: the worst slew at the pins at the SDC's loads, and how far the first cell ahead of the
+# buffers, the port register or its gate, stands from its pin.
+if {[info exists output_buffers]} {
+  foreach {buses cell} $output_buffers {
+    set worst_slew 0.0
+    set worst_port ""
+    set distances {}
+    foreach bus $buses {
+      foreach port [bus_ports $bus] {
+        set object [get_ports $port]
+        set slew [expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}]
+        if {$slew > $worst_slew} {
+          set worst_slew $slew
+          set worst_port $port
+        }
+        set bterm [$chip_block findBTerm $port]
+        set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set driver [[$bterm getNet] getFirstOutput]
+        while {$driver ne "NULL" && [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+          set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set box [[$driver getInst] getBBox]
+        lappend distances [expr {(abs(([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2) +
+          abs(([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2)) / double($dbu)}]
+      }
+    }
+    set distances [lsort -real $distances]
+    set median [lindex $distances [expr {[llength $distances] / 2}]]
+    puts [format "Port buffers: %s on %s, worst slew %.1f ps at %s, first cells ahead within %.1f um of their pins\
+      (median %.1f um)" $cell $buses $worst_slew $worst_port [lindex $distances end] $median]
+  }
+}
+
 # Report the micro-rotation loop
 # Paths from and to the CORDIC x and y registers, through the shifter and the adder.
 set loop_flops [expr {$loop_register_pattern eq "" ? {} : [get_cells -regexp $loop_register_pattern]}]

@@ -102,7 +102,7 @@ set west_order {
   bin_valid bin_ready bin_addr bin_i bin_q
   res_valid res_ready res_i res_q res_power
   ctl_enable ctl_k sts_sat
-  core_rst_n scan_en scan_in scan_out
+  core_rst_n test_mode scan_en scan_in scan_out
 }
 set y [expr {$die_height - 1.0}]
 set layer_index 0

@@ -59,6 +59,20 @@ set port_buffer_cell BUFx2_ASAP7_75t_L
 set unbuffered_ports {core_clk}
 set global_placement_options {-timing_driven -routability_driven}
 
+# Output drive
+# Every output gets a buffer at its pin, sized for the load of its class in the SDC, so that the top needs no buffer
+# beside the tile's pins. Each class takes the smallest buffer whose slew at SS at that load is at most 90 ps, under
+# 30% of the kit's 320 ps limit, which leaves room for the top's wire: its longest net from a tile pin before the ECO
+# stage (144 um, run 018) adds about 100 ps and stays well under the 220 ps at which the top's ECO stage buffers.
+# At SS the buffers give 82 ps at 32 fF (BUFx5), 83 ps at 26 fF (BUFx4), 80 ps at 48 fF (BUFx8) and 86 ps at
+# 41 fF (BUFx6f). The next size down gives 98, 105, 99 and 103 ps.
+set output_buffers {
+  {fac_wdata his_wdata}                             BUFx5_ASAP7_75t_L
+  {fac_req fac_we fac_addr his_req his_we his_addr} BUFx4_ASAP7_75t_L
+  {res_valid res_i res_q res_power}                 BUFx8_ASAP7_75t_L
+  {bin_ready sts_sat scan_out}                      BUFx6f_ASAP7_75t_L
+}
+
 # Micro-rotation loop
 # The x and y registers of the 18 CORDIC units, found by name in the flattened netlist.
 set loop_register_pattern {u_stage_\d\.(g_column\[\d+\]\.)?u_(vector|gamma|column_a|column_b)\.(x|y)\[\d+\]\$.*}
