@@ -434,7 +434,10 @@ sees every tile leave reset in the cycle in which ``core_rst_n`` rises, and ``bi
 ``core_clk`` edge after it. The two flops of each tile's synchronizer are not on the scan chains, because the ASAP7 kit
 has no scan flop with an asynchronous reset, but in test mode nothing reads them. For the same reason the removal
 check from ``core_rst_n`` into the tiles' synchronizers is dropped in the shift mode's flat timing, as the tile's own
-constraints drop it.
+constraints drop it. With ``test_mode`` at 0, ``core_rst_n`` reaches only the reset pins of those two flops, through
+an input buffer. With ``test_mode`` at 1 it reaches, through the bypass, exactly the registers and handshake outputs
+that the synchronized reset reaches in the functional mode, and the synchronizer's output reaches nothing
+(``scripts/tile_reset_fanout.py``).
 
 In functional mode each tile's synchronizer releases at the second ``core_clk`` edge after ``core_rst_n`` rises and
 ``bin_ready`` rises at the fourth. ``in_ready`` rises at edge 267 in functional mode and 265 in test mode, after the
