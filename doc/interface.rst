@@ -177,31 +177,31 @@ Test mode
    reset. The minimum reset lengths are those of functional mode. With ``scan_en`` = 0 the block otherwise works as in
    functional mode. Change ``test_mode`` only while both resets are asserted.
 
-   The lane tiles have no ``test_mode`` pin and keep their own two-stage synchronizers on ``core_rst_n`` in test mode.
-   A bypass at the tile needs a tile pin, so it waits for the next rebuild of the tile. The two flops of each tile's
-   synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset. After
-   ``core_rst_n`` rises, counted in rising edges of ``core_clk``, you see the following.
+   Each tile bypasses its own reset synchronizer in the same way, from the top's ``test_mode``. The two flops of each
+   tile's synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset,
+   and in test mode nothing reads them. After ``core_rst_n`` rises, counted in rising edges of ``core_clk``, you see
+   the following.
 
-   ==============================================  =========  ===============
-   Event                                           Test mode  Functional mode
-   ==============================================  =========  ===============
-   each tile's synchronizer output rises           edge 2     edge 2
-   ``bin_ready`` rises at each tile                edge 4     edge 4
-   ``in_ready`` rises, after the 256-cycle sweep   edge 265   edge 267
-   ==============================================  =========  ===============
+   ==============================================  =====================  ===============
+   Event                                           Test mode              Functional mode
+   ==============================================  =====================  ===============
+   each tile leaves reset                          with ``core_rst_n``    edge 2
+   ``bin_ready`` rises at each tile                edge 2                 edge 4
+   ``in_ready`` rises, after the 256-cycle sweep   edge 265               edge 267
+   ==============================================  =====================  ===============
 
-   The synchronizer output opens the tile's gates on ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and
-   ``sts_sat``. The last four stay low until the tile has taken a sample, and the top sends none before ``in_ready``
-   rises. The table holds for a release of ``core_rst_n`` away from the rising edges of ``core_clk``, as in the middle
-   of a cycle. When ``core_rst_n`` rises within the recovery or removal window of a tile synchronizer's first stage,
-   that stage may take the release at the nearer edge or the next one, so the tile leaves reset and raises
-   ``bin_ready`` one edge sooner or later, and the tiles can leave reset in different cycles. Every tile is still out
-   of reset at least 260 cycles before ``in_ready`` rises, and the results, their order, the throughput and the edge
-   at which ``in_ready`` rises are unchanged. A tile starts each bin at the start of a 64-cycle frame that is counted
-   from its own release, however, so the cycles in which ``in_ready`` and ``out_valid`` are low under traffic can move.
-   If you compare the ports cycle by cycle after a reset, release ``core_rst_n`` away from the rising edges of
-   ``core_clk``. In functional mode the top's own core synchronizer behaves in the same way, and ``in_ready`` then
-   rises at edge 266 or 268.
+   The selected reset opens the tile's gates on ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and ``sts_sat``.
+   The last four stay low until the tile has taken a sample, and the top sends none before ``in_ready`` rises. In test
+   mode every tile leaves reset in the cycle in which ``core_rst_n`` rises, so the ports behave identically cycle by
+   cycle whatever the phase of the release within the cycle, and two edges sooner than in functional mode. In
+   functional mode a release of ``core_rst_n`` within the recovery or removal window of a synchronizer's first stage
+   may be taken at the nearer edge or the next one, so a tile leaves reset and raises ``bin_ready`` one edge sooner or
+   later, and the tiles can leave reset in different cycles. Every tile is still out of reset at least 260 cycles
+   before ``in_ready`` rises, and the results, their order, the throughput and the edge at which ``in_ready`` rises
+   are unchanged. A tile starts each bin at the start of a 64-cycle frame that is counted from its own release,
+   however, so the cycles in which ``in_ready`` and ``out_valid`` are low under traffic can move. If you compare the
+   ports cycle by cycle after a functional reset, release ``core_rst_n`` away from the rising edges of ``core_clk``.
+   The top's own core synchronizer behaves in the same way, and ``in_ready`` then rises at edge 266 or 268.
 
 Lane tile pins
 --------------
@@ -281,7 +281,7 @@ Control pins
 
 Lane reset
    A core reset drops every bin in the lane. The lane requests nothing until its frame restarts after the release,
-   and ``bin_ready`` rises at the second edge after the synchronizer output rises, the fourth after ``core_rst_n``
-   rises. Until then ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and ``sts_sat`` are low. A release that
+   and ``bin_ready`` rises at the second edge after the selected reset rises, the fourth after ``core_rst_n`` rises
+   in functional mode and the second in test mode. Until then ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and ``sts_sat`` are low. A release that
    the synchronizer's first stage takes one edge late delays all of this, and the lane's frame, by one cycle, and
    changes nothing else at the lane's pins.
