@@ -5,11 +5,15 @@
     "rtl/mti_reset_sync.sv",
     "rtl/mti_cordic_vectoring.sv",
     "rtl/mti_cordic_rotation.sv",
+    "rtl/mti_round_shift.sv",
+    "rtl/mti_magnitude.sv",
     "rtl/mti_scaler.sv",
     "rtl/mti_row_stage.sv",
     "rtl/mti_multiply_add.sv",
     "rtl/mti_power.sv",
     "rtl/mti_result_queue.sv",
+    "rtl/mti_lane_scale.sv",
+    "rtl/mti_renormalize.sv",
     "rtl/mti_lane_ctrl.sv",
     "rtl/mti_lane.sv"
   ],

@@ -19,51 +19,29 @@ module mti_lane_ctrl (
   output logic [6:0]            fac_addr,
   output logic [255:0]          fac_wdata,
   input  logic                  fac_gnt,
-  input  logic [255:0]          fac_rdata,
+  input  logic [15:0]           fac_energy,
 
   // History memory
   output logic                  his_req,
   output logic                  his_we,
   output logic [6:0]            his_addr,
-  output logic [97:0]           his_wdata,
+  output logic [112:0]          his_wdata,
   input  logic                  his_gnt,
-  input  logic [97:0]           his_rdata,
+  input  logic [112:0]          his_rdata,
 
-  // Stage 1
+  // Frame and bins in flight
+  output logic [5:0]            frame,
+  output logic                  frame_last,
+  output logic [3:0]            slot_run,
+  output logic [31:0]           sample,
+
+  // Stages
   output logic                  stage1_start,
   output logic [1:0]            stage1_k,
-  output logic [3:0][19:0]      stage1_row_re,
-  output logic [3:0][19:0]      stage1_row_im,
-  output logic [15:0]           stage1_diag,
-  output logic [2:0][15:0]      stage1_elem_re,
-  output logic [2:0][15:0]      stage1_elem_im,
-  input  logic [15:0]           stage1_diag_out,
-  input  logic [2:0][15:0]      stage1_elem_out_re,
-  input  logic [2:0][15:0]      stage1_elem_out_im,
-  input  logic                  stage1_sat,
-
-  // Stage 2
   output logic                  stage2_start,
   output logic [1:0]            stage2_k,
-  output logic [15:0]           stage2_diag,
-  output logic [1:0][15:0]      stage2_elem_re,
-  output logic [1:0][15:0]      stage2_elem_im,
-  input  logic [15:0]           stage2_diag_out,
-  input  logic [1:0][15:0]      stage2_elem_out_re,
-  input  logic [1:0][15:0]      stage2_elem_out_im,
-  input  logic                  stage2_sat,
-
-  // Stage 3
   output logic                  stage3_start,
   output logic [1:0]            stage3_k,
-  output logic [15:0]           stage3_diag,
-  output logic [0:0][15:0]      stage3_elem_re,
-  output logic [0:0][15:0]      stage3_elem_im,
-  input  logic [15:0]           stage3_diag_out,
-  input  logic [0:0][15:0]      stage3_elem_out_re,
-  input  logic [0:0][15:0]      stage3_elem_out_im,
-  input  logic                  stage3_sat,
-  input  logic                  stage3_factor_valid,
 
   // Residual power unit
   output logic                  power_start,
@@ -76,6 +54,19 @@ module mti_lane_ctrl (
   input  logic [15:0]           power_energy_out,
   input  logic                  power_energy_sat,
 
+  // Renormalized rows
+  input  logic [15:0]           renorm_part,
+  input  logic                  renorm_row2_shift,
+  input  logic                  renorm_row3_shift,
+  input  logic                  renorm_done,
+  input  logic [111:0]          renorm_row1_word,
+  input  logic [4:0]            renorm_exponent1,
+  input  logic [4:0]            renorm_exponent2,
+  input  logic [4:0]            renorm_exponent3,
+  input  logic                  renorm_saturated1,
+  input  logic                  renorm_saturated2,
+  input  logic                  renorm_saturated3,
+
   // Result queue
   output logic                  result_push,
   output logic [15:0]           result_i,
@@ -86,47 +77,39 @@ module mti_lane_ctrl (
   output logic                  sts_sat
 );
 
-  // Round a sample to the array scale, round(x, 3) in 20 bits
-  function automatic logic [19:0] snapshot(input logic [15:0] sample);
-    logic [16:0] biased;
-    biased = {sample[15], sample} + (sample[15] ? 17'd3 : 17'd4);
-    return {{6{biased[16]}}, biased[16:3]};
-  endfunction
-
   // Count the 64-cycle frame
-  // Frame cycles 63, 62 to 63, and 15 are decoded a cycle early, so that
-  // the wide enables that they drive start at registers.
-  logic [5:0] frame;
-  logic       frame_last;
-  logic       frame_end;
-  logic       frame_stage;
+  // Frame cycles 63, 62 to 63, and the stage starts are decoded a cycle
+  // early, so that the wide enables that they drive start at registers.
+  logic frame_end;
+  logic frame_stage;
+  logic frame_power;
+  logic frame_stage2;
+  logic frame_stage3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame       <= 6'd0;
-      frame_last  <= 1'b0;
-      frame_end   <= 1'b0;
-      frame_stage <= 1'b0;
+      frame        <= 6'd0;
+      frame_last   <= 1'b0;
+      frame_end    <= 1'b0;
+      frame_stage  <= 1'b0;
+      frame_power  <= 1'b0;
+      frame_stage2 <= 1'b0;
+      frame_stage3 <= 1'b0;
     end else begin
-      frame       <= frame + 6'd1;
-      frame_last  <= (frame == 6'd62);
-      frame_end   <= (frame == 6'd61) | (frame == 6'd62);
-      frame_stage <= (frame == 6'd14);
+      frame        <= frame + 6'd1;
+      frame_last   <= (frame == 6'd62);
+      frame_end    <= (frame == 6'd61) | (frame == 6'd62);
+      frame_stage  <= (frame == 6'd14);
+      frame_power  <= (frame == 6'd21);
+      frame_stage2 <= (frame == 6'd22);
+      frame_stage3 <= (frame == 6'd26);
     end
   end
 
-  // Read returns, collected rows and the write-back
-  logic         his_read_done;
-  logic [1:0]   count_next;
-  logic         write_back;
-  logic [111:0] stage1_row_new;
-  logic [79:0]  stage2_row_new;
-  logic [111:0] slot2_row1_new;
-  logic [111:0] slot3_row1_new;
-  logic [79:0]  slot3_row2_new;
-  logic         slot2_row1_sat;
-  logic         slot3_row1_sat;
-  logic         slot3_row2_sat;
+  // Read returns and the write-back
+  logic       his_read_done;
+  logic [1:0] count_next;
+  logic       write_back;
 
   // Sample entries: enable, k, word, Q, I
   typedef struct packed {
@@ -202,7 +185,6 @@ module mti_lane_ctrl (
   logic [3:0][1:0]  slot_k;
   logic [3:0][6:0]  slot_addr;
   logic [3:0][31:0] slot_sample;
-  logic             write_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,16 +206,35 @@ module mti_lane_ctrl (
     end
   end
 
-  // Release the oldest bin's word when its factor write is granted
+  assign slot_run = slot_valid & slot_enable;
+  assign sample   = slot_sample[0];
+
+  // Release the oldest bin's word when both of its writes are granted
+  // A pass-through bin's history write goes out early in its first frame,
+  // before any write-back of that frame, so it is never taken for one.
+  logic factor_written;
+  logic history_written;
+  logic write_done;
+  logic written_back;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_done <= 1'b0;
+      factor_written  <= 1'b0;
+      history_written <= 1'b0;
     end else if (frame_last) begin
-      write_done <= 1'b0;
-    end else if (fac_gnt & fac_we) begin
-      write_done <= 1'b1;
+      factor_written  <= 1'b0;
+      history_written <= 1'b0;
+    end else begin
+      if (fac_gnt & fac_we) begin
+        factor_written <= 1'b1;
+      end
+      if (his_gnt & his_we & written_back) begin
+        history_written <= 1'b1;
+      end
     end
   end
+
+  assign write_done = factor_written & history_written;
 
   // Check the head against the words in flight and the result queue's room
   logic [3:0] locked;
@@ -262,7 +263,7 @@ module mti_lane_ctrl (
 
   assign launch = frame_last & launch_ok;
 
-  // Read the factor word at launch and write it back once stage 3 and the power unit are done
+  // Read the factor word at launch and write it back once the last row and the power are in
   logic fac_write;
 
   assign fac_write = write_back & slot_enable[3];
@@ -285,14 +286,60 @@ module mti_lane_ctrl (
     end
   end
 
+  // Assemble the oldest bin's factor word in the write data pins
+  // Row 1 arrives renormalized with its bin as the bin enters slot 3, rows
+  // 2 and 3 part by part during the frame, and E' with the write-back. The
+  // previous write is granted by then, and the pins are read only while a
+  // write is outstanding.
   always_ff @(posedge clk) begin
-    if (fac_write) begin
-      fac_wdata <= {power_energy_out, stage3_elem_out_im[0], stage3_elem_out_re[0], stage3_diag_out,
-                    slot3_row2_new, slot3_row1_new};
+    if (frame_last) begin
+      fac_wdata[111:0] <= renorm_row1_word;
     end
   end
 
-  // Read the history word at launch and write it as soon as the read data is in
+  always_ff @(posedge clk) begin
+    if (renorm_row2_shift) begin
+      fac_wdata[191:112] <= {renorm_part, fac_wdata[191:128]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (renorm_row3_shift) begin
+      fac_wdata[239:192] <= {renorm_part, fac_wdata[239:208]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fac_write) begin
+      fac_wdata[255:240] <= power_energy_out;
+    end
+  end
+
+  // Carry each bin's history to its write-back: x[n-1], x[n-2] and the next count
+  logic [65:0] history1;
+  logic [65:0] history2;
+  logic [65:0] history3;
+  logic [4:0]  exponent1_slot3;
+  logic        saturated1_slot3;
+
+  assign count_next = (his_rdata[97:96] == 2'd3) ? 2'd3 : his_rdata[97:96] + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (frame_last) begin
+      history1         <= {count_next, his_rdata[63:0]};
+      history2         <= history1;
+      history3         <= history2;
+      exponent1_slot3  <= renorm_exponent1;
+      saturated1_slot3 <= renorm_saturated1;
+    end
+  end
+
+  // Read the history word at launch
+  // A pass-through bin writes it back as soon as the read data is in, with
+  // the exponents that it read. An enabled bin writes it with its factor
+  // word, with the exponents of its new rows, stored as 31 - e.
+  logic early_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       his_read_done <= 1'b0;
@@ -301,13 +348,13 @@ module mti_lane_ctrl (
     end
   end
 
-  assign count_next = (his_rdata[97:96] == 2'd3) ? 2'd3 : his_rdata[97:96] + 2'd1;
+  assign early_write = his_read_done & ~slot_enable[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       his_req <= 1'b0;
     end else begin
-      his_req <= launch | his_read_done;
+      his_req <= launch | early_write | fac_write;
     end
   end
 
@@ -315,31 +362,24 @@ module mti_lane_ctrl (
     if (launch) begin
       his_we   <= 1'b0;
       his_addr <= head.addr;
-    end else if (his_read_done) begin
+    end else if (early_write) begin
       his_we   <= 1'b1;
       his_addr <= slot_addr[0];
+    end else if (fac_write) begin
+      his_we   <= 1'b1;
+      his_addr <= slot_addr[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (his_read_done) begin
-      his_wdata <= {count_next, his_rdata[63:0], slot_sample[0]};
+    if (early_write) begin
+      his_wdata <= {his_rdata[112:98], count_next, his_rdata[63:0], slot_sample[0]};
+    end else if (fac_write) begin
+      his_wdata <= {~renorm_exponent3, ~renorm_exponent2, ~exponent1_slot3, history3, slot_sample[3]};
     end
   end
 
-  // Form stage 1's row from the history and the new sample
-  // Stage 1 latches the row at start, and the history read data and the
-  // sample stay put until the next launch, so the row needs no register.
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      stage1_row_re[j] = snapshot(his_rdata[32 * j +: 16]);
-      stage1_row_im[j] = snapshot(his_rdata[32 * j + 16 +: 16]);
-    end
-    stage1_row_re[3] = snapshot(slot_sample[0][15:0]);
-    stage1_row_im[3] = snapshot(slot_sample[0][31:16]);
-  end
-
-  // Start the stages and the power unit in frame cycle 16
+  // Start stage 1 in frame cycle 16, the power unit in 23, stages 2 and 3 in 24 and 28
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_start <= 1'b0;
@@ -347,10 +387,10 @@ module mti_lane_ctrl (
       stage3_start <= 1'b0;
       power_start  <= 1'b0;
     end else begin
-      stage1_start <= frame_stage & slot_valid[0] & slot_enable[0];
-      stage2_start <= frame_stage & slot_valid[1] & slot_enable[1];
-      stage3_start <= frame_stage & slot_valid[2] & slot_enable[2];
-      power_start  <= frame_stage & slot_valid[3] & slot_enable[3];
+      stage1_start <= frame_stage & slot_run[0];
+      stage2_start <= frame_stage2 & slot_run[1];
+      stage3_start <= frame_stage3 & slot_run[2];
+      power_start  <= frame_power & slot_run[3];
     end
   end
 
@@ -359,82 +399,41 @@ module mti_lane_ctrl (
   assign stage3_k = slot_k[2];
   assign power_k  = slot_k[3];
 
-  // Carry the factor rows that later stages read
-  logic [79:0]  slot1_row2;
-  logic [47:0]  slot1_row3;
-  logic [47:0]  slot2_row3;
-  logic [15:0]  slot1_energy;
-  logic [15:0]  slot2_energy;
-  logic [15:0]  slot3_energy;
+  // Carry the stored power
+  logic [15:0] slot1_energy;
+  logic [15:0] slot2_energy;
+  logic [15:0] slot3_energy;
 
   always_ff @(posedge clk) begin
     if (frame_last) begin
-      slot1_row2   <= fac_rdata[191:112];
-      slot1_row3   <= fac_rdata[239:192];
-      slot2_row3   <= slot1_row3;
-      slot1_energy <= fac_rdata[255:240];
+      slot1_energy <= fac_energy;
       slot2_energy <= slot1_energy;
       slot3_energy <= slot2_energy;
     end
   end
 
-  assign stage1_diag = fac_rdata[15:0];
-
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      stage1_elem_re[j] = fac_rdata[16 + 32 * j +: 16];
-      stage1_elem_im[j] = fac_rdata[32 + 32 * j +: 16];
-    end
-    stage2_diag = slot1_row2[15:0];
-    for (int j = 0; j < 2; j++) begin
-      stage2_elem_re[j] = slot1_row2[16 + 32 * j +: 16];
-      stage2_elem_im[j] = slot1_row2[32 + 32 * j +: 16];
-    end
-    stage3_diag       = slot2_row3[15:0];
-    stage3_elem_re[0] = slot2_row3[31:16];
-    stage3_elem_im[0] = slot2_row3[47:32];
-  end
-
   assign power_energy = slot3_energy;
 
-  // Collect the new factor rows as each stage finishes
-  assign stage1_row_new = {stage1_elem_out_im[2], stage1_elem_out_re[2], stage1_elem_out_im[1], stage1_elem_out_re[1],
-                           stage1_elem_out_im[0], stage1_elem_out_re[0], stage1_diag_out};
-  assign stage2_row_new = {stage2_elem_out_im[1], stage2_elem_out_re[1], stage2_elem_out_im[0], stage2_elem_out_re[0],
-                           stage2_diag_out};
-
-  always_ff @(posedge clk) begin
-    if (frame_last) begin
-      slot2_row1_new <= stage1_row_new;
-      slot2_row1_sat <= stage1_sat;
-      slot3_row1_new <= slot2_row1_new;
-      slot3_row1_sat <= slot2_row1_sat;
-      slot3_row2_new <= stage2_row_new;
-      slot3_row2_sat <= stage2_sat;
-    end
-  end
-
-  // Wait for the oldest bin's last factor row and its power
+  // Wait for the oldest bin's last row and its power
   // A pass-through bin runs no stage and leaves in frame cycle 16. The
-  // write-back pulse is a register because it loads the 256-bit write data,
-  // and it is kept out of cycle 63 so that it never meets a launch.
-  logic factor_seen;
+  // write-back pulse is a register because it loads the write data, and it
+  // is kept out of cycles 62 and 63 so that it never meets a launch.
+  logic rows_seen;
   logic power_seen;
-  logic written_back;
   logic parts_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      factor_seen  <= 1'b0;
+      rows_seen    <= 1'b0;
       power_seen   <= 1'b0;
       written_back <= 1'b0;
     end else if (frame_last) begin
-      factor_seen  <= 1'b0;
+      rows_seen    <= 1'b0;
       power_seen   <= 1'b0;
       written_back <= 1'b0;
     end else begin
-      if (stage3_factor_valid) begin
-        factor_seen <= 1'b1;
+      if (renorm_done) begin
+        rows_seen <= 1'b1;
       end
       if (power_done) begin
         power_seen <= 1'b1;
@@ -445,8 +444,7 @@ module mti_lane_ctrl (
     end
   end
 
-  assign parts_ready = slot_enable[3] ? ((factor_seen | stage3_factor_valid) & (power_seen | power_done))
-                                      : frame_stage;
+  assign parts_ready = slot_enable[3] ? ((rows_seen | renorm_done) & (power_seen | power_done)) : frame_stage;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -478,7 +476,7 @@ module mti_lane_ctrl (
 
   // Count a saturation, of the factor alone for a warm-up bin
   assign bin_sat = slot_enable[3]
-                 & (slot3_row1_sat | slot3_row2_sat | stage3_sat
+                 & (saturated1_slot3 | renorm_saturated2 | renorm_saturated3
                     | (~slot_warm[3] & (power_res_sat | power_energy_sat)));
 
   always_ff @(posedge clk) begin

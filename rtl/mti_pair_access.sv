@@ -21,7 +21,7 @@ module mti_pair_access (
   output logic [1:0]        his_gnt,
   input  logic [1:0]        his_we,
   input  logic [1:0][6:0]   his_addr,
-  input  logic [1:0][97:0]  his_wdata,
+  input  logic [1:0][112:0] his_wdata,
 
   // Factor SRAM
   output logic              factor_enable,
@@ -33,7 +33,7 @@ module mti_pair_access (
   output logic              history_enable,
   output logic              history_write,
   output logic [7:0]        history_address,
-  output logic [97:0]       history_write_data
+  output logic [112:0]      history_write_data
 );
 
   // Register the reset in the pair
@@ -99,7 +99,7 @@ module mti_pair_access (
   logic history_active;
 
   mti_pair_port #(
-    .WIDTH (98)
+    .WIDTH (113)
   ) u_history_port (
     .clk             (clk),
     .rst_n           (reset_n),

@@ -5,6 +5,7 @@ module mti_power (
   input  logic        rst_n,
   input  logic        start,
   input  logic [1:0]  k_sel,
+  input  logic [4:0]  scale,
   input  logic [19:0] eps_re,
   input  logic [19:0] eps_im,
   input  logic [19:0] gamma,
@@ -18,15 +19,15 @@ module mti_power (
 );
 
   // Step sequence, one bit per cycle after start
-  logic [13:0] step;
+  logic [15:0] step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= '0;
       done <= 1'b0;
     end else begin
-      step <= {step[12:0], start};
-      done <= step[13];
+      step <= {step[14:0], start};
+      done <= step[15];
     end
   end
 
@@ -36,6 +37,7 @@ module mti_power (
   logic [19:0] gamma_hold;
   logic [15:0] energy_hold;
   logic [2:0]  k_hold;
+  logic [4:0]  scale_hold;
   logic        negative_re;
   logic        negative_im;
 
@@ -46,6 +48,7 @@ module mti_power (
       gamma_hold  <= gamma;
       energy_hold <= energy;
       k_hold      <= 3'd4 + {1'b0, k_sel};
+      scale_hold  <= scale;
       negative_re <= (eps_re[19] ^ gamma[19]) & (|eps_re) & (|gamma);
       negative_im <= (eps_im[19] ^ gamma[19]) & (|eps_im) & (|gamma);
     end
@@ -82,16 +85,21 @@ module mti_power (
     end
   end
 
-  // Issue eps_re^2, eps_re gamma, eps_im gamma, then eps_im^2 + eps_re^2 + (lambda E >> 12)
-  // The operands are registered a cycle ahead and the addends join in the
-  // following cycle. The rounding bias of round(p, 11), 1024 or 1023 for a
-  // negative product, rides in the residual products, and the sum for E'
-  // leaves the unit as bits 52 to 12 of the total.
+  // Issue eps_re^2, eps_re gamma, eps_im gamma, then eps_im^2 + eps_re^2
+  // The operands are registered a cycle ahead and the addend joins in the
+  // following cycle. The rounding bias of round(p, 9 + s3), 2^(8 + s3) or one
+  // less for a negative product, rides in the residual products.
   logic [19:0] operand_a;
   logic [19:0] operand_b;
-  logic [40:0] addend_a;
-  logic [40:0] addend_b;
+  logic [40:0] addend;
   logic [40:0] result;
+  logic [5:0]  bias_position;
+  logic [40:0] bias_below;
+  logic [40:0] bias_tie;
+
+  assign bias_position = 6'd8 + 6'(scale_hold);
+  assign bias_below    = ~({41{1'b1}} << bias_position);
+  assign bias_tie      = 41'd1 << bias_position;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
@@ -113,17 +121,15 @@ module mti_power (
   end
 
   always_comb begin
-    addend_a = '0;
-    addend_b = '0;
+    addend = '0;
     if (step[2]) begin
-      addend_a = negative_re ? 41'd1023 : 41'd1024;
+      addend = negative_re ? bias_below : bias_tie;
     end
     if (step[3]) begin
-      addend_a = negative_im ? 41'd1023 : 41'd1024;
+      addend = negative_im ? bias_below : bias_tie;
     end
     if (step[5]) begin
-      addend_a = result;
-      addend_b = decay_term[52:12];
+      addend = result;
     end
   end
 
@@ -131,20 +137,25 @@ module mti_power (
     .clk      (clk),
     .a        (operand_a),
     .b        (operand_b),
-    .addend_a (addend_a),
-    .addend_b (addend_b),
+    .addend_a (addend),
+    .addend_b (41'd0),
     .result   (result)
   );
 
-  // Saturate the rounded residual, result bits 40 to 11
+  // Take the scale out of the rounded residual and saturate it
+  // The biased product fits 40 bits, so bits 40 to 9 hold it after the first
+  // nine bits of its rounding shift.
+  logic [31:0] residual;
   logic [15:0] saturated;
   logic        overflow;
 
+  assign residual = $signed(result[40:9]) >>> scale_hold;
+
   always_comb begin
-    overflow  = (result[40:26] != {15{result[26]}});
-    saturated = result[26:11];
+    overflow  = (residual[31:15] != {17{residual[15]}});
+    saturated = residual[15:0];
     if (overflow) begin
-      saturated = result[40] ? 16'h8000 : 16'h7FFF;
+      saturated = residual[31] ? 16'h8000 : 16'h7FFF;
     end
   end
 
@@ -159,17 +170,61 @@ module mti_power (
     end
   end
 
-  // Keep total[52:6] and find the leading one above bit 18, first within groups of eight
+  // Scale |eps|^2 to 40 fraction bits, (I^2 + Q^2) 2^(16 - 2 s3), cut below bit 0
+  // A sum of 2^49 or more saturates E', so the term keeps bits 48 to 0 and a
+  // flag for anything above. I^2 + Q^2 is at most 2^39.
+  logic [55:0] square_wide;
+  logic        square_over;
+
+  assign square_wide = {result[39:0], 16'd0} >> {scale_hold, 1'b0};
+
+  always_comb begin
+    case (scale_hold)
+      5'd0: square_over = |result[39:33];
+      5'd1: square_over = |result[39:35];
+      5'd2: square_over = |result[39:37];
+      5'd3: square_over = result[39];
+      default: square_over = 1'b0;
+    endcase
+  end
+
+  // Add lambda E in two halves, keeping total[52:6] with any sum of 2^49 or more as bit 52
+  // The lower 24 bits are added with the shift, the upper ones from
+  // registers in the next cycle, so that neither cycle holds a 50-bit carry.
+  logic [24:0] total_low;
+  logic [24:0] square_high;
+  logic        low_carry;
+  logic        square_above;
+  logic [25:0] total_high;
   logic [46:0] total_upper;
+
+  assign total_low  = {1'b0, square_wide[23:0]} + {1'b0, decay_term[23:0]};
+  assign total_high = {1'b0, square_high} + {1'b0, decay_term[48:24]} + 26'(low_carry);
+
+  always_ff @(posedge clk) begin
+    if (step[9]) begin
+      total_upper[17:0] <= total_low[23:6];
+      low_carry         <= total_low[24];
+      square_high       <= square_wide[48:24];
+      square_above      <= square_over;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[10]) begin
+      total_upper[46:18] <= {total_high[25] | square_above | (|decay_term[52:49]), 3'd0, total_high[24:0]};
+    end
+  end
+
+  // Find the leading one above bit 18, first within groups of eight
   logic [39:0] search;
   logic [4:0]  group_any;
   logic [2:0]  group_position [5];
 
-  assign search = {6'd0, result[40:7]};
+  assign search = {6'd0, total_upper[46:13]};
 
   always_ff @(posedge clk) begin
-    if (step[9]) begin
-      total_upper <= {result, decay_term[11:6]};
+    if (step[11]) begin
       for (int g = 0; g < 5; g++) begin
         group_any[g]      <= |search[8 * g +: 8];
         group_position[g] <= 3'd0;
@@ -186,7 +241,7 @@ module mti_power (
   logic [5:0] leading_one;
 
   always_ff @(posedge clk) begin
-    if (step[10]) begin
+    if (step[12]) begin
       leading_one <= 6'd18;
       for (int g = 0; g < 5; g++) begin
         if (group_any[g]) begin
@@ -204,13 +259,13 @@ module mti_power (
   assign window_shift = leading_one - 6'd18;
 
   always_ff @(posedge clk) begin
-    if (step[11]) begin
+    if (step[13]) begin
       coarse <= 20'(total_upper >> {window_shift[5:3], 3'd0});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[12]) begin
+    if (step[14]) begin
       window <= 13'(coarse >> window_shift[2:0]);
     end
   end
@@ -226,7 +281,7 @@ module mti_power (
   assign code           = {exponent_field, window[11:1]} + 17'(window[0]);
 
   always_ff @(posedge clk) begin
-    if (step[13]) begin
+    if (step[15]) begin
       energy_out <= code[16] ? 16'hFFFF : code[15:0];
       energy_sat <= code[16];
     end

@@ -11,18 +11,19 @@ module mti_row_stage #(
   input  logic [COLUMNS:0][19:0]   row_re,
   input  logic [COLUMNS:0][19:0]   row_im,
   input  logic [19:0]              gamma_in,
-  input  logic [15:0]              diag_in,
-  input  logic [COLUMNS-1:0][15:0] elem_re,
-  input  logic [COLUMNS-1:0][15:0] elem_im,
+  input  logic [19:0]              diag_in,
+  input  logic [COLUMNS-1:0][19:0] elem_re,
+  input  logic [COLUMNS-1:0][19:0] elem_im,
+  input  logic                     rescale_shift,
+  input  logic [19:0]              rescale_part,
   output logic                     row_valid,
   output logic [COLUMNS-1:0][19:0] row_out_re,
   output logic [COLUMNS-1:0][19:0] row_out_im,
   output logic [19:0]              gamma_out,
   output logic                     factor_valid,
-  output logic [15:0]              diag_out,
-  output logic [COLUMNS-1:0][15:0] elem_out_re,
-  output logic [COLUMNS-1:0][15:0] elem_out_im,
-  output logic                     factor_sat
+  output logic [19:0]              diag_out,
+  output logic [COLUMNS-1:0][19:0] elem_out_re,
+  output logic [COLUMNS-1:0][19:0] elem_out_im
 );
 
   // Scaler operations
@@ -32,6 +33,7 @@ module mti_row_stage #(
   localparam logic [2:0] OP_INV_GAIN  = 3'd3;
   localparam logic [2:0] OP_INV_GAIN2 = 3'd4;
   localparam logic [2:0] OP_INV_GAIN3 = 3'd5;
+  localparam logic [2:0] OP_DIAG      = 3'd6;
 
   // Stage cycles
   localparam logic [5:0] ROOT_GAIN_WRITE = 6'd2;
@@ -140,29 +142,7 @@ module mti_row_stage #(
   logic [2:0]  scale_operation;
   logic [1:0]  scale_k;
   logic [19:0] scale_result;
-
-  // Write-back results
-  logic [16:0] diag_back;
-  logic [16:0] elem_back_re [0:COLUMNS-1];
-  logic [16:0] elem_back_im [0:COLUMNS-1];
-  logic        elem_saturated;
-
-  // Round a datapath value to Q4.12 and saturate, saturation flag on top
-  function automatic logic [16:0] write_back(input logic [19:0] value);
-    logic [20:0] rounded_sum;
-    logic [18:0] rounded;
-    logic        fits;
-    rounded_sum = {value[19], value} + (value[19] ? 21'd1 : 21'd2);
-    rounded     = rounded_sum[20:2];
-    fits        = (rounded[18:15] == 4'b0000) || (rounded[18:15] == 4'b1111);
-    if (fits) begin
-      write_back = {1'b0, rounded[15:0]};
-    end else if (rounded[18]) begin
-      write_back = {1'b1, 16'h8000};
-    end else begin
-      write_back = {1'b1, 16'h7fff};
-    end
-  endfunction
+  logic        scale_below_zero;
 
   // Form the small addend that makes x, inverted when folded, into the theta
   // pass's last iteration x + t (y >>> 17), negated when folded, in one adder
@@ -174,11 +154,6 @@ module mti_row_stage #(
     term        = {top[2], top} ^ {4{invert}};
     offset      = term + {3'd0, negate} + {3'd0, invert};
     back_offset = {{16{offset[3]}}, offset};
-  endfunction
-
-  // Widen a stored Q4.12 value to the datapath
-  function automatic logic [19:0] to_datapath(input logic [15:0] value);
-    to_datapath = {{2{value[15]}}, value, 2'b00};
   endfunction
 
   // Look one cycle ahead
@@ -337,7 +312,7 @@ module mti_row_stage #(
 
   always_comb begin
     if (start) begin
-      gamma_x_load = to_datapath(diag_in);
+      gamma_x_load = diag_in;
     end else if (theta_begin) begin
       gamma_x_load = 20'd0;
     end else begin
@@ -441,8 +416,8 @@ module mti_row_stage #(
     assign b_load_x = start || root_write_re[j] || gain_write_re[j] || row_write_re[j];
     assign b_load_y = start || root_write_im[j] || gain_write_im[j] || row_write_im[j];
     assign b_fast_x = theta_begin || back_begin;
-    assign b_x_load = start ? to_datapath(elem_re[j]) : scale_result;
-    assign b_y_load = start ? to_datapath(elem_im[j]) : scale_result;
+    assign b_x_load = start ? elem_re[j] : scale_result;
+    assign b_y_load = start ? elem_im[j] : scale_result;
 
     mti_cordic_rotation u_column_b (
       .clk         (clk),
@@ -481,7 +456,7 @@ module mti_row_stage #(
       end
     end
     if (running_next && frame_next == DIAG_SLOT) begin
-      operation_next = zero_next ? OP_ROOT : OP_INV_GAIN2;
+      operation_next = zero_next ? OP_ROOT : OP_DIAG;
     end
     if (running_next && frame_next == GAMMA_SLOT) begin
       operation_next = OP_INV_GAIN;
@@ -536,55 +511,61 @@ module mti_row_stage #(
   end
 
   assign signed_operand  = (picked_operand ^ {20{pick_negate}}) + {19'd0, pick_negate};
-  assign scale_operand   = start ? to_datapath(diag_in) : signed_operand;
+  assign scale_operand   = start ? diag_in : signed_operand;
   assign scale_operation = start ? OP_ROOT_GAIN : operation;
   assign scale_k         = start ? k_sel : operation_k;
 
   mti_scaler u_scaler (
-    .clk       (clk),
-    .operand   (scale_operand),
-    .operation (scale_operation),
-    .k_sel     (scale_k),
-    .result    (scale_result)
+    .clk        (clk),
+    .operand    (scale_operand),
+    .operation  (scale_operation),
+    .k_sel      (scale_k),
+    .result     (scale_result),
+    .below_zero (scale_below_zero)
   );
 
-  // Keep r_kk' until the tail writes the factor row
+  // Keep r_kk' until the tail hands the factor row on
+  // The diagonal's bias can take a small r_kk' below zero, which stands for
+  // 0. The clamp sits here rather than on the scaler's output, which also
+  // feeds the CORDIC registers.
   always_ff @(posedge clk) begin
     if (diag_write) begin
-      diag_raw <= scale_result;
+      diag_raw <= scale_below_zero ? 20'd0 : scale_result;
     end
   end
 
   // Hand the row on, all parts in one edge
+  // Between bins the parts rotate through the lane's rescaler, head first,
+  // each coming back at the tail.
   always_ff @(posedge clk) begin
     if (row_edge) begin
       for (int j = 0; j < COLUMNS; j++) begin
         row_out_re[j] <= zero ? sample_re[j] : b_x[j];
         row_out_im[j] <= zero ? sample_im[j] : b_y[j];
       end
-      gamma_out <= zero ? gamma_y : scale_result;
-    end
-  end
-
-  // Write the factor row back in Q4.12, all parts in one edge
-  assign diag_back = write_back(diag_raw);
-
-  always_comb begin
-    elem_saturated = 1'b0;
-    for (int j = 0; j < COLUMNS; j++) begin
-      elem_back_re[j] = write_back(a_x[j]);
-      elem_back_im[j] = write_back(a_y[j]);
-      elem_saturated  = elem_saturated | elem_back_re[j][16] | elem_back_im[j][16];
+    end else if (rescale_shift) begin
+      for (int j = 0; j < COLUMNS - 1; j++) begin
+        row_out_re[j] <= row_out_im[j];
+        row_out_im[j] <= row_out_re[j+1];
+      end
+      row_out_re[COLUMNS-1] <= row_out_im[COLUMNS-1];
+      row_out_im[COLUMNS-1] <= rescale_part;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (row_edge) begin
+      gamma_out <= zero ? gamma_y : scale_result;
+    end
+  end
+
+  // Hand the factor row on in the datapath, all parts in one edge
+  always_ff @(posedge clk) begin
     if (factor_edge) begin
-      diag_out   <= diag_back[15:0];
-      factor_sat <= diag_back[16] | elem_saturated;
+      diag_out <= diag_raw;
       for (int j = 0; j < COLUMNS; j++) begin
-        elem_out_re[j] <= elem_back_re[j][15:0];
-        elem_out_im[j] <= elem_back_im[j][15:0];
+        elem_out_re[j] <= a_x[j];
+        elem_out_im[j] <= a_y[j];
       end
     end
   end

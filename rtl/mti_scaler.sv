@@ -5,7 +5,8 @@ module mti_scaler (
   input  logic [19:0] operand,
   input  logic [2:0]  operation,
   input  logic [1:0]  k_sel,
-  output logic [19:0] result
+  output logic [19:0] result,
+  output logic        below_zero
 );
 
   localparam logic [2:0] OP_ROOT      = 3'd0;
@@ -14,6 +15,7 @@ module mti_scaler (
   localparam logic [2:0] OP_INV_GAIN  = 3'd3;
   localparam logic [2:0] OP_INV_GAIN2 = 3'd4;
   localparam logic [2:0] OP_INV_GAIN3 = 3'd5;
+  localparam logic [2:0] OP_DIAG      = 3'd6;
 
   logic [18:0]        constant;
   logic [18:0]        root;
@@ -58,6 +60,7 @@ module mti_scaler (
       OP_INV_GAIN: constant = 19'd159188;
       OP_INV_GAIN2: constant = 19'd96667;
       OP_INV_GAIN3: constant = 19'd58701;
+      OP_DIAG: constant = 19'd96667;
       default: constant = 19'd0;
     endcase
   end
@@ -78,15 +81,31 @@ module mti_scaler (
 
   // Form three partial products, the rounding term riding on the low one
   // The constant is positive, so the product is negative exactly when the
-  // operand is, and then 2^17 - 1 rounds the tie away from zero.
-  assign round_term = operand_q[19] ? 28'sh1ffff : 28'sh20000;
+  // operand is, and then 2^17 - 1 rounds the tie away from zero. The new
+  // diagonal takes 1/K^2 less its vectoring bias of 2 LSBs in the same term,
+  // 2^17 - 2^19. A negative operand then gives a negative result with either
+  // term, which the stage takes as 0.
+  always_comb begin
+    if (operation_q == OP_DIAG) begin
+      round_term = -28'sd393216;
+    end else if (operand_q[19]) begin
+      round_term = 28'sh1ffff;
+    end else begin
+      round_term = 28'sh20000;
+    end
+  end
 
+  // Flag a new diagonal below zero from its operand
+  // With the bias the result is negative exactly for operands of 4 or less,
+  // so the flag is ready a stage before the sum, as the saturation selects
+  // are, and the stage's clamp does not wait for the sum's sign.
   always_ff @(posedge clk) begin
     low_q           <= $signed(operand_q) * $signed({1'b0, constant_q[6:0]}) + round_term;
     middle_q        <= $signed(operand_q) * $signed({1'b0, constant_q[12:7]});
     high_q          <= $signed(operand_q) * $signed({1'b0, constant_q[18:13]});
     saturate_high_q <= can_saturate && $signed(operand_q) >= 20'sd318376;
     saturate_low_q  <= can_saturate && $signed(operand_q) <= -20'sd318376;
+    below_zero      <= operation_q == OP_DIAG && $signed(operand_q) <= 20'sd4;
   end
 
   // Add the parts, drop 18 fraction bits and saturate to 20 bits

@@ -94,7 +94,7 @@ module mti_top #(
   logic [LANES-1:0]        lane_his_gnt;
   logic [LANES-1:0]        lane_his_we;
   logic [LANES-1:0][6:0]   lane_his_addr;
-  logic [LANES-1:0][97:0]  lane_his_wdata;
+  logic [LANES-1:0][112:0] lane_his_wdata;
   logic [LANES-1:0]        lane_sts_sat;
 
   // Core configuration and sequence
@@ -307,8 +307,8 @@ module mti_top #(
   logic [PAIRS-1:0]        history_enable;
   logic [PAIRS-1:0]        history_write;
   logic [PAIRS-1:0][7:0]   history_address;
-  logic [PAIRS-1:0][97:0]  history_write_data;
-  logic [PAIRS-1:0][97:0]  history_read_data;
+  logic [PAIRS-1:0][112:0] history_write_data;
+  logic [PAIRS-1:0][112:0] history_read_data;
 
   // Pair 0: lanes 0 and 1
   mti_pair_access u_pair_access_0 (
@@ -610,6 +610,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[0]),
     .sts_sat    (lane_sts_sat[0]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[3:0]),
     .scan_out   (scan_out[3:0])
   );
@@ -643,6 +644,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[1]),
     .sts_sat    (lane_sts_sat[1]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4])
   );
@@ -676,6 +678,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[2]),
     .sts_sat    (lane_sts_sat[2]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8])
   );
@@ -709,6 +712,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[3]),
     .sts_sat    (lane_sts_sat[3]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12])
   );
@@ -742,6 +746,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[4]),
     .sts_sat    (lane_sts_sat[4]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[19:16]),
     .scan_out   (scan_out[19:16])
   );
@@ -775,6 +780,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[5]),
     .sts_sat    (lane_sts_sat[5]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[23:20]),
     .scan_out   (scan_out[23:20])
   );
@@ -808,6 +814,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[6]),
     .sts_sat    (lane_sts_sat[6]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[27:24]),
     .scan_out   (scan_out[27:24])
   );
@@ -841,6 +848,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[7]),
     .sts_sat    (lane_sts_sat[7]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[31:28]),
     .scan_out   (scan_out[31:28])
   );
@@ -874,6 +882,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[8]),
     .sts_sat    (lane_sts_sat[8]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[35:32]),
     .scan_out   (scan_out[35:32])
   );
@@ -907,6 +916,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[9]),
     .sts_sat    (lane_sts_sat[9]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[39:36]),
     .scan_out   (scan_out[39:36])
   );
@@ -940,6 +950,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[10]),
     .sts_sat    (lane_sts_sat[10]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[43:40]),
     .scan_out   (scan_out[43:40])
   );
@@ -973,6 +984,7 @@ module mti_top #(
     .ctl_enable (lane_ctl_enable[11]),
     .sts_sat    (lane_sts_sat[11]),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in[47:44]),
     .scan_out   (scan_out[47:44])
   );

@@ -9,7 +9,7 @@ module mti_lane_tb;
   localparam int ERROR_LIMIT = 5;
   localparam int WATCHDOG_CYCLES = 4000;
   localparam int FRAME_CYCLES = 64;
-  localparam int WRITE_BACK_CYCLES = 225;
+  localparam int WRITE_BACK_CYCLES = 242;
 
   // Run settings
   string test_name;
@@ -45,12 +45,13 @@ module mti_lane_tb;
   logic         his_gnt;
   logic         his_we;
   logic [6:0]   his_addr;
-  logic [97:0]  his_wdata;
-  logic [97:0]  his_rdata;
+  logic [112:0] his_wdata;
+  logic [112:0] his_rdata;
   logic [1:0]   ctl_k;
   logic         ctl_enable;
   logic         sts_sat;
   logic         scan_en;
+  logic         test_mode;
   logic [3:0]   scan_in;
   logic [3:0]   scan_out;
 
@@ -83,6 +84,7 @@ module mti_lane_tb;
     .ctl_enable (ctl_enable),
     .sts_sat    (sts_sat),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
@@ -99,7 +101,7 @@ module mti_lane_tb;
 
   // Memory model
   logic [255:0] factor_mem [0:WORDS-1];
-  logic [97:0]  history_mem [0:WORDS-1];
+  logic [112:0] history_mem [0:WORDS-1];
 
   // Pseudo-random numbers (xorshift32), the same in every simulator
   logic [31:0] random_state;
@@ -164,7 +166,9 @@ module mti_lane_tb;
   int fac_read_position;
   int fac_write_position;
   int his_read_position;
-  int his_write_position;
+  int his_write_count;
+  int his_late_position;
+  int his_early_bin;
   int sent_in_segment;
   int last_progress;
   int first_start;
@@ -174,6 +178,7 @@ module mti_lane_tb;
   int send_cycle [0:RECORDS-1];
   int saturations;
   int pending_writes [0:WORDS-1];
+  int pending_history [0:WORDS-1];
   int word_start [0:WORDS-1];
   int enabled_in_flight;
   int ready_rise_cycle;
@@ -196,9 +201,9 @@ module mti_lane_tb;
   int           his_grant_cycle;
   logic         his_op_we;
   logic [6:0]   his_op_addr;
-  logic [97:0]  his_op_wdata;
+  logic [112:0] his_op_wdata;
   bit           his_data_due;
-  logic [97:0]  his_data;
+  logic [112:0] his_data;
 
   // Find the next enabled bin from a position
   function automatic int next_enabled(input int position);
@@ -234,7 +239,9 @@ module mti_lane_tb;
     fac_read_position  = start;
     fac_write_position = next_enabled(start);
     his_read_position  = start;
-    his_write_position = start;
+    his_write_count    = start;
+    his_late_position  = next_enabled(start);
+    his_early_bin      = -1;
     enabled_in_flight  = 0;
     fac_busy           = 1'b0;
     his_busy           = 1'b0;
@@ -243,8 +250,9 @@ module mti_lane_tb;
     last_send          = -1000;
     last_pop           = -1000;
     for (int w = 0; w < WORDS; w++) begin
-      pending_writes[w] = 0;
-      word_start[w]     = -1000;
+      pending_writes[w]  = 0;
+      pending_history[w] = 0;
+      word_start[w]      = -1000;
     end
   endtask
 
@@ -257,7 +265,7 @@ module mti_lane_tb;
     for (int r = 0; r < RECORDS; r++) begin
       if (cases[r][10] && cases[r][13]) begin
         factor_mem[cases[r][6:0]]  = cases[r][511:256];
-        history_mem[cases[r][6:0]] = cases[r][225:128];
+        history_mem[cases[r][6:0]] = cases[r][240:128];
       end
     end
   endtask
@@ -274,7 +282,7 @@ module mti_lane_tb;
     ctl_k      = 2'(next_random());
     ctl_enable = next_random() > 32'h4000_0000;
     fac_rdata  = random_word();
-    his_rdata  = 98'(random_word());
+    his_rdata  = 113'(random_word());
   endtask
 
   // Serve the factor SRAM port
@@ -434,32 +442,58 @@ module mti_lane_tb;
       his_op_addr     = his_addr;
       his_op_wdata    = his_wdata;
       if (!his_we) begin
-        if (his_read_position >= send_position || his_read_position != his_write_position) begin
+        if (his_read_position >= send_position || his_early_bin >= 0) begin
           report_error("history read out of turn");
         end else begin
           expected = bin_record(his_read_position);
           if (his_addr !== expected[6:0]) begin
             report_error($sformatf("history read of word %0d, expected %0d", his_addr, expected[6:0]));
           end
+          if (pending_history[his_addr] != 0) begin
+            report_error($sformatf("history read of word %0d before its previous write", his_addr));
+          end
           if ((cycle - frame_origin) % FRAME_CYCLES != 0) begin
             report_error($sformatf("history read of bin %0d in frame cycle %0d, expected 0", his_read_position,
                                    (cycle - frame_origin) % FRAME_CYCLES));
           end
+
+          // Expect a pass-through bin's write before the next read, an enabled bin's with its factor write
+          if (expected[9]) begin
+            pending_history[his_addr] = pending_history[his_addr] + 1;
+          end else begin
+            his_early_bin = his_read_position;
+          end
           his_read_position = his_read_position + 1;
         end
       end else begin
-        if (his_write_position >= his_read_position) begin
-          report_error("history write with no history read");
-        end else begin
-          expected = bin_record(his_write_position);
+        if (his_early_bin >= 0) begin
+          expected = bin_record(his_early_bin);
           if (his_addr !== expected[6:0]) begin
             report_error($sformatf("history write to word %0d, expected %0d", his_addr, expected[6:0]));
           end
-          if (his_wdata !== expected[225:128]) begin
-            report_error($sformatf("history word of bin %0d: %h, expected %h", his_write_position, his_wdata,
-                                   expected[225:128]));
+          if (his_wdata !== expected[240:128]) begin
+            report_error($sformatf("history word of bin %0d: %h, expected %h", his_early_bin, his_wdata,
+                                   expected[240:128]));
           end
-          his_write_position = his_write_position + 1;
+          his_early_bin = -1;
+          his_write_count = his_write_count + 1;
+        end else if (his_late_position >= his_read_position) begin
+          report_error("history write with no history read");
+        end else begin
+          expected = bin_record(his_late_position);
+          if (his_addr !== expected[6:0]) begin
+            report_error($sformatf("history write to word %0d, expected %0d", his_addr, expected[6:0]));
+          end
+          if (his_wdata !== expected[240:128]) begin
+            report_error($sformatf("history word of bin %0d: %h, expected %h", his_late_position, his_wdata,
+                                   expected[240:128]));
+          end
+          if (fac_req !== 1'b1 || fac_we !== 1'b1 || fac_addr !== his_addr) begin
+            report_error($sformatf("history write of bin %0d without its factor write", his_late_position));
+          end
+          pending_history[his_addr] = pending_history[his_addr] - 1;
+          his_late_position = next_enabled(his_late_position + 1);
+          his_write_count = his_write_count + 1;
         end
       end
     end
@@ -743,6 +777,7 @@ module mti_lane_tb;
     core_clk       = 1'b0;
     core_rst_n     = 1'b0;
     scan_en        = 1'b0;
+    test_mode      = 1'b0;
     scan_in        = 4'd0;
     in_reset       = 1'b0;
     traffic_on     = 1'b0;
@@ -791,10 +826,10 @@ module mti_lane_tb;
     // Wait for every result, then for stray requests
     wait (result_position >= bin_count);
     repeat (400) @(posedge core_clk);
-    if (fac_read_position != bin_count || his_read_position != bin_count || his_write_position != bin_count
+    if (fac_read_position != bin_count || his_read_position != bin_count || his_write_count != bin_count
         || fac_write_position != bin_count || fac_busy || his_busy) begin
       report_error($sformatf("accesses: %0d factor reads, %0d history reads, %0d history writes, factor writes up to bin %0d, of %0d bins",
-                             fac_read_position, his_read_position, his_write_position, fac_write_position,
+                             fac_read_position, his_read_position, his_write_count, fac_write_position,
                              bin_count));
     end
     if (sustained) begin

@@ -9,23 +9,22 @@ module mti_row_stage_tb;
   localparam int TIMEOUT_CYCLES = 400000;
 
   // Stimulus record fields
-  localparam int STIMULUS_BITS = 304;
-  localparam int STIMULUS_MARK = 303;
+  localparam int STIMULUS_BITS = 336;
+  localparam int STIMULUS_MARK = 335;
   localparam int K_SEL_AT = 0;
   localparam int IDLE_AT = 2;
   localparam int ROW_AT = 8;
   localparam int GAMMA_AT = 168;
   localparam int DIAG_AT = 188;
-  localparam int ELEM_AT = 204;
+  localparam int ELEM_AT = 208;
 
   // Expected record fields
-  localparam int EXPECTED_BITS = 256;
-  localparam int EXPECTED_MARK = 255;
+  localparam int EXPECTED_BITS = 288;
+  localparam int EXPECTED_MARK = 287;
   localparam int ROW_OUT_AT = 0;
   localparam int GAMMA_OUT_AT = 120;
   localparam int DIAG_OUT_AT = 140;
-  localparam int ELEM_OUT_AT = 156;
-  localparam int SAT_AT = 252;
+  localparam int ELEM_OUT_AT = 160;
 
   logic        clk;
   logic        rst_n;
@@ -79,48 +78,47 @@ module mti_row_stage_tb;
     logic [M:0][19:0]         row_re;
     logic [M:0][19:0]         row_im;
     logic [19:0]              gamma_in;
-    logic [15:0]              diag_in;
-    logic [M-1:0][15:0]       elem_re;
-    logic [M-1:0][15:0]       elem_im;
+    logic [19:0]              diag_in;
+    logic [M-1:0][19:0]       elem_re;
+    logic [M-1:0][19:0]       elem_im;
     logic                     row_valid;
     logic [M-1:0][19:0]       row_out_re;
     logic [M-1:0][19:0]       row_out_im;
     logic [19:0]              gamma_out;
     logic                     factor_valid;
-    logic [15:0]              diag_out;
-    logic [M-1:0][15:0]       elem_out_re;
-    logic [M-1:0][15:0]       elem_out_im;
-    logic                     factor_sat;
+    logic [19:0]              diag_out;
+    logic [M-1:0][19:0]       elem_out_re;
+    logic [M-1:0][19:0]       elem_out_im;
 
     logic [M-1:0][19:0]       held_row_re;
     logic [M-1:0][19:0]       held_row_im;
     logic [19:0]              held_gamma;
-    logic [15:0]              held_diag;
-    logic [M-1:0][15:0]       held_elem_re;
-    logic [M-1:0][15:0]       held_elem_im;
-    logic                     held_sat;
+    logic [19:0]              held_diag;
+    logic [M-1:0][19:0]       held_elem_re;
+    logic [M-1:0][19:0]       held_elem_im;
 
     mti_row_stage #(.COLUMNS(M)) u_stage (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .start        (start),
-      .k_sel        (k_sel),
-      .row_re       (row_re),
-      .row_im       (row_im),
-      .gamma_in     (gamma_in),
-      .diag_in      (diag_in),
-      .elem_re      (elem_re),
-      .elem_im      (elem_im),
-      .row_valid    (row_valid),
-      .row_out_re   (row_out_re),
-      .row_out_im   (row_out_im),
-      .gamma_out    (gamma_out),
-      .factor_valid (factor_valid),
-      .diag_out     (diag_out),
-      .elem_out_re  (elem_out_re),
-      .elem_out_im  (elem_out_im),
-      .factor_sat   (factor_sat)
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .start         (start),
+      .k_sel         (k_sel),
+      .row_re        (row_re),
+      .row_im        (row_im),
+      .gamma_in      (gamma_in),
+      .diag_in       (diag_in),
+      .elem_re       (elem_re),
+      .elem_im       (elem_im),
+      .rescale_shift (1'b0),
+      .rescale_part  (20'd0),
+      .row_valid     (row_valid),
+      .row_out_re    (row_out_re),
+      .row_out_im    (row_out_im),
+      .gamma_out     (gamma_out),
+      .factor_valid  (factor_valid),
+      .diag_out      (diag_out),
+      .elem_out_re   (elem_out_re),
+      .elem_out_im   (elem_out_im)
     );
 
     // Load the vectors and count the records
@@ -158,11 +156,11 @@ module mti_row_stage_tb;
         row_im[i] = 20'($urandom);
       end
       for (int j = 0; j < M; j++) begin
-        elem_re[j] = 16'($urandom);
-        elem_im[j] = 16'($urandom);
+        elem_re[j] = 20'($urandom);
+        elem_im[j] = 20'($urandom);
       end
       gamma_in = 20'($urandom);
-      diag_in  = 16'($urandom);
+      diag_in  = 20'($urandom);
     endtask
 
     // Start each bin exactly 64 cycles after the previous one, or after
@@ -181,10 +179,10 @@ module mti_row_stage_tb;
           row_im[i] = stimulus[b][ROW_AT + 40 * i + 20 +: 20];
         end
         gamma_in = stimulus[b][GAMMA_AT +: 20];
-        diag_in  = stimulus[b][DIAG_AT +: 16];
+        diag_in  = stimulus[b][DIAG_AT +: 20];
         for (int j = 0; j < M; j++) begin
-          elem_re[j] = stimulus[b][ELEM_AT + 32 * j +: 16];
-          elem_im[j] = stimulus[b][ELEM_AT + 32 * j + 16 +: 16];
+          elem_re[j] = stimulus[b][ELEM_AT + 40 * j +: 20];
+          elem_im[j] = stimulus[b][ELEM_AT + 40 * j + 20 +: 20];
         end
         start_cycle[b] = cycle;
         started = started + 1;
@@ -245,29 +243,24 @@ module mti_row_stage_tb;
               fail($sformatf("stage %0d bin %0d: factor_valid %0d cycles after start", M, factors_seen,
                              cycle - start_cycle[factors_seen]));
             end
-            if (diag_out !== expected[factors_seen][DIAG_OUT_AT +: 16]) begin
+            if (diag_out !== expected[factors_seen][DIAG_OUT_AT +: 20]) begin
               fail($sformatf("stage %0d bin %0d: diag_out %h, expected %h", M, factors_seen, diag_out,
-                             expected[factors_seen][DIAG_OUT_AT +: 16]));
+                             expected[factors_seen][DIAG_OUT_AT +: 20]));
             end
             for (int j = 0; j < M; j++) begin
-              if (elem_out_re[j] !== expected[factors_seen][ELEM_OUT_AT + 32 * j +: 16]) begin
+              if (elem_out_re[j] !== expected[factors_seen][ELEM_OUT_AT + 40 * j +: 20]) begin
                 fail($sformatf("stage %0d bin %0d: elem_out_re[%0d] %h, expected %h", M, factors_seen, j,
-                               elem_out_re[j], expected[factors_seen][ELEM_OUT_AT + 32 * j +: 16]));
+                               elem_out_re[j], expected[factors_seen][ELEM_OUT_AT + 40 * j +: 20]));
               end
-              if (elem_out_im[j] !== expected[factors_seen][ELEM_OUT_AT + 32 * j + 16 +: 16]) begin
+              if (elem_out_im[j] !== expected[factors_seen][ELEM_OUT_AT + 40 * j + 20 +: 20]) begin
                 fail($sformatf("stage %0d bin %0d: elem_out_im[%0d] %h, expected %h", M, factors_seen, j,
-                               elem_out_im[j], expected[factors_seen][ELEM_OUT_AT + 32 * j + 16 +: 16]));
+                               elem_out_im[j], expected[factors_seen][ELEM_OUT_AT + 40 * j + 20 +: 20]));
               end
-            end
-            if (factor_sat !== expected[factors_seen][SAT_AT]) begin
-              fail($sformatf("stage %0d bin %0d: factor_sat %b, expected %b", M, factors_seen, factor_sat,
-                             expected[factors_seen][SAT_AT]));
             end
           end
           held_diag     = diag_out;
           held_elem_re  = elem_out_re;
           held_elem_im  = elem_out_im;
-          held_sat      = factor_sat;
           factors_seen  = factors_seen + 1;
           bins_checked[s] = factors_seen;
           if (factors_seen % 100 == 0) begin
@@ -275,8 +268,7 @@ module mti_row_stage_tb;
                      factors_seen, errors);
           end
         end else if (factors_seen > 0) begin
-          if (diag_out !== held_diag || elem_out_re !== held_elem_re || elem_out_im !== held_elem_im ||
-              factor_sat !== held_sat) begin
+          if (diag_out !== held_diag || elem_out_re !== held_elem_re || elem_out_im !== held_elem_im) begin
             fail($sformatf("stage %0d: factor output changed between factor_valid strobes", M));
           end
         end
