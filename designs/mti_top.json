@@ -52,7 +52,8 @@
       "+test=resets +seed=5",
       "+test=reset_sweep +verilator+rand+reset+2 +seed=7",
       "+test=reset_random +seed=11",
-      "+test=test_mode +seed=13"
+      "+test=test_mode +seed=13",
+      "+test=flow_control +seed=17"
     ]
   },
   "spec": "doc/plan.rst",

@@ -572,5 +572,128 @@ def check_case(case, lines):
         assert abs(first[4]) > 1000, "the first echo of a quiet bin must pass"
 
 
+# Flow-control cases
+from mti_model import EXPONENT_MAX, pack_history  # noqa: E402
+
+FLOW_CADENCE_SYMBOLS = 40
+FLOW_LEARN_SYMBOLS = 12
+FLOW_RESUME_SYMBOLS = 3
+
+
+def flow_sample(rng, number, dbfs):
+    """One sample of bin 0: a slowly turning clutter line with noise."""
+    angle = 0.4 + 0.05 * number
+    value = amplitude(dbfs) * complex(math.cos(angle), math.sin(angle))
+    value += complex(rng.gauss(0, 40), rng.gauss(0, 40))
+    return clip16(value.real), clip16(value.imag)
+
+
+def case_flow_cadence(rng):
+    case = Case("flow_cadence", enable=0)
+    for _ in range(FLOW_CADENCE_SYMBOLS):
+        case.add([(0, rng.randint(-2048, 2047), rng.randint(-2048, 2047))])
+    return case, (f"{FLOW_CADENCE_SYMBOLS} one-bin symbols of bin 0 with ENABLE 0 at the full rate: "
+                  "pass-through bins at the lane's cadence")
+
+
+def case_flow_learn(rng):
+    case = Case("flow_learn")
+    for number in range(FLOW_LEARN_SYMBOLS - 1):
+        case.add([(0,) + flow_sample(rng, number, -30.0)])
+
+    # End on a strong sample, so that its write-back moves the row exponents
+    case.add([(0,) + flow_sample(rng, FLOW_LEARN_SYMBOLS - 1, -3.0)])
+    return case, (f"{FLOW_LEARN_SYMBOLS} one-bin symbols of bin 0 with ENABLE 1, the last strong: its enabled bin "
+                  "is sent alone and holds the word")
+
+
+def case_flow_pass(rng):
+    case = Case("flow_pass", enable=0)
+    case.add([(0,) + flow_sample(rng, FLOW_LEARN_SYMBOLS, -30.0)])
+    return case, "One pass-through bin of bin 0, sent while the enabled bin before it holds the word"
+
+
+def case_flow_resume(rng):
+    case = Case("flow_resume")
+    for number in range(FLOW_RESUME_SYMBOLS):
+        case.add([(0,) + flow_sample(rng, FLOW_LEARN_SYMBOLS + 1 + number, -30.0)])
+    return case, (f"{FLOW_RESUME_SYMBOLS} enabled one-bin symbols of bin 0 after the pass-through bin: the first "
+                  "reads the history that the pass-through bin wrote")
+
+
+def case_flow_stream(rng):
+    case = Case("flow_stream", enable=0)
+    symbol = []
+    for b in range(BINS):
+        code = (b * 41 + 7) & 0xFFFF
+        i_part = code - 0x10000 if code & 0x8000 else code
+        symbol.append((b, i_part, rng.randint(-FULL_SCALE, FULL_SCALE - 1)))
+    case.add(symbol)
+    return case, "One symbol of 1,536 pass-through bins whose results all differ, under out_ready patterns"
+
+
+def accept_symbols(model, case):
+    for symbol in case.symbols:
+        for bin_index, i_part, q_part in symbol:
+            model.accept(bin_index, i_part, q_part, case.k_sel, case.enable)
+
+
+def check_flow_cases(cadence, learn, passing, resume):
+    """Require the first resumed bin to tell the pass-through bin's history write from its faults."""
+    model = TopModel(lanes=LANES)
+    accept_symbols(model, cadence)
+    held = copy.deepcopy(learn)
+    enabled = held.symbols.pop()
+    accept_symbols(model, held)
+    samples_before, count_before, exponents_before = unpack_history(model.history[0])
+    bin_index, i_part, q_part = enabled[0]
+    model.accept(bin_index, i_part, q_part, learn.k_sel, learn.enable)
+    written = model.history[0]
+    samples_after, count_after, exponents_after = unpack_history(written)
+    _, pass_i, pass_q = passing.symbols[0][0]
+    assert model.accept(0, pass_i, pass_q, passing.k_sel, passing.enable) == (pass_i, pass_q, 0)
+    _, next_i, next_q = resume.symbols[0][0]
+    expected = copy.deepcopy(model).accept(0, next_i, next_q, resume.k_sel, resume.enable)
+    print(f"{GENERATOR}: flow: row exponents {exponents_before} before the enabled bin, {exponents_after} after it")
+
+    # Give the pass-through bin's history write each fault in turn
+    count_next = min(count_after + 1, 3)
+    faults = {
+        "read before the enabled bin's write": pack_history([(pass_i, pass_q)] + samples_before[:2],
+                                                            min(count_before + 1, 3), exponents_before),
+        "overwritten by the enabled bin's write": written,
+        "cleared exponents": pack_history([(pass_i, pass_q)] + samples_after[:2], count_next, (EXPONENT_MAX,) * 3),
+        "exponents from before the enabled bin": pack_history([(pass_i, pass_q)] + samples_after[:2], count_next,
+                                                              exponents_before),
+    }
+    for fault, history in faults.items():
+        faulty = copy.deepcopy(model)
+        faulty.history[0] = history
+        result = faulty.accept(0, next_i, next_q, resume.k_sel, resume.enable)
+        print(f"{GENERATOR}: flow: first resumed bin gives {result} with a pass-through write {fault}, "
+              f"{expected} without")
+        assert result != expected, f"flow_resume cannot tell a pass-through write {fault}"
+
+
+# Register the flow-control cases behind the listed ones, which keep their own random draws
+listed_cases = all_cases
+
+
+def all_cases():
+    cases = listed_cases()
+    rng = random.Random(20250412)
+    cadence = case_flow_cadence(rng)
+    learn = case_flow_learn(rng)
+    passing = case_flow_pass(rng)
+    resume = case_flow_resume(rng)
+    check_flow_cases(cadence[0], learn[0], passing[0], resume[0])
+    cases.append(cadence + ("fresh",))
+    cases.append(learn + ("flow_cadence",))
+    cases.append(passing + ("flow_learn",))
+    cases.append(resume + ("flow_pass",))
+    cases.append(case_flow_stream(rng) + ("fresh",))
+    return cases
+
+
 if __name__ == "__main__":
     main()

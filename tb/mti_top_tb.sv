@@ -19,6 +19,14 @@ module mti_top_tb;
   localparam int PRINTED_ERRORS = 40;
   localparam int MAX_ERRORS = 400;
   localparam int HANG_CYCLES = 5000;
+  localparam int LANE_CADENCE = 64;
+  localparam int CADENCE_SETTLE = 12;
+  localparam int DISPATCH_SETTLE = 40;
+  localparam int BEHIND_MARGIN = 32;
+  localparam int OUTPUT_QUEUE_DEPTH = 4;
+  localparam int BYPASS_LEAD = 2;
+  localparam int TRACE_EDGES = 800;
+  localparam int PHASES = 7;
 
   // Register map
   localparam logic [15:0] ADDR_CTRL = 16'h0000;
@@ -50,6 +58,11 @@ module mti_top_tb;
   localparam logic [15:0] FLAG_SAT_NEW = 16'h0040;
   localparam logic [15:0] FLAG_WARM_UP = 16'h0080;
   localparam logic [15:0] FLAG_FIRST_RESIDUAL = 16'h0100;
+
+  // Sink patterns
+  localparam int SINK_PERCENT = 0;
+  localparam int SINK_TOGGLE = 1;
+  localparam int SINK_RUNS = 2;
 
   // Event kinds
   localparam int EVENT_NONE = 0;
@@ -192,7 +205,8 @@ module mti_top_tb;
 
   // Clocks
   // Outputs are sampled and core inputs driven at the falling edge, so that every value is stable at the rising
-  // edge. Resets are therefore asserted and released only in the first half of a cycle.
+  // edge. Resets are therefore asserted and released in the first half of a cycle, except where a run sweeps the
+  // phase on purpose.
   task automatic run_core_clock();
     forever begin
       core_clk = 1'b1;
@@ -272,10 +286,15 @@ module mti_top_tb;
   bit source_active;
   bit source_in_reset;
   int source_next;
+  int source_stop;
   int source_percent;
   int sink_percent;
+  int sink_mode;
+  int sink_run_left;
   longint sink_stall_until;
   bit offer_held;
+  int transfer_run;
+  int longest_run;
 
   // Scoreboard
   int expected_queue [$];
@@ -318,6 +337,13 @@ module mti_top_tb;
   int dropped_total;
   bit hold_pending;
   logic [47:0] hold_data;
+  int edges_since_release;
+
+  // Port traces after a core reset, one entry of {in_ready, out_valid} per rising edge after the release
+  logic [1:0] trace_now [1:TRACE_EDGES];
+  logic [1:0] trace_functional [1:TRACE_EDGES];
+  logic [1:0] trace_test [1:TRACE_EDGES];
+  bit trace_armed;
 
   // Register shadows
   bit expect_enable;
@@ -389,11 +415,43 @@ module mti_top_tb;
     case_delivered = 0;
     trigger_seen = 1'b0;
     source_next = 0;
+    source_stop = case_count;
     for (int index = 0; index < 64; index++) begin
       symbol_start_cycle[index] = -1;
       symbol_end_cycle[index] = -1;
     end
     $display("mti_top_tb: case %s: %0d samples in %0d symbols", name, case_count, case_symbols);
+  endtask
+
+  // Append a case that continues the loaded one, while its results may still be outstanding
+  task automatic append_case(string name);
+    string path;
+    int first;
+    int symbol;
+    first = case_count;
+    for (int index = first * LINE_WORDS; index < MAX_SAMPLES * LINE_WORDS; index++) begin
+      case_words[index] = 16'h0000;
+    end
+    path = {"tests/cases/top/", name, ".hex"};
+    $readmemh(path, case_words, first * LINE_WORDS);
+    symbol = case_symbols - 1;
+    while (case_count < MAX_SAMPLES && (word(case_count, 0) & FLAG_VALID) != 0) begin
+      if ((word(case_count, 0) & FLAG_SYMBOL_START) != 0) begin
+        symbol++;
+      end
+      case_symbol[case_count] = symbol;
+      case_count++;
+    end
+    if (case_count == first) begin
+      $display("ERROR case file %s is missing or empty", path);
+      errors++;
+      finish_bench();
+    end
+    case_symbols = symbol + 1;
+    source_stop = case_count;
+    $display("mti_top_tb: case %s appended to %s: %0d samples from sample %0d", name, case_name, case_count - first,
+             first);
+    case_name = {case_name, "+", name};
   endtask
 
   // Check one result
@@ -473,6 +531,7 @@ module mti_top_tb;
     expect_saturated = 1'b0;
     previous_valid = 1'b0;
     hold_pending = 1'b0;
+    transfer_run = 0;
   endtask
 
   // Account for one accepted sample
@@ -533,7 +592,7 @@ module mti_top_tb;
         core_reset_seen();
       end
       offer_held = 1'b0;
-      in_valid = source_in_reset && source_active && source_next < case_count;
+      in_valid = source_in_reset && source_active && source_next < source_stop;
       drive_sample();
       out_ready = (random_next() % 2) == 0;
       return;
@@ -544,13 +603,13 @@ module mti_top_tb;
       awaiting_ready = 1'b1;
     end
 
-    // Check the sweep before in_ready rises
+    // Check the sweep before in_ready rises, counting rising edges from the release
     if (awaiting_ready && in_ready) begin
       awaiting_ready = 1'b0;
-      release_to_ready = int'(core_cycle - core_release_cycle);
-      if (core_cycle - core_release_cycle < SWEEP_CYCLES) begin
-        fail($sformatf("in_ready rose %0d cycles after the core reset was released, before the %0d-cycle sweep",
-                       core_cycle - core_release_cycle, SWEEP_CYCLES));
+      release_to_ready = edges_since_release;
+      if (release_to_ready < SWEEP_CYCLES) begin
+        fail($sformatf("in_ready rose at edge %0d after the core reset was released, before the %0d-cycle sweep",
+                       release_to_ready, SWEEP_CYCLES));
       end
     end
 
@@ -567,6 +626,14 @@ module mti_top_tb;
     // Drive the sink and take a result
     if (core_cycle < sink_stall_until) begin
       out_ready = 1'b0;
+    end else if (sink_mode == SINK_TOGGLE) begin
+      out_ready = !out_ready;
+    end else if (sink_mode == SINK_RUNS) begin
+      if (sink_run_left == 0) begin
+        out_ready = !out_ready;
+        sink_run_left = random_range(1, 4);
+      end
+      sink_run_left--;
     end else begin
       out_ready = int'(random_next() % 100) < sink_percent;
     end
@@ -577,6 +644,10 @@ module mti_top_tb;
       hold_pending = 1'b0;
     end else if (out_valid && out_ready) begin
       last_progress_cycle = core_cycle;
+      transfer_run++;
+      if (transfer_run > longest_run) begin
+        longest_run = transfer_run;
+      end
       position = expected_queue.pop_front();
       result_time[position] = $realtime + core_period / 2.0;
       check_result(position, out_i, out_q, out_power);
@@ -587,10 +658,13 @@ module mti_top_tb;
         symbol_end_cycle[case_symbol[position]] = core_cycle;
       end
     end
+    if (!(out_valid && out_ready)) begin
+      transfer_run = 0;
+    end
 
     // Drive the source and take a sample
     if (!offer_held) begin
-      if (source_active && source_next < case_count && int'(random_next() % 100) < source_percent) begin
+      if (source_active && source_next < source_stop && int'(random_next() % 100) < source_percent) begin
         in_valid = 1'b1;
         drive_sample();
       end else begin
@@ -603,13 +677,50 @@ module mti_top_tb;
     offer_held = in_valid && !in_ready;
     if (in_valid && in_ready) begin
       last_progress_cycle = core_cycle;
-      if (!(source_active && source_next < case_count)) begin
+      if (!(source_active && source_next < source_stop)) begin
         fail("a sample was accepted that the source did not offer");
       end else begin
         accept_sample();
       end
     end
   endtask
+
+  // Count the rising core edges since the core reset was released
+  always begin : core_edge_counter
+    @(posedge core_clk);
+    if (!core_rst_n) begin
+      edges_since_release = 0;
+    end else begin
+      edges_since_release++;
+    end
+  end
+
+  // Check that no core output follows an input within the cycle
+  // Inputs change at the falling edge, so in_ready, out_valid and out_* must hold from before it to the rising edge.
+  // A window in which core_rst_n is low at either end is skipped, since the reset gates in_ready and out_valid.
+  always begin : output_hold_check
+    logic [49:0] early;
+    logic [49:0] late;
+    bit reset_early;
+    @(posedge core_clk);
+    #(0.25 * core_period);
+    early = {in_ready, out_valid, out_i, out_q, out_power};
+    reset_early = core_rst_n;
+    #(0.5 * core_period);
+    late = {in_ready, out_valid, out_i, out_q, out_power};
+    if (checks_armed && reset_early && core_rst_n && late !== early) begin
+      fail($sformatf("in_ready, out_valid or out_* changed between rising edges, from %h to %h", early, late),
+           "outputs change only at rising edges");
+    end
+  end
+
+  // Record in_ready and out_valid after each rising edge that follows a core reset's release
+  always begin : port_trace
+    @(negedge core_clk);
+    if (trace_armed && core_rst_n && edges_since_release >= 1 && edges_since_release <= TRACE_EDGES) begin
+      trace_now[edges_since_release] = {in_ready, out_valid};
+    end
+  end
 
   task automatic drive_sample();
     if (source_next < case_count) begin
@@ -837,13 +948,13 @@ module mti_top_tb;
     end
   endtask
 
-  // Run the loaded case until every sample is accepted
+  // Run the loaded case until every sample before the source's stop is accepted
   task automatic wait_accepted();
     longint last_cycle;
     int last_count;
     last_cycle = core_cycle;
     last_count = source_next;
-    while (source_next < case_count) begin
+    while (source_next < source_stop) begin
       @(negedge core_clk);
       if (source_next != last_count) begin
         last_count = source_next;
@@ -1935,6 +2046,91 @@ module mti_top_tb;
     end
   endtask
 
+  // Release phases of the trace runs, as fractions of the core period after a rising edge
+  function automatic real release_phase(int index);
+    case (index)
+      0: return 0.01;
+      1: return 0.04;
+      2: return 0.25;
+      3: return 0.50;
+      4: return 0.75;
+      5: return 0.96;
+      default: return 0.99;
+    endcase
+  endfunction
+
+  // Core reset alone of at least the given length, released at a phase after a rising edge, with a fresh case offered
+  // through the reset, then trace the ports for TRACE_EDGES rising edges from the release
+  task automatic trace_core_release(string what, real phase, output int ready_edge);
+    real assert_phase;
+    int results;
+    string result_edges;
+    assert_phase = 0.3 * core_period;
+    for (int edge_index = 1; edge_index <= TRACE_EDGES; edge_index++) begin
+      trace_now[edge_index] = 2'b00;
+    end
+    trace_armed = 1'b1;
+    source_in_reset = 1'b1;
+    fork
+      begin
+        @(posedge core_clk);
+        #(assert_phase);
+        assert_resets(1'b1, 1'b0);
+        release_core_reset(phase < assert_phase ? 17 : 16, phase);
+      end
+      restart_in_reset("sweep_k2", 100, 100);
+    join
+    while (core_in_reset || edges_since_release <= TRACE_EDGES) begin
+      @(negedge core_clk);
+    end
+    trace_armed = 1'b0;
+    source_in_reset = 1'b0;
+
+    // Find in_ready's rise and the first results
+    ready_edge = -1;
+    results = 0;
+    result_edges = "";
+    for (int edge_index = 1; edge_index <= TRACE_EDGES; edge_index++) begin
+      if (ready_edge < 0 && trace_now[edge_index][1]) begin
+        ready_edge = edge_index;
+      end
+      if (trace_now[edge_index][0] && results < LANES) begin
+        result_edges = {result_edges, $sformatf(" %0d", edge_index)};
+        results++;
+      end
+    end
+    $display("mti_top_tb: %s, release %0.0f ps after a rising edge: in_ready at edge %0d, first %0d results at edges%s",
+             what, 1000.0 * phase, ready_edge, results, result_edges);
+    if (results < LANES) begin
+      fail($sformatf("%s: only %0d results within %0d edges of the release", what, results, TRACE_EDGES),
+           "ports after a core reset at any release phase");
+    end
+  endtask
+
+  // Compare the last trace with a stored one, which leads it by the given number of edges
+  task automatic compare_trace(string what, bit functional, int lead);
+    int mismatches;
+    int first;
+    logic [1:0] expected;
+    mismatches = 0;
+    first = 0;
+    for (int edge_index = 1; edge_index + lead <= TRACE_EDGES; edge_index++) begin
+      expected = functional ? trace_functional[edge_index + lead] : trace_test[edge_index];
+      if (trace_now[edge_index] !== expected) begin
+        mismatches++;
+        if (first == 0) begin
+          first = edge_index;
+        end
+      end
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("%s: {in_ready, out_valid} differs from the %s in %0d edges, first at edge %0d (%b, expected %b)",
+                     what, functional ? "functional trace two edges later" : "first test-mode trace", mismatches,
+                     first, trace_now[first], functional ? trace_functional[first + lead] : trace_test[first]),
+           "ports after a core reset at any release phase");
+    end
+  endtask
+
   task automatic test_test_mode();
     int functional_ready;
     int functional_ack;
@@ -1949,6 +2145,14 @@ module mti_top_tb;
     core_reset(16);
     wait_ready_after_reset("core reset in functional mode", functional_ready);
     check_ready_after_reset("core reset in functional mode", functional_ready);
+
+    // Trace the ports after a minimum-length core reset released in mid-cycle
+    trace_core_release("functional mode", 0.5 * core_period, functional_ready);
+    check_ready_after_reset("traced core reset in functional mode", functional_ready);
+    for (int edge_index = 1; edge_index <= TRACE_EDGES; edge_index++) begin
+      trace_functional[edge_index] = trace_now[edge_index];
+    end
+    wait_done();
     cfg_reset(4);
     first_access_after_cfg_reset("cfg reset in functional mode", functional_ack);
     wait_mirror_valid("cfg reset in functional mode", 20);
@@ -2007,8 +2211,6 @@ module mti_top_tb;
 
     // Both resets at their minimum lengths in mid-traffic in test mode, with a sample offered through the core reset
     // and a register access in the first cycle after the cfg reset
-    // The tiles keep their own synchronizers and leave reset at the second edge after the release, far inside the
-    // 256-cycle sweep, so in_ready shows only the top's bypass.
     clear_idle("clear before both resets in test mode");
     start_case("random_fresh", 100, 70);
     wait_accepted_count(200);
@@ -2026,6 +2228,27 @@ module mti_top_tb;
     wait_done();
     check_counters("after both resets in mid-traffic in test mode");
 
+    // Release a minimum-length core reset at seven phases, four of them within 50 ps of a rising edge
+    // Every synchronizer is bypassed, the tiles' too, so the whole core leaves reset at the first rising edge after
+    // the release. The ports must then show the same cycles at every phase, and those of functional mode two edges
+    // sooner.
+    for (int index = 0; index < PHASES; index++) begin
+      trace_core_release("test mode", release_phase(index) * core_period, test_ready);
+      check_ready_after_reset($sformatf("traced core reset %0d in test mode", index), test_ready);
+      if (index == 0) begin
+        for (int edge_index = 1; edge_index <= TRACE_EDGES; edge_index++) begin
+          trace_test[edge_index] = trace_now[edge_index];
+        end
+      end else begin
+        compare_trace($sformatf("test mode, release %0.0f ps after the edge", 1000.0 * release_phase(index)), 1'b0,
+                      0);
+      end
+      compare_trace($sformatf("test mode, release %0.0f ps after the edge", 1000.0 * release_phase(index)), 1'b1,
+                    BYPASS_LEAD);
+    end
+    wait_done();
+    check_counters("after the traced core resets in test mode");
+
     // Return to functional mode
     change_test_mode(1'b0);
     wait_ready_after_reset("both resets back in functional mode", test_ready);
@@ -2037,6 +2260,162 @@ module mti_top_tb;
     wait_mirror_valid("both resets back in functional mode", 100, 1'b1);
     run_case("after_both", 100, 100);
     check_counters("functional mode after test mode");
+  endtask
+
+  // Hold the pass-through cadence at lane 0 to the lane's 64 cycles, once the input queue has filled
+  task automatic check_cadence(string what);
+    int gap;
+    int largest;
+    int smallest;
+    largest = 0;
+    smallest = HANG_CYCLES;
+    for (int position = CADENCE_SETTLE; position < case_count; position++) begin
+      gap = int'(accept_cycle[position] - accept_cycle[position - 1]);
+      if (gap > largest) begin
+        largest = gap;
+      end
+      if (gap < smallest) begin
+        smallest = gap;
+      end
+    end
+    $display("mti_top_tb: %s: samples 1 to %0d accepted %0d to %0d cycles after the first, then one every %0d to %0d",
+             what, CADENCE_SETTLE - 1, accept_cycle[1] - accept_cycle[0],
+             accept_cycle[CADENCE_SETTLE - 1] - accept_cycle[0], smallest, largest);
+    $display("FIGURE passthrough_cycles %0d", largest);
+    if (largest != LANE_CADENCE || smallest != LANE_CADENCE) begin
+      fail($sformatf("%s: pass-through bins of lane 0 accepted every %0d to %0d cycles, expected every %0d", what,
+                     smallest, largest, LANE_CADENCE), "pass-through cadence");
+    end
+  endtask
+
+  // Drive out_ready in turn with stalls, toggling, random runs and random cycles while the case streams
+  // Each pattern follows a stall, so that results queue up behind the output and out_valid stays high through it.
+  // After a stall the output queue is full, so with out_ready high its 4 words leave in consecutive cycles.
+  task automatic sink_patterns(string what);
+    int pattern;
+    int toggled;
+    int drained;
+    int drain_cycles;
+    int phase_cycles;
+    longint phase_start;
+    int longest;
+    pattern = 0;
+    toggled = 0;
+    drained = 0;
+    drain_cycles = 0;
+    longest = HANG_CYCLES;
+    while (source_next < case_count) begin
+      sink_mode = SINK_PERCENT;
+      sink_stall_until = core_cycle + random_range(150, 400);
+      while (core_cycle < sink_stall_until) begin
+        @(negedge core_clk);
+      end
+      case (pattern % 4)
+        0: begin
+          phase_start = case_results;
+          sink_mode = SINK_TOGGLE;
+          wait_core(random_range(200, 400));
+          toggled += int'(case_results - phase_start);
+        end
+        1: begin
+          sink_mode = SINK_RUNS;
+          sink_run_left = 0;
+          wait_core(random_range(200, 400));
+        end
+        2: begin
+          sink_percent = 50;
+          wait_core(random_range(200, 400));
+        end
+        default: begin
+          phase_start = case_results;
+          phase_cycles = random_range(200, 400);
+          sink_percent = 100;
+          longest_run = 0;
+          wait_core(phase_cycles);
+          drained += int'(case_results - phase_start);
+          drain_cycles += phase_cycles;
+          if (longest_run < longest) begin
+            longest = longest_run;
+          end
+          if (longest_run < OUTPUT_QUEUE_DEPTH) begin
+            fail($sformatf("%s: after a stall with out_ready high, at most %0d results left in consecutive cycles, %s",
+                           what, longest_run, "fewer than the output queue holds"),
+                 "the output queue's words leave in consecutive cycles");
+          end
+        end
+      endcase
+      sink_mode = SINK_PERCENT;
+      sink_percent = 100;
+      pattern++;
+    end
+    $display("mti_top_tb: %s: %0d sink patterns, %0d results under out_ready toggling, %0d in %0d cycles %s", what,
+             pattern, toggled, drained, drain_cycles, "with out_ready high after a stall");
+    $display("mti_top_tb: %s: after each stall at least %0d results left in consecutive cycles", what, longest);
+    if (pattern < 4) begin
+      fail($sformatf("%s: the case ended after %0d sink patterns, before each of the 4 had run", what, pattern));
+    end
+  endtask
+
+  // Check that the pass-through bin reached its lane while the enabled bin of its word held the word
+  task automatic check_behind(int enabled_position, int pass_position);
+    real lead;
+    lead = (result_time[enabled_position] - accept_time[pass_position]) / core_period;
+    $display("mti_top_tb: pass-through bin accepted %0.0f cycles before the enabled bin's result left", lead);
+    if (lead < real'(BEHIND_MARGIN)) begin
+      fail($sformatf("the pass-through bin was accepted %0.0f cycles before the enabled bin's result, %s %0d", lead,
+                     "not inside the interlock window by", BEHIND_MARGIN), "pass-through behind an enabled bin");
+    end
+  endtask
+
+  task automatic test_flow_control();
+    int enabled_position;
+    int pass_position;
+    power_up(20, 5);
+    check_lanes();
+
+    // Offer one-bin symbols of bin 0 with ENABLE low in every cycle that in_ready allows
+    configure(ADDR_CTRL, 32'h0);
+    run_case("flow_cadence", 100, 100);
+    check_cadence("flow_cadence");
+    check_counters("after the pass-through cadence");
+
+    // Learn bin 0, then send its last enabled bin alone, so that it reaches the lane with ENABLE high
+    configure(ADDR_CTRL, 32'h1);
+    start_case("flow_learn", 100, 100);
+    source_stop = case_count - 1;
+    wait_done();
+    source_stop = case_count;
+    wait_accepted();
+    enabled_position = case_count - 1;
+
+    // Send a pass-through bin of the same word while the enabled bin holds it
+    // The lane takes ENABLE with each bin, so every change waits until the last bin has reached the lane. The next
+    // enabled bin then reads the history that the pass-through bin wrote, with the exponents that it read.
+    wait_core(DISPATCH_SETTLE);
+    configure(ADDR_CTRL, 32'h0);
+    append_case("flow_pass");
+    wait_accepted();
+    pass_position = case_count - 1;
+    wait_core(DISPATCH_SETTLE);
+    configure(ADDR_CTRL, 32'h1);
+    append_case("flow_resume");
+    wait_done();
+    check_behind(enabled_position, pass_position);
+    check_counters("after the pass-through bin behind an enabled bin");
+
+    // Stream results from a cleared state under out_ready patterns
+    clear_idle("clear before the out_ready patterns");
+    start_case("random_fresh", 100, 100);
+    sink_patterns("random_fresh");
+    wait_done();
+    check_counters("after random_fresh under out_ready patterns");
+
+    // Stream pass-through results that all differ, so that a lost or repeated transfer shows
+    configure(ADDR_CTRL, 32'h0);
+    start_case("flow_stream", 100, 100);
+    sink_patterns("flow_stream");
+    wait_done();
+    check_counters("after flow_stream under out_ready patterns");
   endtask
 
   // Watchdog on progress: some transfer on either port every HANG_CYCLES core cycles
@@ -2117,10 +2496,15 @@ module mti_top_tb;
     source_active = 1'b0;
     source_in_reset = 1'b0;
     source_next = 0;
+    source_stop = 0;
     source_percent = 100;
     sink_percent = 100;
+    sink_mode = SINK_PERCENT;
+    sink_run_left = 0;
     sink_stall_until = 0;
     offer_held = 1'b0;
+    transfer_run = 0;
+    longest_run = 0;
     expected_queue.delete();
     event_positions.delete();
     case_count = 0;
@@ -2139,6 +2523,8 @@ module mti_top_tb;
     dropped_total = 0;
     hold_pending = 1'b0;
     hold_data = 48'h0;
+    edges_since_release = 0;
+    trace_armed = 1'b0;
     reg_lock = 1'b0;
     cfg_in_reset = 1'b0;
     cfg_edges_since_release = 0;
@@ -2198,12 +2584,13 @@ module mti_top_tb;
       "resets": $display("COVERS L1 L4 R4 R5");
       "reset_sweep": $display("COVERS O1 L1 L4");
       "reset_random": $display("COVERS L1 L4");
+      "flow_control": $display("COVERS X4 X6");
       default: ;
     endcase
 
     case (test_name)
       "workload", "basic", "transient", "small_signal", "errors", "config", "clear", "resets", "reset_sweep",
-      "reset_random", "test_mode": started = 1'b1;
+      "reset_random", "test_mode", "flow_control": started = 1'b1;
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;
@@ -2297,6 +2684,14 @@ module mti_top_tb;
     wait (started);
     if (test_name == "test_mode") begin
       test_test_mode();
+      finish_bench();
+    end
+  end
+
+  initial begin : run_flow_control
+    wait (started);
+    if (test_name == "flow_control") begin
+      test_flow_control();
       finish_bench();
     end
   end
