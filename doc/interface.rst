@@ -272,7 +272,7 @@ Memory pins
 
 Clear sweep against traffic
    The sweep starts only when no bin is in flight in any lane and stops the dispatch until it ends, so no lane request
-   meets it. A lane requests a bin's factor write no later than the cycle in which its result appears on
+   meets it. A lane requests a bin's factor and history writes no later than the cycle in which its result appears on
    ``res_valid``, and the top also waits for 32 cycles without a memory request. The pair access grants no lane request during the sweep.
 
 Control pins

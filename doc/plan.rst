@@ -26,10 +26,10 @@ Input rate                        one bin every 5.33 cycles            1,536 bin
 Lane cadence                      one bin every 64 cycles, exactly     specification
 Throughput                        187.5 M bin updates/s                1.0 GHz x 12 / 64
 Symbol time                       8,192 cycles (limit 8,200)           1,536 x 64 / 12
-Lane latency                      229 to 292 cycles                    see Lane schedule
+Lane latency                      246 to 309 cycles                    see Lane schedule
 Symbol drain                      about 8,500 cycles (limit 8,920)     8,192 + lane latency + top pipeline
-Bins in flight per lane           at most 4 between factor read        see Address interlock
-                                  and factor write
+Bins in flight per lane           at most 4 between the reads and      see Address interlock
+                                  both writes
 Result queue per lane             5 entries                            bins in flight + 1
 Order queue                       128 entries                          up to 72 outstanding at the full rate
 ================================  ===================================  ==========================================
@@ -291,8 +291,8 @@ Lane schedule
 
 A lane runs on a free-running 64-cycle frame that starts when its reset ends. A bin starts at a frame boundary when it is
 at the head of the input buffer and its word is not held by the interlock. The lane then requests both SRAM words in
-cycle 0, and stage 1 starts in cycle 16. Stage ``k`` starts at cycle ``16 + 64 (k - 1)``. Within a stage, counted from
-its start:
+cycle 0, and stage 1 starts in cycle 16 of the bin's first frame, stage 2 in cycle 24 of its second and stage 3 in
+cycle 28 of its third, counted from the frame's start. Within a stage, counted from its start:
 
 ==========  ==========================  ==========================  ===================  ============
 Cycles      Vectoring unit              Column unit A               Column unit B        Gamma unit
@@ -326,16 +326,45 @@ Slot          Operation                                       Constant
 Here ``m`` is the number of columns to the right of the diagonal (3, 2 and 1). The outgoing row reaches the next stage
 before its cycle 0. Each CORDIC unit has its own clock gate, enabled only in the cycles in which it loads or iterates.
 
-The residual-power unit starts when stage 3 has delivered ``eps`` and ``gamma`` and forms the residual and ``E'`` in
-pipelined multipliers within 16 cycles. The factor word is written back 225 cycles after the bin started, and the
-result enters the result queue at the same time. With the input buffer wait, a lane's latency from ``bin_valid`` to
-``res_valid`` is 229 to 292 cycles.
+The residual-power unit starts when stage 3 has delivered ``eps`` and ``gamma``, in cycle 23 of the bin's fourth
+frame, and forms the residual and ``E'`` in pipelined multipliers within 17 cycles. The factor and history words are
+requested together 242 cycles after the bin started, and the result enters the result queue in the cycle before.
+With the input buffer wait, a lane's latency from ``bin_valid`` to ``res_valid`` is 246 to 309 cycles.
+
+Scales and row loads
+   The shifts of the row exponents run in the lane controller, between registers, so that no shift enters the
+   micro-rotation loop or the scaler's path into the CORDIC registers, and the slot table above keeps its cycles.
+   Each stage's scale is found from a bit length that is registered a cycle before the scale and the shift amounts,
+   which are registered in turn. One rescaler takes the parts of a row through a rounding shifter, one a cycle, back
+   into the register that the stage latches at its start, and one loader does the same for the stored row.
+
+   ======================================  ==========================  ==========================================
+   Step                                    Frame and cycles            Registers
+   ======================================  ==========================  ==========================================
+   read both words                         first, 0, data by 6         SRAM port registers
+   stage 1 scale, sample and load shifts   first, 6 to 8               bit length, then ``s_1`` and shifts
+   snapshot rescale, stored row 1 load     first, 8 to 15              stage 1's row and stored row registers
+   stage 1                                 first, 16
+   stage 2 scale, rescale, row 2 load      second, 15 to 23            stage 1's outgoing row, stored row 2
+   stage 2                                 second, 24
+   stage 3 scale, rescale, row 3 load      third, 21 to 27             stage 2's outgoing row, stored row 3
+   stage 3                                 third, 28
+   row 1 renormalized                      third, 1 to 16              one shifter for every row, part by part
+   power unit                              fourth, 23 to 40            residual at 31 and 32, ``E'`` at 40
+   rows 2 and 3 renormalized               fourth, 16 to 27, 41 to 48  written into the factor write data
+   write-back                              fourth, 49, requests at 50  factor and history words together
+   ======================================  ==========================  ==========================================
+
+   Every stage still takes a bin every 64 cycles, so the lane's cadence is unchanged. The write-back stays inside
+   the bin's fourth frame, and the interlock's four slots cover a bin from its read to both writes.
 
 Address interlock
-   A lane holds at most four bins between its factor read and its factor write. A new bin whose word matches one of
-   them waits at the head of the input buffer, with ``bin_ready`` low once the buffer is full, until that write has been
-   granted. This happens only in symbols of fewer than 4 x ``LANES`` bins, but it is then needed for correct results.
-   A pass-through bin holds no word but waits like any other.
+   A lane holds at most four bins between their reads and their writes. An enabled bin holds its word from the read
+   until both its factor and its history write have been granted, because both are written at write-back. A new bin
+   whose word matches one of them waits at the head of the input buffer, with ``bin_ready`` low once the buffer is
+   full, until those writes have been granted. This happens only in symbols of fewer than 4 x ``LANES`` bins, but it
+   is then needed for correct results. A pass-through bin holds no word, since its history write follows its read,
+   but it waits like any other.
 
 Parameter ``k`` and enable
    The lane samples ``ctl_k`` and ``ctl_enable`` when it accepts a bin into its input buffer and carries them with the

@@ -130,11 +130,11 @@ module mti_renormalize (
     end
   end
 
-  // Place the row's largest part in [1, 2] of Q4.12
-  // e' = max(0, min(31, s + 15 - n)), and the parts are written back as
+  // Place the row's largest part in [2, 4] of Q4.12
+  // e' = max(0, min(31, s + 16 - n)), and the parts are written back as
   // sat16(round_shift(v, e' - s - 2)). Between the clamps the shift is
-  // 13 - n whatever the scale, so the length enters last. The shift lies in
-  // -6 to 13: e' = 0 needs s below 4, and e' = 31 needs s above 16.
+  // 14 - n whatever the scale, so the length enters last. The shift lies in
+  // -5 to 14: e' = 0 needs s below 4, and e' = 31 needs s above 15.
   logic [4:0]        length;
   logic [4:0]        scale;
   logic [5:0]        scale_top;
@@ -162,19 +162,19 @@ module mti_renormalize (
     end
   end
 
-  assign scale_top    = 6'(scale) + 6'd15;
-  assign scale_bottom = 6'(scale) - 6'd16;
+  assign scale_top    = 6'(scale) + 6'd16;
+  assign scale_bottom = 6'(scale) - 6'd15;
 
   always_comb begin
     if (6'(length) > scale_top) begin
       exponent = 5'd0;
       step     = -7'(scale) - 7'sd2;
-    end else if (scale >= 5'd17 && 6'(length) < scale_bottom) begin
+    end else if (scale >= 5'd16 && 6'(length) < scale_bottom) begin
       exponent = 5'd31;
       step     = 7'sd29 - 7'(scale);
     end else begin
       exponent = 5'(scale_top - 6'(length));
-      step     = 7'sd13 - 7'(length);
+      step     = 7'sd14 - 7'(length);
     end
   end
 
