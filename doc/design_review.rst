@@ -314,3 +314,15 @@ was added to the release after that round.
        that the valid/ready protocol at the port does not change.
      - the top bench's runs, a unit bench of the output queue with ``out_ready`` toggling every cycle, and the top's
        routed run of release 1.1 (not yet made)
+   * - C7
+     - Mutant survivor of the release 1.1 tile's control draw: ``u_stage_3.row_edge`` inverted as the condition of the
+       outgoing row's load (``rtl/mti_row_stage.sv``, the row hand-on), which then loads in every cycle but the row
+       edge. It passes every lane bench run.
+     - low
+     - No change, because no port can observe it. Stage 3's outgoing row goes only to the power unit, which latches it
+       at its start in cycle 23 of the bin's fourth frame, one cycle after the row edge. Unit B's parts are written by
+       the scaler for the last time at the stage's cycle 57, the cycle before the row edge, and are next written at the
+       next bin's start in cycle 28, so the register loads the same values in the cycle before the power unit reads
+       them. Stage 3's row is never rescaled. A formal check of the whole tile, which holds 18 CORDIC units, was not
+       in reach, and the stage alone shows the mutant at its outgoing row's ports.
+     - none; argued, not proved, to be unobservable (the lane bench checks every result and power)

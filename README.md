@@ -101,7 +101,12 @@ run 024) until its release run is made. What has changed so far:
   R2: a quiet bin now forgets a stale factor, and the model's residual power lies within 0.62 dB of
   double-precision QR-RLS in all 52 cases of the numerical target, against the 1 dB asked (`runs/numerics.rst`;
   plan, Numerical accuracy).
-- The RTL, the benches, the tile and the top have not yet been rebuilt for the change.
+- The tile's RTL implements the row exponents bit-exactly against the model, with every shift between registers
+  off the micro-rotation loop and the scaler's path; the tile has a `test_mode` pin that bypasses its reset
+  synchronizer and 113-bit history pins, and drives its outputs for the loads that the top measured.
+- The top registers `out_ready` at the east edge, with a skid entry in the output queue, and carries the 113-bit
+  history word; the top bench has a twelfth run (`+test=flow_control`) for pass-through bins and `out_ready` toggling.
+- The tile and the top have not yet been rebuilt and signed off for release 1.1.
 
 ## Using the repository
 
