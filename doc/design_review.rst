@@ -326,3 +326,17 @@ was added to the release after that round.
        them. Stage 3's row is never rescaled. A formal check of the whole tile, which holds 18 CORDIC units, was not
        in reach, and the stage alone shows the mutant at its outgoing row's ports.
      - none; argued, not proved, to be unobservable (the lane bench checks every result and power)
+   * - C8
+     - Mutant survivor of the release 1.1 top's control draw: ``u_lane_3.u_renormalize.settle_row3`` stuck at 1 as the
+       condition of the load of ``exponent3`` (``rtl/mti_renormalize.sv``), so the register loads the exponent that
+       the renormalizer forms in every cycle. It passes every top bench run and, applied by hand, every lane bench
+       run.
+     - low
+     - No change, because no port can observe it. ``exponent3`` is read only by the history write at write-back, in
+       cycle 49 or later of the bin's fourth frame. Row 3 settles in cycle 41, and from then until the next frame the
+       renormalizer selects no part and no other row settles, so the exponent that it forms keeps row 3's scale and
+       bit length, and the register holds the same value at the write. The top's draw also left
+       ``u_lane_7.u_renormalize`` with ``index == 3'd2`` inverted in ``last_row3``, which raises the write-back early;
+       the lane bench fails on it by hand (a factor write 240 cycles after its bin's start, against 242).
+     - none for C8; argued, not proved, to be unobservable (a formal check of the whole tile was not in reach). The
+       second mutant is caught by the lane bench's write-back timing check.
