@@ -259,6 +259,7 @@ own-checks: $(LANE)/6_final.odb $(TOP)/6_final.odb
 	echo "own checks: PASS (scan-shift, reset-x, tile-reset-fanout, flat-timing, loop-slack, check-floorplan)"
 
 include flow/views.mk
+include flow/measure.mk
 
 # Continuous integration
 # The lane tile from synthesis through global placement, with every SDC warning and check_setup finding an error,

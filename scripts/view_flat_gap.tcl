@@ -79,7 +79,8 @@ if {$view} {
   set tile_files [list [require_file $lane_dir/6_final.v "tile netlist"] \
     [require_file $lane_dir/6_final.spef "tile SPEF"]]
 }
-set sdc [require_file constraints/mti_top_$mode.sdc "top SDC"]
+# GAP_SDC_DIR names another release's constraints, for a top built before they changed
+set sdc [require_file [environment GAP_SDC_DIR constraints]/mti_top_$mode.sdc "top SDC"]
 set libraries {}
 foreach tag {L R SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
