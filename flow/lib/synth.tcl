@@ -71,7 +71,9 @@ yosys proc
 setattr -set register_output 1 t:\$*dff* %co:+\[Q\] w:* %i
 
 # Optimize word-level logic
-synth -top $design -flatten -run coarse:fine
+# FSM extraction stays off. It recoded the tile's sample bit length, a register loaded from a priority encoder, one-hot
+# into 15 flops, which sign-off's register-by-register comparison with the RTL could not match (run 026).
+synth -top $design -flatten -nofsm -run coarse:fine
 
 # Map arithmetic to parallel-prefix adders without the kit's full adders
 # The kit's FAx1 and HAxp5 are slow at the slow corner, so carries are built from plain gates.
