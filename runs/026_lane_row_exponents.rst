@@ -68,7 +68,7 @@ Yosys's FSM pass had taken ``u_scale.sample_bits``, the sample bit length loaded
 for a state machine and recoded it one-hot into 15 flops (synthesis log: "Recoding FSM ... using `auto' encoding:
 mapping auto encoding to `one-hot'"). The netlist works (the bench passes on it), but sign-off's register-by-register
 comparison with the RTL cannot match the recoded register, and every register behind it then differs. Release 1.0's
-synthesis had extracted no FSM. Synthesis now runs without FSM extraction (commit 22e2340), and the tile is rebuilt
+synthesis had extracted no FSM. Synthesis now runs without FSM extraction (commit 621c165), and the tile is rebuilt
 in run 028. The record check compares the figures with release 1.0's recorded ones, which the change moves (cell area
 7,007.6 against 6,313.1 um2, power 13.73 against 11.82 mW), and passes once a recorded run of the new tile exists.
 
