@@ -678,23 +678,26 @@ tile port is registered next to its pin, and the tile's port budgets give the ou
 the mean clock arrival at the tile's registers. At most 25% of the cells at each level are SLVT. Flops and the clock
 tree use LVT. The SRAMs' delays are derated by 10% in every mode and corner, since their Liberty is a typical view.
 
-The tile's constraints budget 10 fF on every output, but at the top the far tile's memory buses cross the SRAM column,
-and the near tile's history buses cross the factor SRAM. Before the top's ECO stage (run 018), 2,095 of the 5,124 tile
-output pins drove more than 10 fF: the far tile's factor write data up to 24.6 fF (1,413 of 1,536 pins over, a median
-of 14.8 fF on 67 um of wire), the near tile's history write data up to 23.7 fF, the far tile's results up to 36.3 fF and
-the handshake and status outputs up to 31.5 fF (``runs/tile_port_loads.txt``). The ECO stage put 997 of its buffers on
-these nets, which leaves 1,009 pins over 10 fF (run 019). The next rebuild of the tile budgets each class at its
-largest load before the ECO stage with 30% to spare, and drives it from the tile, so that the top needs no buffer
-beside the tile's pins:
+At the top the far tile's memory buses cross the SRAM column, and the near tile's history buses cross the factor
+SRAM. With release 1.0's budget of 10 fF on every tile output, 2,095 of the 5,124 tile output pins drove more than
+that before the top's ECO stage (run 018): the far tile's factor write data up to 24.6 fF (a median of 14.8 fF on 67
+um of wire), the near tile's history write data up to 23.7 fF, the far tile's results up to 36.3 fF and the handshake
+and status outputs up to 31.5 fF (``runs/tile_port_loads.txt``), and the ECO stage buffered them. The tile now budgets
+each class at its largest load of run 018 with 30% to spare, and drives it from a buffer at the pin that meets the
+load with about 90 ps of slew at SS (run 026), so that the top needs no buffer beside the tile's pins:
 
-=============================================  =====================  ===========
-Tile outputs                                   Largest load, run 018  Next budget
-=============================================  =====================  ===========
-Write data (``fac_wdata``, ``his_wdata``)      24.6 fF                32 fF
-Requests and addresses (``fac_*``, ``his_*``)  19.5 fF                26 fF
-Results (``res_*``)                            36.3 fF                48 fF
-``bin_ready``, ``sts_sat``, ``scan_out``       31.5 fF                41 fF
-=============================================  =====================  ===========
+=============================================  =====================  ===========  ==============
+Tile outputs                                   Largest load, run 018  Budget       Pin buffer
+=============================================  =====================  ===========  ==============
+Write data (``fac_wdata``, ``his_wdata``)      24.6 fF                32 fF        BUFx5
+Requests and addresses (``fac_*``, ``his_*``)  19.5 fF                26 fF        BUFx4
+Results (``res_*``)                            36.3 fF                48 fF        BUFx8
+``bin_ready``, ``sts_sat``, ``scan_out``       31.5 fF                41 fF        BUFx6f
+=============================================  =====================  ===========  ==============
+
+Each buffer is the smallest whose slew at the budgeted load stays within 90 ps at SS; the next size down gave 98 to
+105 ps. Run 024's loads, measured again with the same script, lie within these budgets, the largest result load at
+37.4 fF.
 
 The micro-rotation loop is a register, a shift by the iteration index, a sign-controlled 20-bit add or subtract and the
 register again. It must meet 1.0 GHz in every tile instance in flat timing at SS and FF with no exception.
