@@ -120,6 +120,7 @@ run 024) until its release run is made. What has changed so far:
 | `make views RUN=n` | Copies and writes the hand-off views of both levels into `build/views/<level>/` with a manifest that names run n, and checks the top's views as an integrator would (two instances at SS and FF). It first brings every stage up to date, so from a clean clone it rebuilds both levels; after `make signoff` it takes about two minutes. |
 | `make loop-slack RUN=n` | Writes `runs/loop_slack.rst`, the micro-rotation loop's slack in every tile instance, from the recorded flat timing. |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets. |
+| `make measure MEASURE_RUN=n` | On a built top: the top-side loads on the tile's outputs before and after the ECO stage, the view-to-flat gap per tile pin class, the SRAM clock lead and slacks, and the ECO stage's and the tree's buffer counts, into `build/measure/n/` (`flow/measure.mk` names the folders of another run). |
 | `make lane-module-picture LANE_PICTURE_RUN=n`, `make top-final-picture TOP_PICTURE_RUN=n` | Draw the routed tile's cells by module (`runs/img/lane_final_n.png`) and the final top by module (`runs/img/top_final_n.png`). |
 
 The project needs these installed tools: `signoff` (the sign-off command; only its `SIGNOFF PASS` is a sign-off),
