@@ -273,8 +273,10 @@ was added to the release after that round.
        stages from registered values and registered shift amounts into each stage's start latch, and renormalizes
        the rows from the stage's registered results. The scaler keeps its latency and the slot table its cycles, so
        the scaler path and the loop are unchanged.
-     - the tile's placed and routed run of release 1.1, with the scaler paths and the loop's slack at SS and FF
-       before and after (not yet made)
+     - runs 026 and 028 (``runs/tile_paths/``): at SS the scaler path went from +40.7 to +32.9 ps and the loop from
+       +87.9 to +70.1 ps, both unchanged in logic and slower only at 69.6% utilization against 62.7%; release 1.0's
+       worst path, the history read data into stage 1 (+28.0 ps), now has 667 ps to spare. At FF the loop keeps
+       +489.2 ps of setup and +8.2 ps of hold
    * - X2
      - Under the zero-vector rule the outgoing row is the incoming row, which bypasses the scaler and missed the
        rescale. With k = 7, clutter at 128 LSB, ``e1 = 7`` and ``e2 = 10``, one exact-zero sample in a learned bin
