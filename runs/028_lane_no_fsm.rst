@@ -29,6 +29,12 @@ The path classes come from ``scripts/tile_paths.tcl`` (``runs/tile_paths/``). Th
 inside stage 2's scaler selection (``u_stage_2.pick_gamma_y`` into ``u_stage_2.u_scaler.operand_q[19]``), and the
 worst hold path at FF is the scan input of chain 0 into its first flop, a port path that the top times.
 
+.. image:: img/lane_final_028.png
+   :width: 240
+   :alt: Routed tile of run 028, cells by module
+
+The routed tile of run 028 by module (``make lane-module-picture LANE_PICTURE_RUN=028``).
+
 The whole run ended in SIGNOFF FAIL with 26 checks passing and the rtl check failing again::
 
    FAIL  rtl          4 of 5 items passed, 626 s

@@ -27,3 +27,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 025,mti_top,b0002f1,detailed placement,-4.4,-4.4,not timed,not routed,not routed,3758.5,5.3,trial of the release 1.1 top RTL (out_ready registered with a skid entry) on early views of a tile placed with the new ports only; release 1.0 placed at -38.3 ps
 026,mti_lane,5ef4a6a,signoff (GDS),9.0,0.0,5.8,0,0,7007.6,69.6,row exponents and sized output buffers; sign-off FAIL on rtl (Yosys recoded u_scale.sample_bits one-hot) and record (figures of release 1.0); 26 checks pass; IR 0.25%; power 13.73 mW
 028,mti_lane,621c165,signoff (GDS),18.1,0.0,1.6,0,0,7004.2,69.6,run 026 without FSM extraction; sign-off FAIL on rtl (303 registers of stages 1 and 2 differ; outputs proved equal); 26 checks pass; recorded in runs/signoff.csv
+027,mti_top,5ef4a6a,final (GDS) and sign-off timing only,-13.3,-15.6,1.0,0,not run,not recorded,not recorded,trial on run 026's tile: ECO slew buffers 116 (run 024: 1133) of which 6 on tile outputs; hold cells at the tree 3915; setup misses on u_lane_11/bin_ready to the dispatch and on in_ready, both reset-gated outputs
