@@ -127,15 +127,19 @@ def test_cleared_bin_small_samples():
 
 
 # Range rule
-def test_no_update_wraps_or_saturates(monkeypatch):
+@pytest.fixture
+def range_check(monkeypatch):
+    """Fail on any CORDIC sum that leaves 20 bits."""
     original_wrap = mti.wrap
 
-    # Fail on any CORDIC sum that leaves 20 bits
     def checked_wrap(value, bits=mti.CORDIC_BITS):
         assert bits != mti.CORDIC_BITS or mti.fits(value, bits), value
         return original_wrap(value, bits)
 
     monkeypatch.setattr(mti, "wrap", checked_wrap)
+
+
+def test_no_update_wraps_or_saturates(range_check):
     rng = np.random.default_rng(14)
     updates = 0
     for trial in range(24):
@@ -159,14 +163,7 @@ def test_no_update_wraps_or_saturates(monkeypatch):
            f"bits and no stored part saturated")
 
 
-def test_range_check_fails_on_a_wrapping_sum(monkeypatch):
-    original_wrap = mti.wrap
-
-    def checked_wrap(value, bits=mti.CORDIC_BITS):
-        assert bits != mti.CORDIC_BITS or mti.fits(value, bits), value
-        return original_wrap(value, bits)
-
-    monkeypatch.setattr(mti, "wrap", checked_wrap)
+def test_range_check_fails_on_a_wrapping_sum(range_check):
     with pytest.raises(AssertionError):
         mti.cordic_vector(400000, 400000)
     report("the range check fails on a vector whose CORDIC sums leave 20 bits")
