@@ -314,8 +314,10 @@ was added to the release after that round.
      - medium
      - ``out_ready`` is registered at the east edge before it fans out, with a skid entry in the output queue, so
        that the valid/ready protocol at the port does not change.
-     - the top bench's runs, a unit bench of the output queue with ``out_ready`` toggling every cycle, and the top's
-       routed run of release 1.1 (not yet made)
+     - the top bench's runs (``+test=flow_control`` toggles ``out_ready`` every cycle), the output queue's unit
+       bench, and run 027, a trial of the routed top: ``out_ready`` into its flop has +155.2 ps of setup at SS and
+       +93.7 ps of hold at FF, and the flop's paths to ``out_*`` +123.3 ps, where release 1.0's worst path, from
+       ``out_ready`` into the queue's enables, had +11.6 ps
    * - C7
      - Mutant survivor of the release 1.1 tile's control draw: ``u_stage_3.row_edge`` inverted as the condition of the
        outgoing row's load (``rtl/mti_row_stage.sv``, the row hand-on), which then loads in every cycle but the row
