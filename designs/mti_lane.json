@@ -35,7 +35,10 @@
       "+test=kswitch",
       "+test=reset +seed=1",
       "+test=saturation",
-      "+test=zero"
+      "+test=zero",
+      "+test=zero_learned",
+      "+test=small_cleared",
+      "+test=review_case"
     ]
   },
   "spec": "doc/plan.rst",

@@ -108,7 +108,7 @@ Second review
        dead zone wherever the clutter-to-noise ratio exceeds about 36 dB. Release 1.0 kept this row open.
      - model ``test_quiet_bin_forgets_stale_factor`` (now an ordinary test, passing) and the second review's case in
        ``model/test_numerics.py`` (``R = diag(100 LSB)``, then clutter of 128 LSB, within 0.2 dB of double precision
-       at every k)
+       at every k), and the same start on the RTL in the lane bench's ``+test=review_case``
    * - R3
      - The dispatch acted on a stale ``bin_ready``. With one-bin symbols, samples sent in the round trip reach a lane
        that holds off the same word, are lost, and hang the merge.
@@ -284,7 +284,8 @@ was added to the release after that round.
        written from the same rule agrees.
      - medium
      - The zero vector's outgoing row is rescaled like any other (plan, Row exponents and scales).
-     - model ``test_zero_sample_in_learned_bin``, against double precision (it fails on a model without the rescale)
+     - model ``test_zero_sample_in_learned_bin``, against double precision (it fails on a model without the rescale),
+       and the lane bench's ``+test=zero_learned`` (words learned at 128 LSB and k = 7, then one exact-zero sample)
    * - X3
      - Zero exponents meant the fixed scale, and the scale can only be lowered at the read, so in a cleared bin
        samples of 3 LSB or less round to zero at the entry, every stage sees a zero vector and the bin stays at zero.
@@ -292,7 +293,8 @@ was added to the release after that round.
      - The field holds ``31 - e``, so a cleared word reads as the finest scale. A zero row is also written at its
        stage's scale plus 15, so it never holds the scale down.
      - model ``test_cleared_bin_small_samples`` (samples of 1 to 3 LSB against double precision at every k; it fails
-       on a model that keeps the fixed scale)
+       on a model that keeps the fixed scale), and the lane bench's ``+test=small_cleared`` (it fails on an RTL that
+       reads a cleared field as the coarsest scale)
    * - X4
      - Writing every history word at write-back and locking pass-through bins makes one-bin symbols with ``ENABLE``
        low take one bin every 256 cycles instead of 64, which shows at ``in_ready``.

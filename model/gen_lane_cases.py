@@ -363,6 +363,64 @@ def backpressure(rng):
     return lane
 
 
+def weak_clutter(rng, words, level_lsb):
+    """Clutter banks at an RMS magnitude of level_lsb, with noise 30 dB below."""
+    amplitude = level_lsb / FULL_SCALE / math.sqrt(2)
+    return [Clutter(rng, amplitude, amplitude * 10 ** (-30 / 20)) for _ in range(words)]
+
+
+def run_model(bank, factor, history, updates, k_sel):
+    """Words that a bin's own clutter leaves after a number of updates."""
+    for _ in range(updates):
+        x_i, x_q = bank.next()
+        update = mti.bin_update(factor, history, x_i, x_q, k_sel)
+        factor, history = update["factor"], update["history"]
+    return factor, history
+
+
+def zero_learned(rng):
+    # Learn each word on clutter of 128 LSB at k = 7, then send one exact-zero sample amid the clutter
+    lane = Lane()
+    bank = weak_clutter(rng, 8, 128)
+    for word in range(8):
+        factor, history = run_model(bank[word], 0, 0, 600, 3)
+        lane.preload(word, factor, history)
+    for symbol in range(8):
+        for word in range(8):
+            x_i, x_q = bank[word].next()
+            if symbol == 2 + word % 3:
+                x_i, x_q = 0, 0
+            lane.send(Bin(word, x_i, x_q, k_sel=3, gap=rng.choice((8, 64))))
+    return lane
+
+
+def small_cleared(rng):
+    # Feed cleared words samples of 1 to 3 LSB, which the finest scale must keep
+    lane = Lane()
+    for symbol in range(12):
+        for word in range(8):
+            magnitude = rng.randint(1, 3)
+            angle = rng.uniform(0, 2 * math.pi)
+            x_i, x_q = round(magnitude * math.cos(angle)), round(magnitude * math.sin(angle))
+            lane.send(Bin(word, x_i, x_q, k_sel=word % 4, gap=rng.choice((8, 64))))
+    return lane
+
+
+def review_case(rng):
+    # Start from R = diag(100 LSB) at exponent 2 and z = 0, then clutter of 128 LSB
+    lane = Lane()
+    stale = mti.pack_factor(dict(r11=100, r22=100, r33=100))
+    quiet = mti.pack_history([(0, 0)] * 3, 3, (2, 2, 2))
+    bank = weak_clutter(rng, 8, 128)
+    for word in range(8):
+        lane.preload(word, stale, quiet)
+    for symbol in range(12):
+        for word in range(8):
+            x_i, x_q = bank[word].next()
+            lane.send(Bin(word, x_i, x_q, k_sel=word % 4, gap=rng.choice((8, 64))))
+    return lane
+
+
 CASES = (
     ("sustained", sustained),
     ("interlock", interlock),
@@ -372,6 +430,9 @@ CASES = (
     ("zero", zero),
     ("reset", reset),
     ("backpressure", backpressure),
+    ("zero_learned", zero_learned),
+    ("small_cleared", small_cleared),
+    ("review_case", review_case),
 )
 
 
