@@ -550,7 +550,8 @@ the top's own, with its 128-entry order queue) and 16 lanes about 760,000, so ``
 bound the tile stays off its estimate, and the planned size is corrected to 46,000 cells per tile and 15,000 of the
 top's own. The locked limits cap the cell count at twice these planned sizes (92,000 for the tile, 30,000 for the top's
 own), since synthesis settings alone move the count by half. Capacity and throughput scale with the lanes, so a
-symbol holds 1,536 bins, as the specification accepts.
+symbol holds 1,536 bins, as the specification accepts. The row exponents of release 1.1 bring the tile to 51,531
+logic cells and 5,501 registers (run 028), inside the same ceiling, and leave the lane count where it is.
 
 Floorplan
 ---------
