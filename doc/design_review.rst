@@ -346,3 +346,18 @@ was added to the release after that round.
        the lane bench fails on it by hand (a factor write 240 cycles after its bin's start, against 242).
      - none for C8; argued, not proved, to be unobservable (a formal check of the whole tile was not in reach). The
        second mutant is caught by the lane bench's write-back timing check.
+   * - C9
+     - Sign-off timing of run 027 (a trial top on run 026's tile): setup -13.3 ps at SS from the far tile's
+       ``bin_ready`` to the dispatch, and -2.3 ps from the top's reset synchronizer to ``in_ready``. Each output is
+       gated by its level's synchronized reset, and the gate takes that reset from the far end of a tree of over 5,500
+       flops (the tile's behind ``test_mode``'s new bypass mux), so the tile's view gives ``bin_ready`` 440 to 453 ps
+       from the clock pin against 386 to 397 in release 1.0. The late arc also raised the view-to-flat gap for which
+       the top's hold repair pads the registers that take the tile's gated outputs.
+     - medium
+     - The five gated tile outputs and the top's ``in_ready`` take a second synchronizer of their own, which reaches
+       only the gates, as ``out_valid`` already did. Its reset enters through an OR with ``test_mode``, so that
+       synthesis keeps it apart, and both synchronizers of a level release in the same edge. The dispatch's stands
+       fixed beside ``in_ready``. No port changes in any cycle.
+     - every lane and top bench run, the top's test-mode reset sweep (``+test=test_mode``),
+       ``scripts/tile_reset_fanout.py`` on the synthesized and final tile netlists (with its self-test, which plants a
+       fault on each synchronizer), and the next build of both levels

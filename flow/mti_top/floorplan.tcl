@@ -285,34 +285,58 @@ foreach bus $south_pins {
 }
 place_reserved_pins $die_width $die_height
 
-# Fix the output gate's reset synchronizer next to out_valid
-# out_valid is gated by the merge's own reset synchronizer. The synchronizer's reset comes from the west edge, and
-# left to the placer its output crossed the die to the east pin (-149 ps at placement). Its flops stand fixed in the
-# east band, in the rows beside the pin.
-set pin_box [lindex [[lindex [[$chip_block findBTerm out_valid] getBPins] 0] getBoxes] 0]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set site_dbu [expr {round($site_step * $dbu)}]
-set flop_x [expr {[$core xMax] - round(6.0 * $dbu) / $site_dbu * $site_dbu}]
-set placed_flops 0
-foreach row [$chip_block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box yMin] > $pin_y || [$row_box yMax] <= $pin_y || [$row_box xMax] < [$core xMax] - round(8.0 * $dbu)} {
-    continue
-  }
-  set row_y [$row_box yMin]
-  set x [expr {[$row_box xMin] + ($flop_x - [$row_box xMin]) / $site_dbu * $site_dbu}]
-  foreach inst [$chip_block getInsts] {
-    if {![string match u_merge.u_gate_reset_sync.* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+# Fix the handshake gates' reset synchronizers next to their pins
+# in_ready and out_valid are gated by reset synchronizers of their own, in the dispatch and the merge. A
+# synchronizer's reset comes from the west edge, and left to the placer the merge's output crossed the die to the
+# east pin (-149 ps at placement). Each synchronizer's two flops stand fixed in the band beside its pin, in the row
+# that the pin's height falls in, 6 um in from the core's edge.
+proc fix_beside_pin {pattern pin_name side site_step} {
+  set chip_block [ord::get_db_block]
+  set core [$chip_block getCoreArea]
+  set dbu [$chip_block getDbUnitsPerMicron]
+  set pin_box [lindex [[lindex [[$chip_block findBTerm $pin_name] getBPins] 0] getBoxes] 0]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set site_dbu [expr {round($site_step * $dbu)}]
+  set inset [expr {round(6.0 * $dbu) / $site_dbu * $site_dbu}]
+  set reach [expr {round(8.0 * $dbu)}]
+  set placed 0
+  foreach row [$chip_block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] > $pin_y || [$row_box yMax] <= $pin_y} {
       continue
     }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x $row_y
-    $inst setPlacementStatus FIRM
-    set x [expr {$x - [[$inst getMaster] getWidth] - $site_dbu}]
-    incr placed_flops
+    if {$side eq "east" && [$row_box xMax] < [$core xMax] - $reach} {
+      continue
+    }
+    if {$side eq "west" && [$row_box xMin] > [$core xMin] + $reach} {
+      continue
+    }
+    set row_y [$row_box yMin]
+    if {$side eq "east"} {
+      set x [expr {[$row_box xMin] + ([$core xMax] - $inset - [$row_box xMin]) / $site_dbu * $site_dbu}]
+    } else {
+      set x [expr {[$row_box xMin] + ([$core xMin] + $inset - [$row_box xMin]) / $site_dbu * $site_dbu}]
+    }
+    foreach inst [$chip_block getInsts] {
+      if {![string match $pattern [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      if {$side eq "east"} {
+        set x [expr {$x - [[$inst getMaster] getWidth] - $site_dbu}]
+      } else {
+        set x [expr {$x + [[$inst getMaster] getWidth] + $site_dbu}]
+      }
+      incr placed
+    }
   }
+  if {$placed != 2} {
+    error "placed $placed flops of $pattern beside $pin_name, expected 2"
+  }
+  puts "Top: [string trimright $pattern .*] fixed beside $pin_name"
 }
-if {$placed_flops != 2} {
-  error "placed $placed_flops flops of the merge's reset synchronizer beside out_valid, expected 2"
-}
-puts "Top: merge reset synchronizer fixed beside out_valid"
+
+fix_beside_pin u_merge.u_gate_reset.* out_valid east $site_step
+fix_beside_pin u_dispatch.u_gate_reset.* in_ready west $site_step
