@@ -36,7 +36,7 @@ module mti_power (
   logic [19:0] eps_im_hold;
   logic [19:0] gamma_hold;
   logic [15:0] energy_hold;
-  logic [2:0]  k_hold;
+  logic [1:0]  k_hold;
   logic [4:0]  scale_hold;
   logic        negative_re;
   logic        negative_im;
@@ -47,7 +47,7 @@ module mti_power (
       eps_im_hold <= eps_im;
       gamma_hold  <= gamma;
       energy_hold <= energy;
-      k_hold      <= 3'd4 + {1'b0, k_sel};
+      k_hold      <= k_sel;
       scale_hold  <= scale;
       negative_re <= (eps_re[19] ^ gamma[19]) & (|eps_re) & (|gamma);
       negative_im <= (eps_im[19] ^ gamma[19]) & (|eps_im) & (|gamma);
@@ -57,6 +57,7 @@ module mti_power (
   // Decode the stored power: E = M * 2^(e - 34)
   logic [11:0] significand;
   logic [4:0]  exponent;
+  logic [2:0]  k;
   logic [18:0] decay_product;
   logic [5:0]  decay_shift;
   logic [52:0] decay_term;
@@ -71,11 +72,15 @@ module mti_power (
     end
   end
 
+  // Form k = 4 + k_sel from the held select
+  // Holding k itself would keep a register whose top bit is always 1.
+  assign k = 3'd4 + {1'b0, k_hold};
+
   // Form lambda E = M (2^k - 1) 2^(e + 6 - k), 40 fraction bits
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      decay_product <= (19'(significand) << k_hold) - 19'(significand);
-      decay_shift   <= 6'(exponent) + 6'd6 - 6'(k_hold);
+      decay_product <= (19'(significand) << k) - 19'(significand);
+      decay_shift   <= 6'(exponent) + 6'd6 - 6'(k);
     end
   end
 

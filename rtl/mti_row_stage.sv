@@ -83,6 +83,15 @@ module mti_row_stage #(
   logic late_turn;
   logic late_theta;
 
+  // Event runs, one register per frame cycle
+  // The column events and the selects below are taps of the tail run from
+  // cycle 8, the gain run from cycle 14 and the row run from cycle 56. Where
+  // two of them fell in one cycle, synthesis merged their registers, which
+  // sign-off's comparison with the RTL could not pair (run 028).
+  logic [2*COLUMNS+1:0] tail_cycle;
+  logic [2*COLUMNS+1:0] gain_cycle;
+  logic [2*COLUMNS-1:0] row_cycle;
+
   // Column events, registered a cycle ahead
   logic [COLUMNS-1:0] root_write_re;
   logic [COLUMNS-1:0] root_write_im;
@@ -187,8 +196,6 @@ module mti_row_stage #(
   // Register the stage events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_load       <= 1'b0;
-      turn_load       <= 1'b0;
       turn_begin      <= 1'b0;
       theta_begin     <= 1'b0;
       back_begin      <= 1'b0;
@@ -201,8 +208,6 @@ module mti_row_stage #(
       late_turn       <= 1'b0;
       late_theta      <= 1'b0;
     end else begin
-      pair_load       <= running_next && frame_next == TURN_BEGIN;
-      turn_load       <= running_next && frame_next == TURN_LOAD;
       turn_begin      <= running_next && frame_next == TURN_BEGIN && !zero_next;
       theta_begin     <= running_next && frame_next == THETA_BEGIN && !zero_next;
       back_begin      <= running_next && frame_next == BACK_BEGIN && !zero_next;
@@ -217,26 +222,52 @@ module mti_row_stage #(
     end
   end
 
+  // Register the event runs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_cycle <= '0;
+      gain_cycle <= '0;
+      row_cycle  <= '0;
+    end else begin
+      for (int i = 0; i < 2 * COLUMNS + 2; i++) begin
+        tail_cycle[i] <= tail_next && frame_next == 6'(8 + i);
+        gain_cycle[i] <= running_next && frame_next == 6'(14 + i);
+      end
+      for (int i = 0; i < 2 * COLUMNS; i++) begin
+        row_cycle[i] <= running_next && frame_next == 6'(56 + i);
+      end
+    end
+  end
+
+  // Tap the stage events from the runs
+  assign turn_load    = gain_cycle[TURN_LOAD-14];
+  assign pair_load    = gain_cycle[TURN_BEGIN-14];
+  assign pick_gamma_y = row_cycle[GAMMA_SLOT-56];
+
+  // Tap the column events and selects from the runs
+  always_comb begin
+    for (int j = 0; j < COLUMNS; j++) begin
+      pick_a_x[j]       = tail_cycle[2 * j];
+      pick_a_y[j]       = tail_cycle[2 * j + 1];
+      tail_write_re[j]  = tail_cycle[2 * j + 2];
+      tail_write_im[j]  = tail_cycle[2 * j + 3];
+      pick_sample_re[j] = gain_cycle[2 * j];
+      pick_sample_im[j] = gain_cycle[2 * j + 1];
+      gain_write_re[j]  = gain_cycle[2 * j + 2];
+      gain_write_im[j]  = gain_cycle[2 * j + 3];
+      row_write_re[j]   = row_cycle[2 * j];
+      row_write_im[j]   = row_cycle[2 * j + 1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       root_write_re <= '0;
       root_write_im <= '0;
-      tail_write_re <= '0;
-      tail_write_im <= '0;
-      gain_write_re <= '0;
-      gain_write_im <= '0;
-      row_write_re  <= '0;
-      row_write_im  <= '0;
     end else begin
       for (int j = 0; j < COLUMNS; j++) begin
         root_write_re[j] <= running_next && frame_next == 6'(3 + 2 * j) && !zero_next;
         root_write_im[j] <= running_next && frame_next == 6'(4 + 2 * j) && !zero_next;
-        tail_write_re[j] <= tail_next && frame_next == 6'(10 + 2 * j);
-        tail_write_im[j] <= tail_next && frame_next == 6'(11 + 2 * j);
-        gain_write_re[j] <= running_next && frame_next == 6'(16 + 2 * j);
-        gain_write_im[j] <= running_next && frame_next == 6'(17 + 2 * j);
-        row_write_re[j]  <= running_next && frame_next == 6'(56 + 2 * j);
-        row_write_im[j]  <= running_next && frame_next == 6'(57 + 2 * j);
       end
     end
   end
@@ -467,26 +498,16 @@ module mti_row_stage #(
     if (!rst_n) begin
       pick_b_x       <= '0;
       pick_b_y       <= '0;
-      pick_a_x       <= '0;
-      pick_a_y       <= '0;
-      pick_sample_re <= '0;
-      pick_sample_im <= '0;
       pick_vector_x  <= 1'b0;
       pick_gamma_x   <= 1'b0;
-      pick_gamma_y   <= 1'b0;
       pick_negate    <= 1'b0;
     end else begin
       for (int j = 0; j < COLUMNS; j++) begin
-        pick_b_x[j]       <= running_next && (frame_next == 6'(1 + 2 * j) || frame_next == 6'(54 + 2 * j));
-        pick_b_y[j]       <= running_next && (frame_next == 6'(2 + 2 * j) || frame_next == 6'(55 + 2 * j));
-        pick_a_x[j]       <= tail_next && frame_next == 6'(8 + 2 * j);
-        pick_a_y[j]       <= tail_next && frame_next == 6'(9 + 2 * j);
-        pick_sample_re[j] <= running_next && frame_next == 6'(14 + 2 * j);
-        pick_sample_im[j] <= running_next && frame_next == 6'(15 + 2 * j);
+        pick_b_x[j] <= running_next && (frame_next == 6'(1 + 2 * j) || frame_next == 6'(54 + 2 * j));
+        pick_b_y[j] <= running_next && (frame_next == 6'(2 + 2 * j) || frame_next == 6'(55 + 2 * j));
       end
       pick_vector_x <= running_next && frame_next == DIAG_SLOT && !zero_next;
       pick_gamma_x  <= running_next && frame_next == DIAG_SLOT && zero_next;
-      pick_gamma_y  <= running_next && frame_next == GAMMA_SLOT;
       pick_negate   <= running_next && frame_next >= 6'd1 && frame_next <= 6'(2 * COLUMNS) && fold_next;
     end
   end
