@@ -113,6 +113,38 @@ foreach {class from to} $classes {
     }
   }
 }
+# Report the clock-to-output arrivals of the gated handshake outputs
+# The tile's timing view gives each output one arc, from its latest path, so the spread between the gate's path and
+# the data register's is what the view overstates an output's early arrival by. The arrivals count from the clock pin.
+lappend lines "" "# Gated handshake outputs: earliest and latest arrival from the clock pin (ps), through the data register and the gate's reset"
+foreach port {bin_ready res_valid fac_req his_req sts_sat} {
+  set row [format "%-10s" $port]
+  foreach kind {min max} {
+    set ends [find_timing_paths -path_delay $kind -to [get_ports $port] -group_path_count 20 -endpoint_path_count 20 \
+      -unique_paths_to_endpoint]
+    set register ""
+    set gate ""
+    foreach end $ends {
+      set path [$end path]
+      set start [get_full_name [[$path start_path] pin]]
+      set arrival [expr {[$path arrival] * 1e12}]
+      set is_gate [regexp {reset_sync} $start]
+      if {$is_gate} {
+        if {$gate eq "" || ($kind eq "min" ? $arrival < $gate : $arrival > $gate)} {
+          set gate $arrival
+        }
+      } elseif {$register eq "" || ($kind eq "min" ? $arrival < $register : $arrival > $register)} {
+        set register $arrival
+      }
+    }
+    if {$register eq "" || $gate eq ""} {
+      stop "$port has no $kind path from both its data register and its gate's reset"
+    }
+    append row [format "  %s register %6.1f gate %6.1f" $kind $register $gate]
+  }
+  lappend lines $row
+}
+
 set file [open $out w]
 puts $file [join $lines \n]
 close $file
