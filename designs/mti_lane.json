@@ -3,7 +3,6 @@
   "files": [
     "rtl/mti_clock_gate.sv",
     "rtl/mti_reset_sync.sv",
-    "rtl/mti_gate_reset.sv",
     "rtl/mti_cordic_vectoring.sv",
     "rtl/mti_cordic_rotation.sv",
     "rtl/mti_round_shift.sv",

@@ -168,7 +168,7 @@ Minimum reset lengths
    for ``in_ready``.
 
 Test mode
-   With ``test_mode`` = 1 the top's four reset synchronizers are bypassed, so that a scan tester controls the reset of
+   With ``test_mode`` = 1 the top's three reset synchronizers are bypassed, so that a scan tester controls the reset of
    the top's logic directly from ``core_rst_n`` and ``cfg_rst_n``. The logic enters reset as in functional mode and
    leaves it two cycles of its clock sooner. ``in_ready`` and ``out_valid`` are low while ``core_rst_n`` is low, and
    ``reg_ack`` while ``cfg_rst_n`` is low, because the pins themselves gate them. The first access after the release of
@@ -177,8 +177,8 @@ Test mode
    reset. The minimum reset lengths are those of functional mode. With ``scan_en`` = 0 the block otherwise works as in
    functional mode. Change ``test_mode`` only while both resets are asserted.
 
-   Each tile bypasses its own two reset synchronizers in the same way, from the top's ``test_mode``. Their four flops
-   are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset,
+   Each tile bypasses its own reset synchronizer in the same way, from the top's ``test_mode``. The two flops of each
+   tile's synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset,
    and in test mode nothing reads them. After ``core_rst_n`` rises, counted in rising edges of ``core_clk``, you see
    the following.
 
@@ -190,7 +190,7 @@ Test mode
    ``in_ready`` rises, after the 256-cycle sweep   edge 265               edge 267
    ==============================================  =====================  ===============
 
-   The selected resets open the tile's gates on ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and ``sts_sat``.
+   The selected reset opens the tile's gates on ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and ``sts_sat``.
    The last four stay low until the tile has taken a sample, and the top sends none before ``in_ready`` rises. In test
    mode every tile leaves reset in the cycle in which ``core_rst_n`` rises, so the ports behave identically cycle by
    cycle whatever the phase of the release within the cycle, and two edges sooner than in functional mode. In
@@ -207,10 +207,9 @@ Lane tile pins
 --------------
 
 Every tile port is registered inside the tile next to its pin. In functional mode ``core_rst_n`` reaches only the
-tile's own two two-stage reset synchronizers, which release in the same edge: one resets the tile's logic, the other
-gates ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and ``sts_sat``, so that they fall in the cycle in which
-``core_rst_n`` is asserted. With ``test_mode`` = 1 both are bypassed and ``core_rst_n`` resets the tile and gates
-those outputs directly, as at the top.
+tile's own two-stage reset synchronizer. With ``test_mode`` = 1 the synchronizer is bypassed and ``core_rst_n`` resets
+the tile directly, as at the top. The selected reset gates ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req`` and
+``sts_sat``, so they fall in the cycle in which ``core_rst_n`` is asserted.
 
 =================  =====  ======  ==============================================================================
 Pin                Dir    Width   Description

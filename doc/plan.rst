@@ -435,17 +435,12 @@ cfg_clk       5.0 ns        south edge of the top           register file
 ============  ============  ==============================  =================================
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset
-synchronizer in its own domain, and each tile has its own synchronizer on ``core_rst_n``. The handshake outputs
-(``in_ready``, ``out_valid``, ``reg_ack``, ``bin_ready``, ``res_valid``, ``fac_req``, ``his_req``) and ``sts_sat`` are
-gated by a synchronizer output of their domain, so they fall in the cycle in which the reset is asserted. The gates
-of ``in_ready`` and ``out_valid`` at the top, and of the tile's five gated outputs, take a second ``core_clk``
-synchronizer of their own, which reaches only the gates: the dispatch's stands fixed beside ``in_ready``, the merge's
-beside ``out_valid``, and the tile's is placed with its gates. A gate then takes no input from the far end of its
-level's reset tree, and an output's latest arc is its gate's. The second synchronizer's reset enters through an OR with
-``test_mode``, which is 0 in functional mode, so that synthesis keeps it apart from the first, and both release in the
-same edge. The top thus has four synchronizers and each tile two. Every other flop has a synchronous reset or none,
-because no ASAP7 scan flop has an asynchronous reset. The effect of each reset and its minimum length are in
-``interface.rst``.
+synchronizer in its own domain, and each tile has its own synchronizer on ``core_rst_n``. The merge has a second
+``core_clk`` synchronizer of its own, placed beside the ``out_valid`` pin, whose output gates ``out_valid``, so the top
+has three. Every other flop has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The handshake outputs (``in_ready``,
+``out_valid``, ``reg_ack``, ``bin_ready``, ``res_valid``) are gated by their domain's synchronizer output, so they fall
+in the cycle in which the reset is asserted. The effect of each reset and its minimum length are in ``interface.rst``.
 
 =======  ===================================  ==============================
 Mode     Case analysis                        Clocks
@@ -458,23 +453,22 @@ Scan is full. Each clock domain has its own chains and no chain is longer than 2
 enable is driven by ``scan_en``. The tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``). The top brings every
 tile chain and its own chains to its ``scan_in`` and ``scan_out`` buses.
 
-In test mode the top bypasses its four reset synchronizers, so a tester drives the reset of the top's own logic
+In test mode the top bypasses its three reset synchronizers, so a tester drives the reset of the top's own logic
 directly.
 
-Each tile bypasses its own synchronizers in test mode in the same way. The top drives every tile's ``test_mode`` pin
-from its own ``test_mode``. The synchronizers stay behind their wrapper, and a mux after each selects ``core_rst_n``
-itself in test mode. The selected resets reset the tile's logic and gate its five handshake outputs. A tester then
+Each tile bypasses its own synchronizer in test mode in the same way. The top drives every tile's ``test_mode`` pin
+from its own ``test_mode``. The synchronizer stays behind its wrapper, and a mux after it selects ``core_rst_n``
+itself in test mode. The selected reset resets the tile's logic and gates its five handshake outputs. A tester then
 sees every tile leave reset in the cycle in which ``core_rst_n`` rises, and ``bin_ready`` rise at the second
-``core_clk`` edge after it. The flops of each tile's synchronizers are not on the scan chains, because the ASAP7 kit
+``core_clk`` edge after it. The two flops of each tile's synchronizer are not on the scan chains, because the ASAP7 kit
 has no scan flop with an asynchronous reset, but in test mode nothing reads them. For the same reason the removal
-check from ``core_rst_n`` into the tiles' first synchronizers is dropped in the shift mode's flat timing, as the
-tile's own constraints drop it; the second synchronizer's reset is held at 1 by ``test_mode`` there. With
-``test_mode`` at 0, ``core_rst_n`` reaches only the reset pins of the four synchronizer flops. The first
-synchronizer's output reaches the registers and no port, the second's only the five handshake outputs. With
-``test_mode`` at 1 the pin reaches, through the bypasses, exactly what the two synchronized resets reach in the
-functional mode, and neither synchronizer's output reaches anything (``scripts/tile_reset_fanout.py``).
+check from ``core_rst_n`` into the tiles' synchronizers is dropped in the shift mode's flat timing, as the tile's own
+constraints drop it. With ``test_mode`` at 0, ``core_rst_n`` reaches only the reset pins of those two flops, through
+an input buffer. With ``test_mode`` at 1 it reaches, through the bypass, exactly the registers and handshake outputs
+that the synchronized reset reaches in the functional mode, and the synchronizer's output reaches nothing
+(``scripts/tile_reset_fanout.py``).
 
-In functional mode each tile's synchronizers release at the second ``core_clk`` edge after ``core_rst_n`` rises and
+In functional mode each tile's synchronizer releases at the second ``core_clk`` edge after ``core_rst_n`` rises and
 ``bin_ready`` rises at the fourth. ``in_ready`` rises at edge 267 in functional mode and 265 in test mode, after the
 sweep (the test-mode run of the top's testbench). A functional release inside the first stage's removal window moves
 that tile and its frame by one cycle. That changes no result, order or throughput, but a tester that compares the ports

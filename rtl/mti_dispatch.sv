@@ -6,8 +6,6 @@ module mti_dispatch #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   async_rst_n,
-  input  logic                   test_mode,
 
   // Sample input
   input  logic                   in_valid,
@@ -64,21 +62,10 @@ module mti_dispatch #(
     reset_n <= rst_n;
   end
 
-  // Gate the input handshake with a synchronizer of its own at the west edge
-  // The gate takes no input from the far end of the top's reset tree.
-  logic gate_n;
-
-  mti_gate_reset u_gate_reset (
-    .clk         (clk),
-    .async_rst_n (async_rst_n),
-    .test_mode   (test_mode),
-    .gate_n      (gate_n)
-  );
-
-  // Drop the input handshake as soon as the reset is asserted
+  // Gate the input handshake with the synchronized reset, which falls as soon as the reset is asserted
   logic queue_ready;
 
-  assign in_ready = queue_ready && gate_n;
+  assign in_ready = queue_ready && rst_n;
 
   // Input register
   logic        accept;

@@ -46,17 +46,6 @@ module mti_lane (
 
   assign rst_n = test_mode ? core_rst_n : reset_sync_n;
 
-  // Gate the handshake outputs with a synchronizer of their own
-  // The outputs' latest arc is then their own gate's, not the reset tree's.
-  logic gate_n;
-
-  mti_gate_reset u_gate_reset (
-    .clk         (core_clk),
-    .async_rst_n (core_rst_n),
-    .test_mode   (test_mode),
-    .gate_n      (gate_n)
-  );
-
   // The chains are stitched after synthesis
   assign scan_out = 4'd0;
 
@@ -430,10 +419,10 @@ module mti_lane (
   );
 
   // Drop the handshakes and strobes in the cycle in which reset is asserted
-  assign bin_ready = bin_ready_reg & gate_n;
-  assign res_valid = res_valid_reg & gate_n;
-  assign fac_req   = fac_req_reg & gate_n;
-  assign his_req   = his_req_reg & gate_n;
-  assign sts_sat   = sts_sat_reg & gate_n;
+  assign bin_ready = bin_ready_reg & rst_n;
+  assign res_valid = res_valid_reg & rst_n;
+  assign fac_req   = fac_req_reg & rst_n;
+  assign his_req   = his_req_reg & rst_n;
+  assign sts_sat   = sts_sat_reg & rst_n;
 
 endmodule

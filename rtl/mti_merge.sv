@@ -56,14 +56,22 @@ module mti_merge #(
   end
 
   // Gate the output handshake with a synchronizer of its own at the east edge
+  logic gate_sync_n;
   logic gate_n;
 
-  mti_gate_reset u_gate_reset (
+  // Take the reset through an OR with test_mode, which is 0 in functional mode, so that synthesis keeps this
+  // synchronizer apart from the top's. In test mode the gate takes the reset pin directly.
+  logic gate_reset_n;
+
+  assign gate_reset_n = async_rst_n || test_mode;
+
+  mti_reset_sync u_gate_reset_sync (
     .clk         (clk),
-    .async_rst_n (async_rst_n),
-    .test_mode   (test_mode),
-    .gate_n      (gate_n)
+    .async_rst_n (gate_reset_n),
+    .rst_n       (gate_sync_n)
   );
+
+  assign gate_n = test_mode ? async_rst_n : gate_sync_n;
 
   // Entry register in the east band
   logic       entry_valid;

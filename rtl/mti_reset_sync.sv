@@ -9,10 +9,6 @@ module mti_reset_sync (
   logic meta;
 
   // Assert at once, release on the second edge
-  // Keep each copy apart. Two copies on one reset, such as the dispatch's
-  // and the merge's gate resets, would otherwise merge into one pair of
-  // flops far from one of their gates.
-  (* keep *)
   always_ff @(posedge clk or negedge async_rst_n) begin
     if (!async_rst_n) begin
       meta  <= 1'b0;

@@ -126,8 +126,6 @@ module mti_top #(
   ) u_dispatch (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .async_rst_n  (core_rst_n),
-    .test_mode    (test_mode),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_i         (in_i),

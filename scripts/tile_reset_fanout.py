@@ -14,9 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_sim import FLAVOURS, LIBRARY_GROUPS, SetupError, port_bits, read_netlist, verilog_netlist  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-SYNCHRONIZERS = ["u_reset_sync", "u_gate_reset.u_reset_sync"]
-SYNCHRONIZER_FLOPS = {(sync, role): re.compile(rf"^{re.escape(sync).replace(chr(92) + '.', '[./]')}[./]{role}(\$|$)")
-                      for sync in SYNCHRONIZERS for role in ("meta", "rst_n")}
+SYNCHRONIZER_FLOPS = {"meta": re.compile(r"^u_reset_sync[./]meta(\$|$)"),
+                      "rst_n": re.compile(r"^u_reset_sync[./]rst_n(\$|$)")}
 HANDSHAKES = ["bin_ready", "res_valid", "fac_req", "his_req", "sts_sat"]
 
 failures = []
@@ -231,9 +230,8 @@ def describe(label, endpoints, gates, ports, nets):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check that the tile's core_rst_n reaches only its two reset "
-                                     "synchronizers in the functional mode, one for the registers and one for the "
-                                     "handshake gates, and takes their place in test mode")
+    parser = argparse.ArgumentParser(description="Check that the tile's core_rst_n reaches only its reset synchronizer "
+                                     "in the functional mode and takes the synchronizer's place in test mode")
     parser.add_argument("netlist", nargs="?", default="build/mti_lane/6_final.v",
                         help="tile netlist (.v, or .odb written out by OpenROAD)")
     parser.add_argument("--work", default="build/tile_reset_fanout", help="where the netlist of a database is written")
@@ -258,22 +256,19 @@ def main():
         say(f"{len(module.instances)} instances of {len(masters)} masters, Liberty read for {len(cells)}")
         design = Design(module, cells)
 
-        # Find the synchronizers' outputs
-        synchronized = {}
-        for sync in SYNCHRONIZERS:
-            outputs = [instance for instance in design.instances
-                       if SYNCHRONIZER_FLOPS[(sync, "rst_n")].match(instance.name)]
-            if len(outputs) != 1:
-                raise SetupError(f"{path}: {len(outputs)} flops named {sync}.rst_n, expected one")
-            synchronized[sync] = [bits[0] for pin, bits in outputs[0].pins.items()
-                                  if cells[outputs[0].cell].directions[pin] == "output" and bits]
+        # Find the synchronizer's output
+        outputs = [instance for instance in design.instances if SYNCHRONIZER_FLOPS["rst_n"].match(instance.name)]
+        if len(outputs) != 1:
+            raise SetupError(f"{path}: {len(outputs)} flops named u_reset_sync.rst_n, expected one")
+        synchronized = [bits[0] for pin, bits in outputs[0].pins.items()
+                        if cells[outputs[0].cell].directions[pin] == "output" and bits]
 
-        # Trace the reset pin and the synchronizers' outputs in each mode
-        say("tracing core_rst_n with test_mode at 0 (functional) and at 1 (test), and each synchronizer's output")
+        # Trace the reset pin and the synchronizer's output in each mode
+        say("tracing core_rst_n with test_mode at 0 (functional) and at 1 (test), and the synchronizer's output")
         functional = design.trace(["core_rst_n"], {"test_mode": 0})
         test = design.trace(["core_rst_n"], {"test_mode": 1})
-        synchronized_functional = {sync: design.trace(nets, {"test_mode": 0}) for sync, nets in synchronized.items()}
-        synchronized_test = {sync: design.trace(nets, {"test_mode": 1}) for sync, nets in synchronized.items()}
+        synchronized_functional = design.trace(synchronized, {"test_mode": 0})
+        synchronized_test = design.trace(synchronized, {"test_mode": 1})
     except SetupError as error:
         fail(str(error))
         say(f"FAIL, the check could not run ({time.time() - start:.0f} s)")
@@ -286,64 +281,53 @@ def main():
     for port in functional[2]:
         say(f"  reaches output port {port}")
     describe("core_rst_n, test mode", *test)
-    for sync in SYNCHRONIZERS:
-        describe(f"{sync}.rst_n, functional", *synchronized_functional[sync])
-        describe(f"{sync}.rst_n, test mode", *synchronized_test[sync])
+    describe("u_reset_sync.rst_n, functional", *synchronized_functional)
+    describe("u_reset_sync.rst_n, test mode", *synchronized_test)
 
-    # Judge the functional mode: each synchronizer's two flops at their asynchronous pins, and nothing else
+    # Judge the functional mode: the synchronizer's two flops at their asynchronous pins, and nothing else
     endpoints, gates, ports, nets = functional
-    for (sync, role), pattern in SYNCHRONIZER_FLOPS.items():
+    for role, pattern in SYNCHRONIZER_FLOPS.items():
         found = [endpoint for endpoint in endpoints if pattern.match(endpoint[0].name)]
         if len(found) != 1:
-            fail(f"{sync}.{role}: core_rst_n reaches {len(found)} of its pins, expected its asynchronous pin")
+            fail(f"u_reset_sync.{role}: core_rst_n reaches {len(found)} of its pins, expected its asynchronous pin")
         elif found[0][2] != "asynchronous":
             fail(f"{found[0][0].name}: core_rst_n reaches pin {found[0][1]}, which is no asynchronous pin")
     for instance, pin, role in endpoints:
         if not any(pattern.match(instance.name) for pattern in SYNCHRONIZER_FLOPS.values()):
             fail(f"core_rst_n reaches {instance.name} pin {pin} ({instance.cell}) with test_mode at 0, outside the"
-                 " reset synchronizers")
+                 " reset synchronizer")
     for port in ports:
-        fail(f"core_rst_n reaches output port {port} with test_mode at 0, not through a reset synchronizer")
+        fail(f"core_rst_n reaches output port {port} with test_mode at 0, not through the reset synchronizer")
 
-    # Judge the split: the tile's synchronizer resets the registers, the gates' synchronizer gates the handshakes
+    # Judge test mode: the pin reaches, through the bypass, exactly what the synchronized reset reaches
     def pins(cone):
         return {(instance.name, pin) for instance, pin, role in cone[0]}
 
-    registers, gated = synchronized_functional["u_reset_sync"], synchronized_functional["u_gate_reset.u_reset_sync"]
-    if not registers[0]:
-        fail("the synchronized reset reaches no register")
-    if registers[2]:
-        fail(f"u_reset_sync.rst_n reaches the ports {registers[2]}, which the gates' synchronizer should gate alone")
-    if gated[2] != sorted(HANDSHAKES):
-        fail(f"u_gate_reset.u_reset_sync.rst_n gates the ports {gated[2]}, not the handshake outputs"
-             f" {sorted(HANDSHAKES)}")
-    for name, pin in sorted(pins(gated))[:10]:
-        fail(f"u_gate_reset.u_reset_sync.rst_n reaches {name} pin {pin}, though it should reach only the handshake"
-             " gates")
-
-    # Judge test mode: the pin reaches, through the bypasses, exactly what the synchronized resets reach
     synchronizer_pins = {(instance.name, pin) for instance, pin, role in functional[0]}
     bypass = pins(test) - synchronizer_pins
-    expected = pins(registers) | pins(gated)
+    expected = pins(synchronized_functional)
     for name, pin in sorted(bypass - expected)[:10]:
         fail(f"core_rst_n reaches {name} pin {pin} in test mode, which the synchronized reset does not reach")
     for name, pin in sorted(expected - bypass)[:10]:
         fail(f"the synchronized reset reaches {name} pin {pin}, which core_rst_n does not reach in test mode")
-    if test[2] != sorted(set(registers[2]) | set(gated[2])):
-        fail(f"core_rst_n reaches the ports {test[2]} in test mode, the synchronized resets"
-             f" {sorted(set(registers[2]) | set(gated[2]))}")
-    for sync in SYNCHRONIZERS:
-        if synchronized_test[sync][0] or synchronized_test[sync][2]:
-            fail(f"{sync}.rst_n still reaches {len(synchronized_test[sync][0])} pins and"
-                 f" {len(synchronized_test[sync][2])} ports in test mode, so the bypass is incomplete")
+    if test[2] != synchronized_functional[2]:
+        fail(f"core_rst_n reaches the ports {test[2]} in test mode, the synchronized reset"
+             f" {synchronized_functional[2]}")
+    if synchronized_functional[2] != sorted(HANDSHAKES):
+        fail(f"the synchronized reset gates the ports {synchronized_functional[2]}, not the handshake outputs"
+             f" {sorted(HANDSHAKES)}")
+    if synchronized_test[0] or synchronized_test[2]:
+        fail(f"u_reset_sync.rst_n still reaches {len(synchronized_test[0])} pins and {len(synchronized_test[2])}"
+             " ports in test mode, so the bypass is incomplete")
+    if not expected:
+        fail("the synchronized reset reaches no register")
 
     if failures:
         say(f"FAIL, {len(failures)} findings in {path} ({time.time() - start:.0f} s)")
         return 1
-    say(f"PASS, core_rst_n reaches only the flops of u_reset_sync and u_gate_reset.u_reset_sync with test_mode at 0,"
-        f" the first resets {len(pins(registers))} register pins and the second gates {len(gated[2])} outputs"
-        f" ({', '.join(gated[2])}), and with test_mode at 1 the pin reaches the same {len(bypass)} pins and"
-        f" {len(test[2])} outputs, in {path} ({time.time() - start:.0f} s)")
+    say(f"PASS, core_rst_n reaches only the two flops of u_reset_sync with test_mode at 0, and with test_mode at 1"
+        f" the same {len(bypass)} pins and {len(test[2])} outputs ({', '.join(test[2])}) as the synchronized reset,"
+        f" in {path} ({time.time() - start:.0f} s)")
     return 0
 
 

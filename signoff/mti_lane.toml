@@ -110,11 +110,11 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the tile's reset pin is asynchronous and, with test_mode at 0, reaches only the tile's own two two-stage reset synchronizers, one for its logic and one for its handshake gates"
+reason = "the tile's reset pin is asynchronous and, with test_mode at 0, reaches only the tile's own two-stage reset synchronizer"
 
 # In test mode the reset pin bypasses the synchronizer and is the synchronous reset of every other flop.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
-reason = "with test_mode at 1 the reset pin bypasses the tile's reset synchronizers, as at the top, and the tester drives it in step with the shift clock. The shift mode times it as an input with the 4 ns budget, and scripts/tile_reset_fanout.py shows that it then reaches exactly what the synchronized reset reaches in the functional mode"
+reason = "with test_mode at 1 the reset pin bypasses the tile's reset synchronizer, as at the top, and the tester drives it in step with the shift clock. The shift mode times it as an input with the 4 ns budget, and scripts/tile_reset_fanout.py shows that it then reaches exactly what the synchronized reset reaches in the functional mode"

@@ -76,7 +76,7 @@ reason = "the register file's writable fields are CTRL bits 1 and 0 and FORGET b
 scheme = "static"
 from = ["core_rst_n"]
 to = ["u_lane_*.core_rst_n"]
-reason = "the tile's reset pin, which with test_mode at 0 reaches only the tile's own two reset synchronizers"
+reason = "the tile's reset pin, which with test_mode at 0 reaches only the tile's own reset synchronizer"
 
 # The chains carry nothing in the functional mode, where scan_en holds every scan flop on its functional input.
 [[crossing]]
@@ -89,7 +89,7 @@ reason = "scan data, held by the tester while scan_en is 0 in the functional mod
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset pin is asynchronous and reaches only two-stage reset synchronizers of its own clock"
+reason = "each reset pin is asynchronous and reaches only the two-stage reset synchronizer of its own clock"
 
 [[crossing]]
 scheme = "synchroniser"
