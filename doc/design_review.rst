@@ -348,16 +348,19 @@ was added to the release after that round.
        second mutant is caught by the lane bench's write-back timing check.
    * - C9
      - Sign-off timing of run 027 (a trial top on run 026's tile): setup -13.3 ps at SS from the far tile's
-       ``bin_ready`` to the dispatch, and -2.3 ps from the top's reset synchronizer to ``in_ready``. Each output is
-       gated by its level's synchronized reset, and the gate takes that reset from the far end of a tree of over 5,500
-       flops (the tile's behind ``test_mode``'s new bypass mux), so the tile's view gives ``bin_ready`` 440 to 453 ps
-       from the clock pin against 386 to 397 in release 1.0. The late arc also raised the view-to-flat gap for which
-       the top's hold repair pads the registers that take the tile's gated outputs.
+       ``bin_ready`` to the dispatch, and -2.3 ps from the top's core reset synchronizer to ``in_ready``. Both outputs
+       are gated by their level's synchronized reset. In the tile, the gate takes the output of ``test_mode``'s bypass
+       mux, which release 1.0 did not have, and the path report of run 028's tile puts 100 ps at SS in that mux
+       (``OR2`` and an ``AND2`` that drives 11 loads). The far tile's ``bin_ready`` then has 630 ps of wire to the
+       dispatch, and a hold delay cell of 77 ps from the top's boundary hold margin of 59 ps, which was measured on
+       release 1.0's tile. At the top, the core synchronizer sat in the SRAM column, 160 um from ``in_ready``.
      - medium
-     - The five gated tile outputs and the top's ``in_ready`` take a second synchronizer of their own, which reaches
-       only the gates, as ``out_valid`` already did. Its reset enters through an OR with ``test_mode``, so that
-       synthesis keeps it apart, and both synchronizers of a level release in the same edge. The dispatch's stands
-       fixed beside ``in_ready``. No port changes in any cycle.
-     - every lane and top bench run, the top's test-mode reset sweep (``+test=test_mode``),
-       ``scripts/tile_reset_fanout.py`` on the synthesized and final tile netlists (with its self-test, which plants a
-       fault on each synchronizer), and the next build of both levels
+     - The top's core synchronizer stands fixed beside ``in_ready`` on the west edge, as the merge's stands beside
+       ``out_valid``. The boundary hold margins are set again from the release 1.1 tile: each gated output's spread
+       between its gate's path and its register's path at FF, plus the offset that run 019 measured between that
+       spread and the view-to-flat gap. A second synchronizer for the gates alone was built first (run 029) and
+       withdrawn: its own bypass mux kept the delay (``bin_ready``'s gate path 50.9 ps after its register path at
+       FF, against 15.4 ps in run 028), and its flops were logic that no port and no scan chain observes, which left
+       two survivors in the top's mutant draw. No RTL changes for this finding.
+     - the next build of both levels: sign-off timing, flat timing at SS and FF, and the view-to-flat gap
+       (``make measure``); ``scripts/tile_paths.tcl`` reports the gated outputs' spreads

@@ -45,6 +45,10 @@ dispatch in the west band, and the tree's hold repair put a delay cell (77 ps) o
 margin that the top's repair adds for ``bin_ready`` (59 ps, ``boundary_hold_margins``) was measured for release
 1.0's tile, whose early and late arcs lay closer. The same structure at the top gives ``in_ready`` its -2.3 ps.
 
+The path report of run 028's tile later showed that the gate takes the bypass mux's output directly, not the far end
+of the reset tree; the mux itself costs the gate's path 100 ps at SS (``runs/029_lane_gate_reset.rst``, design review
+C9).
+
 .. image:: img/top_final_027.png
    :width: 160
    :alt: Final top of run 027: tiles and SRAMs dark grey, the top's registers by module, ECO cells black

@@ -28,3 +28,5 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 026,mti_lane,5ef4a6a,signoff (GDS),9.0,0.0,5.8,0,0,7007.6,69.6,row exponents and sized output buffers; sign-off FAIL on rtl (Yosys recoded u_scale.sample_bits one-hot) and record (figures of release 1.0); 26 checks pass; IR 0.25%; power 13.73 mW
 028,mti_lane,621c165,signoff (GDS),18.1,0.0,1.6,0,0,7004.2,69.6,run 026 without FSM extraction; sign-off FAIL on rtl (303 registers of stages 1 and 2 differ; outputs proved equal); 26 checks pass; recorded in runs/signoff.csv
 027,mti_top,5ef4a6a,final (GDS) and sign-off timing only,-13.3,-15.6,1.0,0,not run,not recorded,not recorded,trial on run 026's tile: ECO slew buffers 116 (run 024: 1133) of which 6 on tile outputs; hold cells at the tree 3915; setup misses on u_lane_11/bin_ready to the dispatch and on in_ready, both reset-gated outputs
+029,mti_lane,b46de17,final (GDS),18.9,0.0,not timed,0,not run,7062.0,70.0,second reset synchronizer for the five gated outputs (withdrawn in 7b648c8): bin_ready's gate path 50.9 ps after its register path at FF (run 028: 15.4); flow report only; runs/029_lane_gate_reset.rst
+030,both,feb3b70,stopped in the tile's global placement,not timed,not timed,not timed,not routed,not routed,not recorded,not recorded,release run stopped once the top's mutant draw on the same RTL failed (25 of 30); produced nothing
