@@ -364,3 +364,14 @@ was added to the release after that round.
        two survivors in the top's mutant draw. No RTL changes for this finding.
      - the next build of both levels: sign-off timing, flat timing at SS and FF, and the view-to-flat gap
        (``make measure``); ``scripts/tile_paths.tcl`` reports the gated outputs' spreads
+   * - C10
+     - Mutant survivor of the release 1.1 top's draw: ``u_lane_11.u_stage_1.tail_next`` stuck at 1 in the condition of
+       the tail event run (``rtl/mti_row_stage.sv``, ``tail_cycle``), so the run's events fire in cycles 8 to 15 of
+       every frame, also where no bin's tail is pending. It passes every top bench run.
+     - low
+     - No change, because no port can observe it. The tail events select unit A's parts as scaler operands in cycles
+       8 to 13 and load the results back into unit A two cycles later. Where a tail is pending they fire anyway.
+       Where none is, the scaler decodes its default operation, and unit A's parts are dead: the last tail handed
+       them on at its factor edge, and unit A is next loaded from unit B at the turn in cycle 16, before any read. No
+       other operand select or unit A load falls in cycles 8 to 15, so nothing else changes.
+     - none; argued, not proved, to be unobservable (a formal check of the tile was not in reach)
