@@ -515,10 +515,12 @@ global routes, each round of delay buffers routed incrementally before it is tim
 Hold is repaired at FF with a margin of 20 ps at the tree, on placement estimates, and again on the global routes,
 where delay cells go in front of the endpoints that still miss. The tile's timing view gives each output one
 clock-to-output arc, from its latest path, and the five handshake outputs that the tile's synchronized reset gates
-(``bin_ready``, ``res_valid``, ``fac_req``, ``his_req``, ``sts_sat``) arrive 39 to 87 ps earlier at FF in flat timing
-than the view says (``runs/view_flat_gap.txt``). The registers that take them get that gap, per output, on top of the
-hold uncertainty for the repair (``boundary_hold_margins``); every other tile pin differs by at most 13.3 ps, inside
-the 20 ps margin. The port budgets count from the register nearest the
+(``bin_ready``, ``res_valid``, ``fac_req``, ``his_req``, ``sts_sat``) arrive earlier at FF in flat timing than the view
+says, by the spread between the gate's path and the data register's path and 13.1 to 16.8 ps more
+(``runs/view_flat_gap.txt``, ``runs/029_lane_gate_reset.rst``). For the repair, the paths from each of them take its
+spread in the release 1.1 tile plus 17 ps as a minimum delay on top of the hold check (``boundary_hold_margins``), so
+that other paths into the same registers get no delay cells for it; every other tile pin differs by at most 13.3 ps,
+inside the 20 ps margin. The port budgets count from the register nearest the
 mean arrival, which the SDC picks as it is read, so the flow reads the SDC again whenever the parasitics change their
 source. In the shift mode the reset synchronizers' removal checks, which the functional mode drops, get delay cells in
 front of their reset and set pins.

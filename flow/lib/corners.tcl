@@ -84,67 +84,69 @@ proc pad_hold_endpoints {corner margin cell estimate {patterns *}} {
   puts "Hold padding: $padded delay cells ($cell)"
 }
 
-# Widen the hold check at the registers that take a hardened block's outputs
+# Widen the hold check on the paths from a hardened block's outputs
 # A block's timing view has one clock-to-output arc a pin, from its latest path, so a level timed through the view
 # reads the block's outputs as arriving later than they can, and its hold repair falls short of flat timing. Each
-# entry of boundary_hold_margins names block pins and the gap measured between the view and flat timing for them.
-# The registers and macro pins that those pins reach get the gap on top of the clock's hold uncertainty, for the
-# repair only: sign-off reads the constraints as they are.
+# entry of boundary_hold_margins names block pins and the gap between the view and flat timing for them. The paths
+# from those pins to the registers and macro pins that they reach take the gap on top of the hold check, as a minimum
+# delay through the pins, for the repair only: sign-off reads the constraints as they are. A minimum delay binds only
+# the paths through the block's pins, so that other paths into the same registers, such as their synchronous resets,
+# get no delay cells for it (run 027 put a 77 ps cell on the far tile's bin_ready path that way). With propagated
+# clocks, the timer adds the value to the usual hold requirement, clock uncertainty included.
 proc apply_boundary_hold_margins {} {
-  global boundary_hold_margins boundary_hold_uncertainty
+  global boundary_hold_margins
   if {![info exists boundary_hold_margins]} {
     return
   }
-  set margin_of [dict create]
+  set counts [dict create]
+  set endpoint_total 0
   foreach {pattern margin} $boundary_hold_margins {
     set pins [get_pins -quiet $pattern]
     if {![llength $pins]} {
       error "boundary hold margin: no pins match $pattern"
     }
-    # Walk forward through the combinational cells to the clocked cells, whose clock pins take the margin
+    # Walk forward through the combinational cells to the clocked cells, whose input pins end the paths
     set front $pins
     set seen [dict create]
+    set endpoints {}
     for {set depth 0} {$depth < 40 && [llength $front]} {incr depth} {
       set next {}
       foreach driver $front {
         foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
           set cell [get_cells -of_objects $load]
+          set clocked 0
+          set outputs {}
+          foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+              set clocked 1
+            } elseif {[get_property $pin direction] eq "output"} {
+              lappend outputs $pin
+            }
+          }
+          if {$clocked} {
+            lappend endpoints $load
+            continue
+          }
           set cell_name [get_full_name $cell]
           if {[dict exists $seen $cell_name]} {
             continue
           }
           dict set seen $cell_name 1
-          set clocks {}
-          set outputs {}
-          foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-              lappend clocks $pin
-            } elseif {[get_property $pin direction] eq "output"} {
-              lappend outputs $pin
-            }
-          }
-          if {[llength $clocks]} {
-            foreach pin $clocks {
-              set name [get_full_name $pin]
-              if {![dict exists $margin_of $name] || [dict get $margin_of $name] < $margin} {
-                dict set margin_of $name $margin
-              }
-            }
-          } else {
-            lappend next {*}$outputs
-          }
+          lappend next {*}$outputs
         }
       }
       set front $next
     }
+    if {![llength $endpoints]} {
+      error "boundary hold margin: the pins of $pattern reach no clocked cell"
+    }
+    set endpoints [lsort -unique $endpoints]
+    set_min_delay -through $pins -to $endpoints $margin
+    dict set counts $pattern [list [llength $pins] [llength $endpoints] $margin]
+    incr endpoint_total [llength $endpoints]
   }
-  set counts [dict create]
-  dict for {name margin} $margin_of {
-    set_clock_uncertainty -hold [expr {$boundary_hold_uncertainty + $margin}] [get_pins $name]
-    dict incr counts $margin
-  }
-  puts "Boundary hold margins: [dict size $margin_of] clock pins,[join [lmap {margin count} \
-    [lsort -stride 2 -integer -index 0 $counts] {format " %d at +%d ps" $count $margin}] ,]"
+  puts "Boundary hold margins: $endpoint_total endpoints,[join [lmap {pattern count} $counts \
+    {format " %s (%d pins to %d endpoints) +%d ps" $pattern {*}$count}] ,]"
 }
 
 # Repair setup at SS, then hold at FF with the block's margin

@@ -9,18 +9,20 @@ set hold_margin 20
 set repair_timing_options {-max_passes 200}
 
 # Hold margins at the tile boundary
-# The tile's timing view gives each output one clock-to-output arc, from its latest path. The handshake outputs are
-# gated by the tile's synchronized reset, whose register's path is the later one, so the view reads them 45 to 87 ps
-# later at FF than flat timing does; the data outputs and every input differ by at most 13.3 ps, which the 20 ps hold
-# margin covers (runs/view_flat_gap.txt, run 019). In the repair, the registers that take a handshake output get its
-# measured gap, rounded up, on top of the SDC's 10 ps hold uncertainty.
-set boundary_hold_uncertainty 10
+# The tile's timing view gives each output one clock-to-output arc, from its latest path. The five handshake outputs
+# are gated by the tile's synchronized reset, whose path is the later one, so the view reads their early arrival late
+# by the spread between the gate's path and the data register's, and flat timing reads it later still: on run 014's
+# tile, run 019 measured the view-to-flat gap 13.1 to 16.8 ps above that spread (runs/029_lane_gate_reset.rst). The
+# data outputs and every input differ by at most 13.3 ps, which the 20 ps hold margin covers (runs/view_flat_gap.txt,
+# run 019). Each margin is the output's spread in run 031's tile (scripts/tile_paths.tcl at FF, 82.8, 66.5, 100.0,
+# 95.2 and 40.2 ps) plus 17 ps, rounded up, and binds only the paths from that output. A rebuilt tile needs them
+# measured again.
 set boundary_hold_margins {
-  u_lane_*/res_valid 88
-  u_lane_*/his_req 70
-  u_lane_*/fac_req 69
-  u_lane_*/bin_ready 59
-  u_lane_*/sts_sat 46
+  u_lane_*/bin_ready 100
+  u_lane_*/res_valid 84
+  u_lane_*/fac_req 117
+  u_lane_*/his_req 113
+  u_lane_*/sts_sat 58
 }
 
 # SRAM clock offset
