@@ -30,3 +30,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 027,mti_top,5ef4a6a,final (GDS) and sign-off timing only,-13.3,-15.6,1.0,0,not run,not recorded,not recorded,trial on run 026's tile: ECO slew buffers 116 (run 024: 1133) of which 6 on tile outputs; hold cells at the tree 3915; setup misses on u_lane_11/bin_ready to the dispatch and on in_ready, both reset-gated outputs
 029,mti_lane,b46de17,final (GDS),18.9,0.0,not timed,0,not run,7062.0,70.0,second reset synchronizer for the five gated outputs (withdrawn in 7b648c8): bin_ready's gate path 50.9 ps after its register path at FF (run 028: 15.4); flow report only; runs/029_lane_gate_reset.rst
 030,both,feb3b70,stopped in the tile's global placement,not timed,not timed,not timed,not routed,not routed,not recorded,not recorded,release run stopped once the top's mutant draw on the same RTL failed (25 of 30); produced nothing
+031,mti_lane,7b648c8,signoff (GDS),13.7,0.0,6.9,0,0,7015.5,69.7,release 1.1 tile candidate: row stage event runs and k_sel held (898ac6a); SIGNOFF PASS (27 checks) with rtl proving 5536 of 5536 registers; IR 0.27%; power 13.70 mW; recorded in runs/signoff.csv
