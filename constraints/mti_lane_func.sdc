@@ -43,37 +43,43 @@ set_load -pin_load 41 [get_ports {bin_ready sts_sat scan_out[*]}]
 
 # Port budgets
 # Every port is registered next to its pin, and the outside gets 500 ps of the cycle, counted from the mean clock
-# arrival at the tile's registers.
+# arrival at the tile's registers. The five outputs that the tile's reset gates give the outside 650 ps: the top
+# carries them across the die (run 027: 630 ps from the far tile's bin_ready to the dispatch; run 032: 626 ps from its
+# sts_sat to the status collection), and their gate's path, through the test-mode bypass, must not run much later than
+# their register's, since the timing view keeps only the later one (design review C9).
 set outside [at_mean_arrival core_clk]
 
 # Sample interface
 set_input_delay {*}$outside -max 500 [get_ports {bin_valid bin_i[*] bin_q[*] bin_addr[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {bin_valid bin_i[*] bin_q[*] bin_addr[*]}]
-set_output_delay {*}$outside -max 500 [get_ports bin_ready]
+set_output_delay {*}$outside -max 650 [get_ports bin_ready]
 set_output_delay {*}$outside -min 0 [get_ports bin_ready]
 
 # Result interface
 set_input_delay {*}$outside -max 500 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
-set_output_delay {*}$outside -max 500 [get_ports {res_valid res_i[*] res_q[*] res_power[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {res_i[*] res_q[*] res_power[*]}]
+set_output_delay {*}$outside -max 650 [get_ports res_valid]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_i[*] res_q[*] res_power[*]}]
 
 # Factor memory interface
 set_input_delay {*}$outside -max 500 [get_ports {fac_gnt fac_rdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {fac_gnt fac_rdata[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {fac_req fac_we fac_addr[*] fac_wdata[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {fac_we fac_addr[*] fac_wdata[*]}]
+set_output_delay {*}$outside -max 650 [get_ports fac_req]
 set_output_delay {*}$outside -min 0 [get_ports {fac_req fac_we fac_addr[*] fac_wdata[*]}]
 
 # History memory interface
 set_input_delay {*}$outside -max 500 [get_ports {his_gnt his_rdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {his_gnt his_rdata[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {his_req his_we his_addr[*] his_wdata[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {his_we his_addr[*] his_wdata[*]}]
+set_output_delay {*}$outside -max 650 [get_ports his_req]
 set_output_delay {*}$outside -min 0 [get_ports {his_req his_we his_addr[*] his_wdata[*]}]
 
 # Control and status
 set_input_delay {*}$outside -max 500 [get_ports {ctl_k[*] ctl_enable}]
 set_input_delay {*}$outside -min 0 [get_ports {ctl_k[*] ctl_enable}]
-set_output_delay {*}$outside -max 500 [get_ports sts_sat]
+set_output_delay {*}$outside -max 650 [get_ports sts_sat]
 set_output_delay {*}$outside -min 0 [get_ports sts_sat]
 
 # Scan chains

@@ -355,8 +355,11 @@ was added to the release after that round.
        dispatch, and a hold delay cell of 77 ps from the top's boundary hold margin of 59 ps, which was measured on
        release 1.0's tile. At the top, the core synchronizer sat in the SRAM column, 160 um from ``in_ready``.
      - medium
-     - The top's core synchronizer stands fixed beside ``in_ready`` on the west edge, as the merge's stands beside
-       ``out_valid``. The boundary hold margins are set again from the release 1.1 tile: each gated output's spread
+     - The tile's five gated outputs give the outside 650 ps of the cycle instead of 500 (plan, Budgets), so that the
+       tile's repair keeps the gate's path short: at placement their arrival at SS fell from 363 to 408 ps to 309
+       to 330 ps. The top's core synchronizer stands fixed beside ``in_ready`` on the west edge, as the merge's
+       stands beside ``out_valid``. The boundary hold margins are set again from the release 1.1 tile: each gated
+       output's spread
        between its gate's path and its register's path at FF, plus the offset that run 019 measured between that
        spread and the view-to-flat gap. A second synchronizer for the gates alone was built first (run 029) and
        withdrawn: its own bypass mux kept the delay (``bin_ready``'s gate path 50.9 ps after its register path at

@@ -678,7 +678,12 @@ Budgets
 Top port delays are the specification's: 400 ps on the range-FFT input, 450 ps on the Doppler output, 2.25 ns in and
 2.5 ns out on the register port, with minimum delays of 0. In shift mode every port gets 4 ns of the 10 ns period. Every
 tile port is registered next to its pin, and the tile's port budgets give the outside 0.5 ns of each cycle, counted from
-the mean clock arrival at the tile's registers. At most 25% of the cells at each level are SLVT. Flops and the clock
+the mean clock arrival at the tile's registers. The five outputs that the tile's reset gates (``bin_ready``,
+``res_valid``, ``fac_req``, ``his_req``, ``sts_sat``) give the outside 0.65 ns: the top carries the far tile's
+``bin_ready`` and ``sts_sat`` across the die (630 and 626 ps of wire in runs 027 and 032), and the gate's path through
+the test-mode bypass must not run much later than the register's, because the timing view keeps only the later arc
+and the top's hold margins grow with the difference (design review C9). At placement the tighter budget took the
+five outputs' arrival at SS from 363 to 408 ps down to 309 to 330 ps. At most 25% of the cells at each level are SLVT. Flops and the clock
 tree use LVT. The SRAMs' delays are derated by 10% in every mode and corner, since their Liberty is a typical view.
 
 At the top the far tile's memory buses cross the SRAM column, and the near tile's history buses cross the factor

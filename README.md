@@ -106,10 +106,12 @@ run 024) until its release run is made. What has changed so far:
   synchronizer and 113-bit history pins, and drives its outputs for the loads that the top measured.
 - The top registers `out_ready` at the east edge, with a skid entry in the output queue, and carries the 113-bit
   history word; the top bench has a twelfth run (`+test=flow_control`) for pass-through bins and `out_ready` toggling.
-- The tile is rebuilt in the frozen outline: 591 um2 more at synthesis, routed at 69.6% with no router marker, setup
-  +18.1 ps and hold +1.6 ps, IR 0.24%, 13.74 mW (run 028, `runs/028_lane_no_fsm.rst`). Its `signoff` run passes 26
-  checks and fails the rtl check on 303 registers of stages 1 and 2, whose cause is still open (`signoff/pending`).
-  The top has been built only as a trial on run 026's tile (run 027), and release 1.1 has not been made.
+- The tile of run 031 (commit 7b648c8) is signed off: `signoff` run `SIGNOFF PASS` with 27 checks, the rtl check
+  proving all 5,536 registers after the row stage's events were drawn as one register per cycle; setup +13.7 ps,
+  hold +6.9 ps, IR 0.27%, 13.70 mW, 69.7% routed in the frozen outline (`runs/031_lane_release_candidate.rst`).
+- The top's repair gives the tile's gated outputs their hold margins on their own paths only, and its core reset
+  synchronizer stands beside `in_ready` (design review C9). The top has been built only as trials (runs 027 and 032),
+  and release 1.1 has not been made; `signoff/pending` lists what the top still misses.
 
 ## Using the repository
 
