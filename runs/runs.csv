@@ -31,3 +31,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 029,mti_lane,b46de17,final (GDS),18.9,0.0,not timed,0,not run,7062.0,70.0,second reset synchronizer for the five gated outputs (withdrawn in 7b648c8): bin_ready's gate path 50.9 ps after its register path at FF (run 028: 15.4); flow report only; runs/029_lane_gate_reset.rst
 030,both,feb3b70,stopped in the tile's global placement,not timed,not timed,not timed,not routed,not routed,not recorded,not recorded,release run stopped once the top's mutant draw on the same RTL failed (25 of 30); produced nothing
 031,mti_lane,7b648c8,signoff (GDS),13.7,0.0,6.9,0,0,7015.5,69.7,release 1.1 tile candidate: row stage event runs and k_sel held (898ac6a); SIGNOFF PASS (27 checks) with rtl proving 5536 of 5536 registers; IR 0.27%; power 13.70 mW; recorded in runs/signoff.csv
+032,mti_top,21fa4e9,stopped in the first detailed routing pass,-15.9,not recorded,+7.4 (FF),0,not run,not recorded,not recorded,trial on run 031's tile with the boundary margins as minimum delays and the core synchronizer beside in_ready; setup at global route -15.9 ps (sts_sat of the far tile to the status collection, in_ready); hold buffers at the tree 3607 + 440

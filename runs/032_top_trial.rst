@@ -1,0 +1,31 @@
+Run 032: the top on run 031's tile, stopped in detailed routing
+===============================================================
+
+Run 032 built the top of commit 21fa4e9 on run 031's views (``make top-gds top-views`` with the tile's views held as
+built, 8 threads). It carried two changes against run 027: the tile boundary hold margins bind only the paths from the
+gated tile outputs, as a minimum delay through the pins (``flow/lib/corners.tcl``), and the top's core reset
+synchronizer stands fixed beside ``in_ready``. It was stopped in its first detailed routing pass, since its timing
+at global route was not met and the tile of run 033 was to change the same paths.
+
+========================================  ====================  ====================  ====================
+Figure (SS setup, worst)                  Run 024 (release)     Run 027               Run 032
+========================================  ====================  ====================  ====================
+Detailed placement, ideal clock           -41.7 ps              -15.7 ps              -79.0 ps
+After the tree, repaired                  -25.3 ps              +1.6 ps               -101.7 ps
+Global route, repaired                    not read              +1.1 ps               -15.9 ps
+Hold buffers at the tree (two passes)     2,416 + 333           3,433 + 482           3,607 + 440
+========================================  ====================  ====================  ====================
+
+The worst setup endpoints after the tree's repair, from ``4_cts.odb`` with placement parasitics at SS::
+
+   u_status.sat_row[11]$_SDFF_PN0_/D      -110.9 ps   from u_lane_11/sts_sat (537.5 ps in the view, 626 ps of wire)
+   u_status.deliver_seen$_SDFF_PN0_/D      -52.9 ps   from u_status.reset_n
+   in_ready                                -27.2 ps   from u_core_reset_sync.rst_n
+   u_dispatch.ready_row[11]$_SDFF_PN0_/D   -18.9 ps   from u_lane_11/bin_ready
+
+The margins now bind where they should: ``Boundary hold margins: 96 endpoints``, and the far tile's ``bin_ready`` path
+into ``ready_row[11]`` no longer carries a delay cell for the dispatch's reset path. What remains are the gated tile
+outputs' late arcs (run 031's tile, design review C9) and ``in_ready``: fixing the synchronizer's flops beside the pin
+left the core reset's bypass mux and its buffer in the SRAM column, at the centre of the reset's loads, so the gate took
+the reset back across 160 um of repeaters. The next top fixes the mux beside the synchronizer too, and runs on run 033's
+tile, whose gated outputs have the tighter budget.
