@@ -357,14 +357,16 @@ was added to the release after that round.
      - medium
      - The tile's five gated outputs give the outside 650 ps of the cycle instead of 500 (plan, Budgets), so that the
        tile's repair keeps the gate's path short: at placement their arrival at SS fell from 363 to 408 ps to 309
-       to 330 ps. The top's core synchronizer stands fixed beside ``in_ready`` on the west edge, as the merge's
-       stands beside ``out_valid``. The boundary hold margins are set again from the release 1.1 tile: each gated
+       to 330 ps. The boundary hold margins are set again from the release 1.1 tile: each gated
        output's spread
        between its gate's path and its register's path at FF, plus the offset that run 019 measured between that
        spread and the view-to-flat gap. A second synchronizer for the gates alone was built first (run 029) and
        withdrawn: its own bypass mux kept the delay (``bin_ready``'s gate path 50.9 ps after its register path at
        FF, against 15.4 ps in run 028), and its flops were logic that no port and no scan chain observes, which left
        two survivors in the top's mutant draw. No RTL changes for this finding.
+       Fixing the top's core synchronizer beside ``in_ready``, alone (run 032) or with its bypass mux (run 034),
+       mended ``in_ready`` at placement but drew the status collection's reset copy west, and the status paths lost
+       40 to 85 ps, so the synchronizer is left to the placer and ``in_ready`` stays open.
      - the next build of both levels: sign-off timing, flat timing at SS and FF, and the view-to-flat gap
        (``make measure``); ``scripts/tile_paths.tcl`` reports the gated outputs' spreads
    * - C10

@@ -29,3 +29,19 @@ outputs' late arcs (run 031's tile, design review C9) and ``in_ready``: fixing t
 left the core reset's bypass mux and its buffer in the SRAM column, at the centre of the reset's loads, so the gate took
 the reset back across 160 um of repeaters. The next top fixes the mux beside the synchronizer too, and runs on run 033's
 tile, whose gated outputs have the tighter budget.
+
+Run 034 placed the same top again in a checkout of its own (6 threads), with the core reset's bypass mux and its
+buffer fixed beside the synchronizer as well. ``in_ready`` then met at placement, but the status collection lost
+more, and a third placement with neither fixed (4 threads) gave the middle ground. Placement setup at SS, ideal clock:
+
+====================================  ================  ================  ================  ================
+Endpoint                              Run 027, 8 thr.   None fixed, 4     Run 032, 8 thr.   Run 034, 6 thr.
+====================================  ================  ================  ================  ================
+``u_status.sat_row[11]`` (far tile)   -15.7 ps          -51.5 ps          -79.0 ps          -87.8 ps
+``u_status.deliver_seen``             +13.7 ps          -37.0 ps          -56.6 ps          -70.7 ps
+``in_ready``                          -4.6 ps           -7.0 ps           met               met
+====================================  ================  ================  ================  ================
+
+Run 027 had run 026's tile, the others run 031's. Rooting the core reset at the west edge draws the status
+collection's reset copy west, and its synchronous resets then cross the die. The floorplan therefore leaves the core
+synchronizer to the placer again, and ``in_ready`` stays open.

@@ -285,12 +285,12 @@ foreach bus $south_pins {
 }
 place_reserved_pins $die_width $die_height
 
-# Fix the core reset synchronizers next to the handshake pins
-# in_ready is gated by the top's core synchronizer and out_valid by the merge's own. The core reset pin is on the
-# west edge, and left to the placer the merge's synchronizer crossed the die to the east pin (-149 ps at placement),
-# and the core synchronizer sat in the SRAM column, 160 um from in_ready (-2.3 ps at sign-off in run 027). Each
-# synchronizer's two flops stand fixed in the band beside its pin, in the row that the pin's height falls in, 6 um in
-# from the core's edge.
+# Fix the output gate's reset synchronizer next to out_valid
+# out_valid is gated by the merge's own reset synchronizer. The synchronizer's reset comes from the west edge, and left
+# to the placer its output crossed the die to the east pin (-149 ps at placement). Its flops stand fixed in the band
+# beside the pin, in the row that the pin's height falls in, 6 um in from the core's edge. The top's core synchronizer
+# is left to the placer: fixed beside in_ready, with or without its bypass mux, it drew the status collection's reset
+# copy west, and the status paths lost 40 to 85 ps at placement (runs 032 and 034).
 proc fix_beside_pin {pattern pin_name side site_step} {
   set chip_block [ord::get_db_block]
   set core [$chip_block getCoreArea]
@@ -340,4 +340,3 @@ proc fix_beside_pin {pattern pin_name side site_step} {
 }
 
 fix_beside_pin u_merge.u_gate_reset_sync.* out_valid east $site_step
-fix_beside_pin u_core_reset_sync.* in_ready west $site_step
