@@ -45,3 +45,9 @@ Endpoint                              Run 027, 8 thr.   None fixed, 4     Run 03
 Run 027 had run 026's tile, the others run 031's. Rooting the core reset at the west edge draws the status
 collection's reset copy west, and its synchronous resets then cross the die. The floorplan therefore leaves the core
 synchronizer to the placer again, and ``in_ready`` stays open.
+
+Run 035 placed the top of commit 86cc048 (the core synchronizer left to the placer) on early views of run 033's tile,
+written from its placed database (``VIEW_STAGE=3_place``, 6 threads), whose five gated outputs have the 650 ps budget.
+The far tile's ``sts_sat`` and ``bin_ready`` left the list of misses, and the worst paths at placement are the status
+collection's own reset into ``u_status.deliver_seen`` (-14.4 ps) and ``in_ready`` (-7.2 ps); ``out_valid`` has
++28.7 ps.
