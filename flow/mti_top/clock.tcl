@@ -14,15 +14,15 @@ set repair_timing_options {-max_passes 200}
 # by the spread between the gate's path and the data register's, and flat timing reads it later still: on run 014's
 # tile, run 019 measured the view-to-flat gap 13.1 to 16.8 ps above that spread (runs/029_lane_gate_reset.rst). The
 # data outputs and every input differ by at most 13.3 ps, which the 20 ps hold margin covers (runs/view_flat_gap.txt,
-# run 019). Each margin is the output's spread in run 031's tile (scripts/tile_paths.tcl at FF, 82.8, 66.5, 100.0,
-# 95.2 and 40.2 ps) plus 17 ps, rounded up, and binds only the paths from that output. A rebuilt tile needs them
+# run 019). Each margin is the output's spread in run 033's tile (scripts/tile_paths.tcl at FF, 33.9, 18.9, 53.5,
+# 55.6 and 5.8 ps) plus 17 ps, rounded up, and binds only the paths from that output. A rebuilt tile needs them
 # measured again.
 set boundary_hold_margins {
-  u_lane_*/bin_ready 100
-  u_lane_*/res_valid 84
-  u_lane_*/fac_req 117
-  u_lane_*/his_req 113
-  u_lane_*/sts_sat 58
+  u_lane_*/bin_ready 51
+  u_lane_*/res_valid 36
+  u_lane_*/fac_req 71
+  u_lane_*/his_req 73
+  u_lane_*/sts_sat 23
 }
 
 # SRAM clock offset
