@@ -116,8 +116,12 @@ foreach {class from to} $classes {
 # Report the clock-to-output arrivals of the gated handshake outputs
 # The tile's timing view gives each output one arc, from its latest path, so the spread between the gate's path and
 # the data register's is what the view overstates an output's early arrival by. The arrivals count from the clock pin.
-lappend lines "" "# Gated handshake outputs: earliest and latest arrival from the clock pin (ps), through the data register and the gate's reset"
-foreach port {bin_ready res_valid fac_req his_req sts_sat} {
+# In the shift mode the gates take the reset pin, an input, so the section is left out there.
+set gated_ports [expr {$mode eq "func" ? {bin_ready res_valid fac_req his_req sts_sat} : {}}]
+if {[llength $gated_ports]} {
+  lappend lines "" "# Gated handshake outputs: earliest and latest arrival from the clock pin (ps), through the data register and the gate's reset"
+}
+foreach port $gated_ports {
   set row [format "%-10s" $port]
   foreach kind {min max} {
     set ends [find_timing_paths -path_delay $kind -to [get_ports $port] -group_path_count 20 -endpoint_path_count 20 \

@@ -109,9 +109,14 @@ run 024) until its release run is made. What has changed so far:
 - The tile of run 031 (commit 7b648c8) is signed off: `signoff` run `SIGNOFF PASS` with 27 checks, the rtl check
   proving all 5,536 registers after the row stage's events were drawn as one register per cycle; setup +13.7 ps,
   hold +6.9 ps, IR 0.27%, 13.70 mW, 69.7% routed in the frozen outline (`runs/031_lane_release_candidate.rst`).
-- The top's repair gives the tile's gated outputs their hold margins on their own paths only, and its core reset
-  synchronizer stands beside `in_ready` (design review C9). The top has been built only as trials (runs 027 and 032),
-  and release 1.1 has not been made; `signoff/pending` lists what the top still misses.
+- The tile's five reset-gated outputs now give the outside 650 ps of the cycle, so that their gate's path through the
+  test-mode bypass stays close to their register's (run 033: spreads at FF of 5.8 to 55.6 ps, against 40.2 to 100.0
+  ps in run 031). Run 033's first `signoff` run failed only the electrical check, with one repair net 5 ps over the
+  slew limit at FF, and the tile's ECO stage is now switched on for it (`runs/033_lane_gated_budgets.rst`).
+- The top's repair gives the tile's gated outputs their hold margins on their own paths only (design review C9). The
+  top has been built only as trials (runs 027, 032, 034 and 035, `runs/032_top_trial.rst`): on run 033's tile the far
+  tile's outputs meet at placement, and the status collection's reset path and `in_ready` still miss. Release 1.1 has
+  not been made, and `signoff/pending` lists what the top still misses.
 
 ## Using the repository
 
