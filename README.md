@@ -122,7 +122,7 @@ run 024) until its release run is made. What has changed so far:
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The test command: model tests, both benches with mutants and coverage through `signoff`, the four-state reset run, the tile flow through global placement with the scan shift check, `signoff --early` at both levels and the floorplan check. CI runs it (about 19 minutes on 15 cores from a clean clone). |
+| `make test` | The test command: model tests, both benches with mutants and coverage through `signoff`, the four-state reset run, the tile flow through global placement with the scan shift check, `signoff --early` at both levels and the floorplan check. CI runs it (19 to 29 minutes on 15 cores from a clean clone, the longer with a flow run beside it). |
 | `make lane-gds`, `make lane-views` | The tile from synthesis to GDS, and its LEF and SS, TT and FF Liberty for the top. |
 | `make top-gds`, `make top-views` | The top from synthesis to GDS, through the ECO stage on the routed database (`make top-eco`), and its own views. |
 | `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the project's own checks (`make own-checks`). `SIGNOFF_FLAGS=--record` records both sign-off runs in `runs/signoff.csv`, and `RUN=n` names the run in the loop-slack report. From a clean clone it took 4 h 21 min on 15 cores in run 024, and it runs outside CI. |
