@@ -33,3 +33,18 @@ halfway along resistive wires. The ECO stage routes every net again in detail.
 
 Figures of the first sign-off run: setup +10.8 ps (SS), hold +3.8 ps (FF), IR 0.23%, 13.76 mW, 7,024.9 um2 of cells,
 69.8% routed, clock slew 35.7 ps at TT, port skew 19.0 ps.
+
+The ECO stage (``make lane-gds lane-views`` with the routed database held, 55 minutes, of which 51 in the detailed
+routing of every net again) reported::
+
+   ECO: 5 nets over 250 ps at SS before the ECO
+   ECO: 5 buffers inserted, 1 beside their drivers and 4 halfway along resistive wires
+   ECO, extracted           SS  setup WNS     10.9 ps   hold WNS     23.9 ps
+   ECO, extracted           FF  setup WNS    157.7 ps   hold WNS      4.5 ps
+   ECO: 1 nets over 250 ps at SS after the ECO
+   Final, extracted         WNS     10.8 ps   TNS        0.0 ps
+
+Its ``signoff`` run (``-j 12 --record``, in the same checkout at 838fd40) ends in SIGNOFF PASS with 26 checks, the
+electrical check among them; the lock check had nothing to compare in that checkout (N/A), and passes in the
+project's own. Setup +10.8 ps (SS), hold +4.3 ps (FF), IR 0.23%, 13.76 mW, 7,025.5 um2 of cells, 69.8% routed, clock
+slew 35.3 ps at TT, port skew 18.7 ps. Its figures are recorded in ``runs/signoff.csv``.

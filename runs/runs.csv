@@ -34,3 +34,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 032,mti_top,21fa4e9,stopped in the first detailed routing pass,-15.9,not recorded,+7.4 (FF),0,not run,not recorded,not recorded,trial on run 031's tile with the boundary margins as minimum delays and the core synchronizer beside in_ready; setup at global route -15.9 ps (sts_sat of the far tile to the status collection, in_ready); hold buffers at the tree 3607 + 440
 034,mti_top,104c446 with runs/034_top_mux_fixed.patch,detailed placement,-87.8,-158.5,not timed,not routed,not routed,not recorded,5.3,placement trial in a checkout of its own (6 threads): in_ready met but u_status.sat_row[11] -87.8 ps and u_status.deliver_seen -70.7 ps; the floorplan leaves the core synchronizer to the placer again
 035,mti_top,86cc048,detailed placement,-14.4,-21.6,not timed,not routed,not routed,not recorded,5.3,placement trial on early views of run 033's tile (3_place): the far tile's gated outputs meet; misses u_status.deliver_seen (-14.4 ps) and in_ready (-7.2 ps)
+033,mti_lane,838fd40 (tile inputs of d5a1e37),signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,gated outputs budgeted at 650 ps outside and the tile ECO stage on (5 buffers); SIGNOFF PASS (26 checks; lock not applicable in its checkout); spreads at FF 5.8 to 55.6 ps; IR 0.23%; power 13.76 mW; recorded in runs/signoff.csv

@@ -111,8 +111,8 @@ run 024) until its release run is made. What has changed so far:
   hold +6.9 ps, IR 0.27%, 13.70 mW, 69.7% routed in the frozen outline (`runs/031_lane_release_candidate.rst`).
 - The tile's five reset-gated outputs now give the outside 650 ps of the cycle, so that their gate's path through the
   test-mode bypass stays close to their register's (run 033: spreads at FF of 5.8 to 55.6 ps, against 40.2 to 100.0
-  ps in run 031). Run 033's first `signoff` run failed only the electrical check, with one repair net 5 ps over the
-  slew limit at FF, and the tile's ECO stage is now switched on for it (`runs/033_lane_gated_budgets.rst`).
+  ps in run 031). With the tile's ECO stage now switched on, run 033's tile is signed off: `SIGNOFF PASS`, setup
+  +10.8 ps, hold +4.3 ps, IR 0.23%, 13.76 mW (`runs/033_lane_gated_budgets.rst`).
 - The top's repair gives the tile's gated outputs their hold margins on their own paths only (design review C9). The
   top has been built only as trials (runs 027, 032, 034 and 035, `runs/032_top_trial.rst`): on run 033's tile the far
   tile's outputs meet at placement, and the status collection's reset path and `in_ready` still miss. Release 1.1 has
