@@ -45,6 +45,6 @@ routing of every net again) reported::
    Final, extracted         WNS     10.8 ps   TNS        0.0 ps
 
 Its ``signoff`` run (``-j 12 --record``, in the same checkout at 838fd40) ends in SIGNOFF PASS with 26 checks, the
-electrical check among them; the lock check had nothing to compare in that checkout (N/A), and passes in the
-project's own. Setup +10.8 ps (SS), hold +4.3 ps (FF), IR 0.23%, 13.76 mW, 7,025.5 um2 of cells, 69.8% routed, clock
+electrical check among them; the lock check had nothing to compare in that checkout (N/A), and passed in CI on the
+same commit. Setup +10.8 ps (SS), hold +4.3 ps (FF), IR 0.23%, 13.76 mW, 7,025.5 um2 of cells, 69.8% routed, clock
 slew 35.3 ps at TT, port skew 18.7 ps. Its figures are recorded in ``runs/signoff.csv``.
