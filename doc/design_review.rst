@@ -366,7 +366,8 @@ was added to the release after that round.
        two survivors in the top's mutant draw. No RTL changes for this finding.
        Fixing the top's core synchronizer beside ``in_ready``, alone (run 032) or with its bypass mux (run 034),
        mended ``in_ready`` at placement but drew the status collection's reset copy west, and the status paths lost
-       40 to 85 ps, so the synchronizer is left to the placer and ``in_ready`` stays open.
+       40 to 85 ps, so the synchronizer was left to the placer and ``in_ready`` stayed open until the status
+       collection's first stage lost its reset (C11).
      - the next build of both levels: sign-off timing, flat timing at SS and FF, and the view-to-flat gap
        (``make measure``); ``scripts/tile_paths.tcl`` reports the gated outputs' spreads
    * - C10
@@ -380,3 +381,25 @@ was added to the release after that round.
        them on at its factor edge, and unit A is next loaded from unit B at the turn in cycle 16, before any read. No
        other operand select or unit A load falls in cycles 8 to 15, so nothing else changes.
      - none; argued, not proved, to be unobservable (a formal check of the tile was not in reach)
+   * - C11
+     - Placement timing of run 037, the top of commit c2bb4b4 on run 033's tile: setup -37.0 ps at SS into
+       ``u_status.deliver_seen`` (-274.3 ps before the placement's repair), from the status collection's registered
+       reset copy. Synthesis merged that copy's synchronous reset into the deliver event's last gate, an ``AND3``
+       with the output queue's two sampled flags. In run 035, which had the same path at -14.4 ps, the placer put
+       that gate beside ``out_ready`` at the east edge, so the reset ran 540 um from the status collection in the
+       south band to the gate and the event ran as far back; ``in_ready`` had -6.3 ps there, from the core
+       synchronizer, which the placer left in the SRAM column. Fixing the synchronizer beside ``in_ready`` (runs 032 and 034) drew the status
+       collection's reset copy west and made the status paths worse (design review C9).
+     - medium
+     - The status collection's first stage (``accept_seen``, ``deliver_seen``, ``order_seen``, ``range_seen``,
+       ``sat_row``) has no reset. Each takes an event that a register or gate of another band holds at 0 from the
+       cycle before the status collection's reset copy lets go, since that band's reset clears it: the dispatch's
+       ``input_valid`` and its order and range events, the output queue's sampled ``out_valid``, which the merge's
+       gate holds low, and the tiles' gated ``sts_sat``. The counters, their carries and the sticky errors keep their
+       reset, so every count starts from 0 as before. With the status collection's resets local, the core
+       synchronizer and its bypass mux stand fixed beside ``in_ready`` again.
+     - the top bench's counter checks after every core reset, in mid-traffic and at the minimum length, on RTL and
+       netlists; the top's mutant draw; the four-state reset simulation; runs 038 and 039, placement trials on run
+       033's tile (setup at SS: the status change alone +9.3 ps with ``in_ready`` at +10.1 ps; with the synchronizer
+       and mux fixed +28.3 ps, ``in_ready`` +126.4 ps, ``deliver_seen`` +592.7 ps); then the release run's sign-off
+       timing

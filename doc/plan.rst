@@ -437,8 +437,10 @@ cfg_clk       5.0 ns        south edge of the top           register file
 ``core_rst_n`` and ``cfg_rst_n`` are active low. Each is asserted asynchronously and released through a two-stage reset
 synchronizer in its own domain, and each tile has its own synchronizer on ``core_rst_n``. The merge has a second
 ``core_clk`` synchronizer of its own, fixed beside the ``out_valid`` pin, whose output gates ``out_valid``, so the top
-has three. Every other flop has a
-synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The handshake outputs (``in_ready``,
+has three. The top's core synchronizer and its test-mode bypass mux stand fixed beside ``in_ready``, which their
+output gates. Every other flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset.
+The status collection's first stage, which registers the events of the other bands, has none: each event is held at 0
+by its own band's reset from the cycle before the status collection's reset copy lets go (design review C11). The handshake outputs (``in_ready``,
 ``out_valid``, ``reg_ack``, ``bin_ready``, ``res_valid``) are gated by their domain's synchronizer output, so they fall
 in the cycle in which the reset is asserted. The effect of each reset and its minimum length are in ``interface.rst``.
 

@@ -46,21 +46,23 @@ module mti_status #(
   logic [LANES-1:0] sat_row;
   logic [LANES-1:0] sat_band;
 
+  // The first stage has no reset of its own. Every event comes from a register or a gate that its band's reset clears
+  // at least a cycle before this module's reset copy lets go, so the stage holds zeros by then. With a reset, synthesis
+  // merged this copy into each event's last gate at the far band, and the reset crossed the die there and back
+  // (u_status.deliver_seen, -37.0 ps at placement in run 037).
+  always_ff @(posedge clk) begin
+    accept_seen  <= accept_event;
+    deliver_seen <= deliver_event;
+    order_seen   <= order_event;
+    range_seen   <= range_event;
+    sat_row      <= sts_sat;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      accept_seen  <= 1'b0;
-      deliver_seen <= 1'b0;
-      order_seen   <= 1'b0;
-      range_seen   <= 1'b0;
-      sat_row      <= '0;
-      sat_band     <= '0;
+      sat_band <= '0;
     end else begin
-      accept_seen  <= accept_event;
-      deliver_seen <= deliver_event;
-      order_seen   <= order_event;
-      range_seen   <= range_event;
-      sat_row      <= sts_sat;
-      sat_band     <= sat_row;
+      sat_band <= sat_row;
     end
   end
 

@@ -35,3 +35,7 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 034,mti_top,104c446 with runs/034_top_mux_fixed.patch,detailed placement,-87.8,-158.5,not timed,not routed,not routed,not recorded,5.3,placement trial in a checkout of its own (6 threads): in_ready met but u_status.sat_row[11] -87.8 ps and u_status.deliver_seen -70.7 ps; the floorplan leaves the core synchronizer to the placer again
 035,mti_top,86cc048,detailed placement,-14.4,-21.6,not timed,not routed,not routed,not recorded,5.3,placement trial on early views of run 033's tile (3_place): the far tile's gated outputs meet; misses u_status.deliver_seen (-14.4 ps) and in_ready (-7.2 ps)
 033,mti_lane,838fd40 (tile inputs of d5a1e37),signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,gated outputs budgeted at 650 ps outside and the tile ECO stage on (5 buffers); SIGNOFF PASS (26 checks; lock not applicable in its checkout); spreads at FF 5.8 to 55.6 ps; IR 0.23%; power 13.76 mW; recorded in runs/signoff.csv
+036,both,c2bb4b4,stopped in the tile's clock tree stage,not timed,not timed,not timed,not routed,not routed,not recorded,not recorded,release run stopped when run 037 showed the top of the same commit missing setup at placement; produced nothing
+037,mti_top,c2bb4b4,detailed placement (stopped in the clock tree stage),-37.0,-60.9,not timed,not routed,not routed,3759.4,5.3,top on run 033's final tile (6 threads): u_status.deliver_seen -37.0 ps from the status collection's reset merged into the deliver event's gate at the east edge (design review C11)
+038,mti_top,c2bb4b4 with the status collection's first stage without reset,detailed placement,9.3,0.0,not timed,not routed,not routed,3765.9,5.3,placement trial on run 033's tile (4 threads): deliver_seen met; in_ready +10.1 ps from the core synchronizer left to the placer
+039,mti_top,c2bb4b4 with the status change and the core synchronizer and mux fixed beside in_ready,detailed placement,28.3,0.0,not timed,not routed,not routed,3762.1,5.3,placement trial on run 033's tile (4 threads): in_ready +126.4 ps; worst the status counters' adder (+28.3 ps); runs/037_top_status_reset.rst

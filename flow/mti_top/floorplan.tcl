@@ -289,8 +289,8 @@ place_reserved_pins $die_width $die_height
 # out_valid is gated by the merge's own reset synchronizer. The synchronizer's reset comes from the west edge, and left
 # to the placer its output crossed the die to the east pin (-149 ps at placement). Its flops stand fixed in the band
 # beside the pin, in the row that the pin's height falls in, 6 um in from the core's edge. The top's core synchronizer
-# is left to the placer: fixed beside in_ready, with or without its bypass mux, it drew the status collection's reset
-# copy west, and the status paths lost 40 to 85 ps at placement (runs 032 and 034).
+# stands beside in_ready in the same way, since in_ready is gated by its output (-6.3 ps at placement in run 035 with
+# the synchronizer left to the placer in the SRAM column).
 proc fix_beside_pin {pattern pin_name side site_step} {
   set chip_block [ord::get_db_block]
   set core [$chip_block getCoreArea]
@@ -340,3 +340,69 @@ proc fix_beside_pin {pattern pin_name side site_step} {
 }
 
 fix_beside_pin u_merge.u_gate_reset_sync.* out_valid east $site_step
+fix_beside_pin u_core_reset_sync.* in_ready west $site_step
+
+# Fix the core reset's bypass mux beside its synchronizer
+# Left to the placer, the mux and its buffer sat in the SRAM column with the centre of the reset's loads, and the
+# in_ready gate took the reset back across 160 um of repeaters (-27.2 ps at the tree in run 032). The driver of
+# core_reset_n, and the cells ahead of it up to and including the mux, stand fixed in the synchronizer's row, east of
+# its flops. Rooted there, the core reset drew the status collection's reset copy west, and its synchronous resets,
+# which synthesis had merged into the last gate of each event from the far bands, crossed the die (run 034); the
+# status collection's first stage now has no reset (design review C11).
+proc fix_driver_chain {net_name anchor_pattern site_step} {
+  set chip_block [ord::get_db_block]
+  set dbu [$chip_block getDbUnitsPerMicron]
+  set site_dbu [expr {round($site_step * $dbu)}]
+  set net [$chip_block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "no net $net_name to fix the driver of"
+  }
+  set chain {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential] || [llength $chain] >= 4} {
+      break
+    }
+    lappend chain $driver
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  if {![llength $chain]} {
+    error "$net_name has no combinational driver to fix"
+  }
+  set east 0
+  set row_y ""
+  set orient ""
+  foreach inst [$chip_block getInsts] {
+    if {[string match $anchor_pattern [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      set box [$inst getBBox]
+      set east [expr {max($east, [$box xMax])}]
+      set row_y [$box yMin]
+      set orient [$inst getOrient]
+    }
+  }
+  if {$row_y eq ""} {
+    error "no fixed cell matches $anchor_pattern"
+  }
+  # The mux goes next to the flops and the net's driver last, since repair may widen it. Four sites apart, the cells
+  # keep the placement padding.
+  set gap [expr {4 * $site_dbu}]
+  set x [expr {$east + $gap}]
+  foreach inst [lreverse $chain] {
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+  }
+  puts "Top: [join [lmap inst $chain {[$inst getMaster] getName}] {, }] driving $net_name fixed beside $anchor_pattern"
+}
+
+fix_driver_chain core_reset_n u_core_reset_sync.* $site_step

@@ -114,9 +114,11 @@ run 024) until its release run is made. What has changed so far:
   ps in run 031). With the tile's ECO stage now switched on, run 033's tile is signed off: `SIGNOFF PASS`, setup
   +10.8 ps, hold +4.3 ps, IR 0.23%, 13.76 mW (`runs/033_lane_gated_budgets.rst`).
 - The top's repair gives the tile's gated outputs their hold margins on their own paths only (design review C9). The
-  top has been built only as trials (runs 027, 032, 034 and 035, `runs/032_top_trial.rst`): on run 033's tile the far
-  tile's outputs meet at placement, and the status collection's reset path and `in_ready` still miss. Release 1.1 has
-  not been made, and `signoff/pending` lists what the top still misses.
+  top has been built only as trials (runs 027, 032, 034 and 035, `runs/032_top_trial.rst`).
+- The status collection's first stage has no reset, since every event that it registers is held at 0 by its own
+  band's reset, and the top's core synchronizer and its bypass mux stand fixed beside `in_ready` (design review
+  C11). On run 033's tile the top's placement went from -37.0 ps (run 037) to +28.3 ps (run 039,
+  `runs/037_top_status_reset.rst`). Release 1.1 has not been made.
 
 ## Using the repository
 
