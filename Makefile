@@ -27,7 +27,7 @@ TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture lane-module-picture top-synth top-floorplan top-place \
 	top-picture top-final-picture lane-cts lane-route lane-eco lane-gds top-cts top-route top-eco top-gds scan-shift reset-x \
-	scan-shift-selftest reset-x-selftest signoff own-checks loop-slack top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
+	scan-shift-selftest reset-x-selftest signoff own-checks formal loop-slack top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -260,6 +260,10 @@ own-checks: $(LANE)/6_final.odb $(TOP)/6_final.odb
 
 include flow/views.mk
 include flow/measure.mk
+
+# Formal checks of the mutant survivors that no port observes (design review C7, C8 and C10)
+formal:
+	formal/run_formal.sh
 
 # Continuous integration
 # The lane tile from synthesis through global placement, with every SDC warning and check_setup finding an error,

@@ -329,9 +329,13 @@ was added to the release after that round.
        at its start in cycle 23 of the bin's fourth frame, one cycle after the row edge. Unit B's parts are written by
        the scaler for the last time at the stage's cycle 57, the cycle before the row edge, and are next written at the
        next bin's start in cycle 28, so the register loads the same values in the cycle before the power unit reads
-       them. Stage 3's row is never rescaled. A formal check of the whole tile, which holds 18 CORDIC units, was not
-       in reach, and the stage alone shows the mutant at its outgoing row's ports.
-     - none; argued, not proved, to be unobservable (the lane bench checks every result and power)
+       them. Stage 3's row is never rescaled. A formal check of the whole tile, which holds 18 CORDIC units, is not
+       in reach, and the stage alone shows the mutant at its outgoing row's ports, so the check takes stage 3 with
+       the lane controller and asks the question at the power unit's latch.
+     - proved by ``formal/c7_row_edge.sby`` (``formal/run_formal.sh``): in stage 3 and the lane controller, with
+       every data input free and the scaler and vectoring unit cut, a copy of ``row_out_re`` with the mutated load
+       equals the register in every cycle in which the power unit latches it (abc pdr). Its self-test, the same
+       inversion in ``row_out_im``, which the top bench catches, fails at that latch in stage cycle 59.
    * - C8
      - Mutant survivor of the release 1.1 top's control draw: ``u_lane_3.u_renormalize.settle_row3`` stuck at 1 as the
        condition of the load of ``exponent3`` (``rtl/mti_renormalize.sv``), so the register loads the exponent that
@@ -344,8 +348,12 @@ was added to the release after that round.
        bit length, and the register holds the same value at the write. The top's draw also left
        ``u_lane_7.u_renormalize`` with ``index == 3'd2`` inverted in ``last_row3``, which raises the write-back early;
        the lane bench fails on it by hand (a factor write 240 cycles after its bin's start, against 242).
-     - none for C8; argued, not proved, to be unobservable (a formal check of the whole tile was not in reach). The
-       second mutant is caught by the lane bench's write-back timing check.
+     - proved by ``formal/c8_exponent3.sby`` (``formal/run_formal.sh``): in the lane controller and the
+       renormalizer, with every data input free, a copy of ``exponent3`` that loads in every cycle equals the
+       register wherever the history write data takes it (abc pdr). Row 3 and scale 3 are cut there and move only
+       after frame cycles 40 and 63, which ``formal/drivers.sby`` proves on stage 3, the stage scales and the
+       controller. The self-test, a load while row 3 is counted, fails at the history write. The second mutant is
+       caught by the lane bench's write-back timing check.
    * - C9
      - Sign-off timing of run 027 (a trial top on run 026's tile): setup -13.3 ps at SS from the far tile's
        ``bin_ready`` to the dispatch, and -2.3 ps from the top's core reset synchronizer to ``in_ready``. Both outputs
@@ -380,7 +388,11 @@ was added to the release after that round.
        Where none is, the scaler decodes its default operation, and unit A's parts are dead: the last tail handed
        them on at its factor edge, and unit A is next loaded from unit B at the turn in cycle 16, before any read. No
        other operand select or unit A load falls in cycles 8 to 15, so nothing else changes.
-     - none; argued, not proved, to be unobservable (a formal check of the tile was not in reach)
+     - proved by ``formal/c10_tail_cycle.sby`` (``formal/run_formal.sh``): stage 1 and its mutated copy, on the same
+       free start, rows, rescale controls and data, give equal outputs in every cycle (induction in 3 steps, with
+       unit A's parts allowed to differ only outside a tail and before the turn load). The scaler is cut in both
+       copies, and its results are equal wherever its inputs two cycles before were. The self-test, the same
+       stuck-at-1 with the run moved to cycles 0 to 7, makes unit B differ in step 5.
    * - C11
      - Placement timing of run 037, the top of commit c2bb4b4 on run 033's tile: setup -37.0 ps at SS into
        ``u_status.deliver_seen`` (-274.3 ps before the placement's repair), from the status collection's registered

@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# Formal checks of the mutant survivors C7, C8 and C10
+
+set -u
+
+# Work from the repository root
+cd "$(dirname "$0")/.."
+root=$(pwd)
+out=build/formal
+mkdir -p "$out/src"
+summary="$out/summary.txt"
+: > "$summary"
+
+# Apply one mutation to a copy of an RTL file
+# The copy gets the module name mti_row_stage_mutant, and the changed text must
+# occur exactly once, so that a later edit of the RTL stops the run here.
+make_copy() {
+  local source=$1
+  local target=$2
+  local old=$3
+  local new=$4
+  python3 - "$source" "$target" "$old" "$new" <<'EOF'
+import sys
+source, target, old, new = sys.argv[1:5]
+text = open(source).read()
+header = "module mti_row_stage #("
+if text.count(old) != 1 or text.count(header) != 1:
+    sys.exit("mutation text not found exactly once in " + source)
+text = text.replace(header, "module mti_row_stage_mutant #(").replace(old, new)
+open(target, "w").write(text)
+EOF
+}
+
+echo "Making the mutated copies in $out/src"
+original="tail_cycle[i] <= tail_next && frame_next == 6'(8 + i);"
+make_copy rtl/mti_row_stage.sv "$out/src/mti_row_stage_mutant.sv" "$original" \
+  "tail_cycle[i] <= 1'b1 && frame_next == 6'(8 + i);" || exit 1
+make_copy rtl/mti_row_stage.sv "$out/src/mti_row_stage_selftest.sv" "$original" \
+  "tail_cycle[i] <= 1'b1 && frame_next == 6'(0 + i);" || exit 1
+
+# Run one SBY task and compare its status with the expected one
+# A proof must end in PASS. A self-test must end in FAIL with a trace from
+# the base case, never in UNKNOWN, TIMEOUT or ERROR.
+failures=0
+
+run_job() {
+  local job=$1
+  local task=$2
+  local expected=$3
+  local workdir="$root/$out/${job}_${task}"
+  local begin
+  local status
+  local seconds
+  local result
+
+  echo "Running $job $task, expecting $expected, log $out/${job}_${task}/logfile.txt"
+  begin=$(date +%s)
+  (cd formal && sby -f -d "$workdir" "$job.sby" "$task" > "$workdir.log" 2>&1)
+  seconds=$(( $(date +%s) - begin ))
+  status=$(cat "$workdir/status" 2>/dev/null | awk '{print $1}')
+  status=${status:-ERROR}
+
+  result=ok
+  if [ "$status" != "$expected" ]; then
+    result=WRONG
+  elif [ "$expected" = FAIL ] && ! ls "$workdir"/engine_*/trace.vcd > /dev/null 2>&1; then
+    result=WRONG
+  fi
+
+  if [ "$result" != ok ]; then
+    failures=$((failures + 1))
+  fi
+
+  printf '%-14s %-15s expected %-5s got %-8s %5d s  %s\n' "$job" "$task" "$expected" "$status" "$seconds" "$result" \
+    | tee -a "$summary"
+  grep -h "failed assertion" "$workdir/logfile.txt" 2>/dev/null | sed 's/^.*summary: */    /' | tee -a "$summary"
+}
+
+# Drivers of the inputs that the C8 harness cuts
+run_job drivers proof PASS
+run_job drivers selftest_row3 FAIL
+run_job drivers selftest_scale FAIL
+
+# C7, stage 3's row_out_re
+run_job c7_row_edge proof PASS
+run_job c7_row_edge selftest FAIL
+
+# C8, the renormalizer's exponent3
+run_job c8_exponent3 proof PASS
+run_job c8_exponent3 selftest FAIL
+
+# C10, stage 1's tail event run
+run_job c10_tail_cycle proof PASS
+run_job c10_tail_cycle selftest FAIL
+
+if [ "$failures" -ne 0 ]; then
+  echo "FORMAL FAIL: $failures of 9 jobs ended otherwise than expected (summary in $summary)"
+  exit 1
+fi
+echo "FORMAL PASS: 4 proofs and 5 self-tests as expected (summary in $summary)"
