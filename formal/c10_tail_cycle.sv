@@ -99,19 +99,15 @@ module formal_c10 (
     .elem_out_im   (mutant_elem_out_im)
   );
 
-  // Mark the cycles after the first
-  logic started = 1'b0;
+  // Mark the power-up cycles and start in reset
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
-
-  // Start in reset, as the tile does at power-up
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
+  formal_power_up u_power_up (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .started (started),
+    .settled ()
+  );
 
   // Check every output of the stage
   always_comb begin

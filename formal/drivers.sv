@@ -1,37 +1,13 @@
 // Row 3 and scale 3 hold check
 
-module formal_drivers (
+module formal_drivers
+  import formal_lane_pkg::*;
+(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic                  bin_valid,
-  input  logic [15:0]           bin_i,
-  input  logic [15:0]           bin_q,
-  input  logic [6:0]            bin_addr,
-  input  logic [1:0]            ctl_k,
-  input  logic                  ctl_enable,
-  input  logic                  fac_gnt,
-  input  logic [15:0]           fac_energy,
-  input  logic                  his_gnt,
-  input  logic [112:0]          his_rdata,
-  input  logic                  power_done,
-  input  logic [15:0]           power_res_re,
-  input  logic [15:0]           power_res_im,
-  input  logic                  power_res_sat,
-  input  logic [15:0]           power_energy_out,
-  input  logic                  power_energy_sat,
-  input  logic [15:0]           renorm_part,
-  input  logic                  renorm_row2_shift,
-  input  logic                  renorm_row3_shift,
-  input  logic                  renorm_done,
-  input  logic [111:0]          renorm_row1_word,
-  input  logic [4:0]            renorm_exponent1,
-  input  logic [4:0]            renorm_exponent2,
-  input  logic [4:0]            renorm_exponent3,
-  input  logic                  renorm_saturated1,
-  input  logic                  renorm_saturated2,
-  input  logic                  renorm_saturated3,
-  input  logic [2:0]            queue_count,
+  input  free_inputs_t          lane_inputs,
+  input  renorm_results_t       renorm,
   input  logic [112:0]          history,
   input  logic                  factor_load,
   input  logic [111:0]          factor_row1,
@@ -56,64 +32,18 @@ module formal_drivers (
   logic        stage3_start;
   logic [1:0]  stage3_k;
 
-  mti_lane_ctrl u_ctrl (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .bin_valid         (bin_valid),
-    .bin_i             (bin_i),
-    .bin_q             (bin_q),
-    .bin_addr          (bin_addr),
-    .ctl_k             (ctl_k),
-    .ctl_enable        (ctl_enable),
-    .bin_ready         (),
-    .fac_req           (),
-    .fac_we            (),
-    .fac_addr          (),
-    .fac_wdata         (),
-    .fac_gnt           (fac_gnt),
-    .fac_energy        (fac_energy),
-    .his_req           (),
-    .his_we            (),
-    .his_addr          (),
-    .his_wdata         (),
-    .his_gnt           (his_gnt),
-    .his_rdata         (his_rdata),
-    .frame             (frame),
-    .frame_last        (frame_last),
-    .slot_run          (slot_run),
-    .sample            (sample),
-    .stage1_start      (),
-    .stage1_k          (),
-    .stage2_start      (),
-    .stage2_k          (),
-    .stage3_start      (stage3_start),
-    .stage3_k          (stage3_k),
-    .power_start       (),
-    .power_k           (),
-    .power_energy      (),
-    .power_done        (power_done),
-    .power_res_re      (power_res_re),
-    .power_res_im      (power_res_im),
-    .power_res_sat     (power_res_sat),
-    .power_energy_out  (power_energy_out),
-    .power_energy_sat  (power_energy_sat),
-    .renorm_part       (renorm_part),
-    .renorm_row2_shift (renorm_row2_shift),
-    .renorm_row3_shift (renorm_row3_shift),
-    .renorm_done       (renorm_done),
-    .renorm_row1_word  (renorm_row1_word),
-    .renorm_exponent1  (renorm_exponent1),
-    .renorm_exponent2  (renorm_exponent2),
-    .renorm_exponent3  (renorm_exponent3),
-    .renorm_saturated1 (renorm_saturated1),
-    .renorm_saturated2 (renorm_saturated2),
-    .renorm_saturated3 (renorm_saturated3),
-    .result_push       (),
-    .result_i          (),
-    .result_q          (),
-    .result_power      (),
-    .queue_count       (queue_count),
-    .sts_sat           ()
+  formal_lane_ctrl u_lane_ctrl (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .free         (lane_inputs),
+    .renorm       (renorm),
+    .frame        (frame),
+    .frame_last   (frame_last),
+    .slot_run     (slot_run),
+    .sample       (sample),
+    .stage3_start (stage3_start),
+    .stage3_k     (stage3_k),
+    .power_start  ()
   );
 
   logic [19:0]      diag_out;
@@ -179,22 +109,15 @@ module formal_drivers (
     .scale3            (scale3)
   );
 
-  // Mark the cycles after the first, and after the second
-  // Registers that the reset clears may load anything in the first cycle.
-  logic started = 1'b0;
-  logic settled = 1'b0;
+  // Mark the power-up cycles and start in reset
+  logic settled;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-    settled <= started;
-  end
-
-  // Start in reset, as the tile does at power-up
-  always_comb begin
-    if (!started) begin
-      assume (!rst_n);
-    end
-  end
+  formal_power_up u_power_up (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .started (),
+    .settled (settled)
+  );
 
   // Check that row 3 moves only after frame cycle 40, and scale 3 only after cycle 63
   // These are the assumptions of c8_exponent3.sby on its cut inputs. The
