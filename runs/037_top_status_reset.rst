@@ -39,3 +39,26 @@ The change passed the top's function checks before it was committed (``signoff r
 lock,design,bench,mutants`` and ``--only coverage`` in a checkout of its own, where the lock was not applicable):
 design 14 of 14, bench 16 of 16, mutants 26 of 30 and 18 of 20 with the survivors of design review C4, C5, C6, C8
 and C10, coverage 3 of 3; and the four-state reset simulation of both RTL levels passed.
+
+Run 041: the top of commit aaaf16a on run 033's tile
+----------------------------------------------------
+
+Run 041 built the top of commit aaaf16a, which carries both changes of run 039, on run 033's views and GDS held as
+built (``make top-gds top-views``, 6 threads). It was stopped in the ECO stage's detailed routing, once the release
+run (run 040) of the same commit had reached the same figures at global route, so that the release had the machine.
+
+==========================================  ====================  ====================
+Figure (SS setup, FF hold)                  Run 041               Run 040 (release)
+==========================================  ====================  ====================
+Detailed placement, ideal clock             +28.3 ps              +28.3 ps
+After the tree, repaired                    -18.7 ps, +16.8 ps    -18.4 ps, +16.8 ps
+Hold buffers at the tree (two passes)       2,892 + 268           2,892 + 268
+Global route, repaired                      +6.2 ps, +13.1 ps     +6.2 ps, +13.1 ps
+Routed, extracted, before the ECO stage     +20.9 ps, +1.4 ps     (see the release record)
+==========================================  ====================  ====================
+
+After the tree the worst endpoints at SS were the merge's ``row_result[267]``, from ``first_token[11]`` across the
+SRAM column and back, and the status counters' ``lower[31]``, whose increment ``deliver_seen`` now stands beside its
+source in the middle of the die, 350 um from the counters in the south band; the global route's repair met both.
+The ECO stage found 134 nets over 220 ps at SS (run 024: 1,133) and put 134 buffers in, 120 of them beside their
+drivers, and 8 delay cells in front of 8 hold endpoints.

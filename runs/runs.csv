@@ -39,3 +39,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 037,mti_top,c2bb4b4,detailed placement (stopped in the clock tree stage),-37.0,-60.9,not timed,not routed,not routed,3759.4,5.3,top on run 033's final tile (6 threads): u_status.deliver_seen -37.0 ps from the status collection's reset merged into the deliver event's gate at the east edge (design review C11)
 038,mti_top,c2bb4b4 with the status collection's first stage without reset,detailed placement,9.3,0.0,not timed,not routed,not routed,3765.9,5.3,placement trial on run 033's tile (4 threads): deliver_seen met; in_ready +10.1 ps from the core synchronizer left to the placer
 039,mti_top,c2bb4b4 with the status change and the core synchronizer and mux fixed beside in_ready,detailed placement,28.3,0.0,not timed,not routed,not routed,3762.1,5.3,placement trial on run 033's tile (4 threads): in_ready +126.4 ps; worst the status counters' adder (+28.3 ps); runs/037_top_status_reset.rst
+041,mti_top,aaaf16a,stopped in the ECO stage's detailed routing,20.9,0.0,+1.4 (FF),0,0,not recorded,not recorded,top on run 033's tile (6 threads): placement +28.3 ps; global route +6.2 ps setup and +13.1 ps hold; routed and extracted +20.9 ps and +1.4 ps before the ECO stage; ECO 134 slew buffers (120 beside drivers) and 8 hold cells; hold cells at the tree 2892 + 268
