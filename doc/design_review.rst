@@ -276,7 +276,9 @@ was added to the release after that round.
      - runs 026 and 028 (``runs/tile_paths/``): at SS the scaler path went from +40.7 to +32.9 ps and the loop from
        +87.9 to +70.1 ps, both unchanged in logic and slower only at 69.6% utilization against 62.7%; release 1.0's
        worst path, the history read data into stage 1 (+28.0 ps), now has 667 ps to spare. At FF the loop keeps
-       +489.2 ps of setup and +8.2 ps of hold
+       +489.2 ps of setup and +8.2 ps of hold. In run 033, whose tile release 1.1 carries to the cell (run 040), the
+       scaler path has +11.8 ps and the loop +65.8 ps at SS, and the loop +491.1 ps of setup and +10.9 ps of hold at
+       FF (``runs/tile_paths/033_*``), at 69.8% routed
    * - X2
      - Under the zero-vector rule the outgoing row is the incoming row, which bypasses the scaler and missed the
        rescale. With k = 7, clutter at 128 LSB, ``e1 = 7`` and ``e2 = 10``, one exact-zero sample in a learned bin
@@ -415,3 +417,26 @@ was added to the release after that round.
        033's tile (setup at SS: the status change alone +9.3 ps with ``in_ready`` at +10.1 ps; with the synchronizer
        and mux fixed +28.3 ps, ``in_ready`` +126.4 ps, ``deliver_seen`` +592.7 ps); then the release run's sign-off
        timing
+   * - C12
+     - Sign-off of run 040, the release run of commit aaaf16a: hold -15.3 ps at FF and -4.0 ps at SS, in both modes,
+       on one scan path, ``u_merge.row_result[132]`` into the scan input of ``u_merge.half_result[37]``. The routed
+       top had +1.4 ps of hold at FF before the ECO stage. The stage looked for hold misses on that extraction, then
+       put a slew buffer on ``row_result[132]``'s output net, which also carries the scan path, and the buffer
+       shortened the path by about 17 ps.
+     - medium
+     - The ECO stage looks for hold misses after it has put its slew buffers in, timing the changed nets without
+       their old wires, which reads their paths early, so that the stage errs towards a delay cell. The margin
+       stays at 10 ps.
+     - run 042, run 040's routed top taken through the changed ECO stage, and the next release run's sign-off
+   * - C13
+     - Sign-off of run 040: static drop 3.04% of VDD (21.3 mV) against the top's share of 2.5%, at
+       ``wire4441`` (143.1, 728.73), in the strip of rows between the north SRAMs and the die's north edge. Release
+       1.0 read 1.80% at the same place, on the same grid and floorplan. The tap cells elsewhere read within 1.4 mV of
+       release 1.0, although each tile draws 13.76 mW against 11.82 mW, so the rise is local to the strip: its cells
+       draw 0.128 mW against 0.058 mW, most of it the buffers of strip 5's middle clock branch (its root and six of
+       its eight third-level buffers), which the tree now places in the strip.
+     - high
+     - Open. The strip's cells reach the grid through less metal than the rows beside the tiles, so the next top
+       either keeps the tree's buffers out of the strip or strengthens the grid over it, judged on the sign-off's
+       IR check.
+     - none yet; the next top build and its sign-off
