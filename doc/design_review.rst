@@ -424,10 +424,11 @@ was added to the release after that round.
        put a slew buffer on ``row_result[132]``'s output net, which also carries the scan path, and the buffer
        shortened the path by about 17 ps.
      - medium
-     - The ECO stage looks for hold misses after it has put its slew buffers in, timing the changed nets without
-       their old wires, which reads their paths early, so that the stage errs towards a delay cell. The margin
-       stays at 10 ps.
-     - run 042, run 040's routed top taken through the changed ECO stage, and the next release run's sign-off
+     - Open. A first attempt, the ECO stage's hold search moved after its slew buffers (run 042), did not see the
+       miss, and the path still read -15.07 ps at FF after the route, so the change was withdrawn. The likely cause,
+       not checked, is that the driver's net keeps its extracted wire in the session after the buffer goes in. The next attempt pads the misses that remain
+       on the extraction after the ECO's route, or times the changed nets on an estimate of their new wires.
+     - run 042 (``runs/042_top_hold_ir.rst``); the next top build and its sign-off
    * - C13
      - Sign-off of run 040: static drop 3.04% of VDD (21.3 mV) against the top's share of 2.5%, at
        ``wire4441`` (143.1, 728.73), in the strip of rows between the north SRAMs and the die's north edge. Release
@@ -436,7 +437,9 @@ was added to the release after that round.
        draw 0.128 mW against 0.058 mW, most of it the buffers of strip 5's middle clock branch (its root and six of
        its eight third-level buffers), which the tree now places in the strip.
      - high
-     - Open. The strip's cells reach the grid through less metal than the rows beside the tiles, so the next top
-       either keeps the tree's buffers out of the strip or strengthens the grid over it, judged on the sign-off's
-       IR check.
-     - none yet; the next top build and its sign-off
+     - The first rail above the north SRAMs, at y = 728.73 um, ran across the SRAMs with vias only beside them,
+       because the core's M5 straps over the SRAMs stop at the halo, at the rail's edge, so its cells were fed along
+       the rail from the column's sides. Each row whose edge lies within 0.2 um of an SRAM's halo (8 rows) is now cut
+       back to the halo's sides before the taps go in, so that no cell sits on a rail that the straps do not reach.
+     - run 043, a top through the tree with the change: no cell on that row (run 040: 40), setup +7.8 ps at SS and
+       hold +19.1 ps at FF after the tree; the IR drop is read at the next top's sign-off

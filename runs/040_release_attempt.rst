@@ -23,7 +23,7 @@ Detailed route                2,751 s                             3,688 s; marke
 ECO stage                     5 slew buffers, routed again        3,670 s; 134 slew buffers (120 beside their
                                                                   drivers), 8 delay cells, routed again to 0 markers
 Final stage, setup at SS      +10.8 ps                            +19.3 ps
-Whole ``signoff`` run         SIGNOFF PASS, 26 checks             fails slack and IR (see below)
+Whole ``signoff`` run         SIGNOFF PASS, 26 checks             SIGNOFF FAIL: 27 passed, slack and IR failed
 ============================  ==================================  ==================================================
 
 The tile
@@ -59,9 +59,8 @@ with the boundary margins. The sign-off's slack check then failed in every mode 
    fail hold/shift/FF: -0.015251 ns (at least 0), u_merge.row_result[132]$_DFFE_PP_/QN to u_merge.half_result[37]$_DFF_P_/SI; 1 of 13500 endpoints miss
 
 and TT alike. The path launches on the east strip of row 2 at 427.5 ps and is captured on the middle strip at
-506.9 ps at FF, 79 ps later, through 27.9 ps of flop and 14.9 ps of ECO buffer. The ECO stage now looks for hold
-misses after it has put its buffers in (``flow/lib/eco.tcl``), timing the changed nets without their old wires, so
-that it errs towards a delay cell.
+506.9 ps at FF, 79 ps later, through 27.9 ps of flop and 14.9 ps of ECO buffer. An ECO stage that looked for hold
+misses after its buffers were in did not mend it (run 042, ``runs/042_top_hold_ir.rst``) and was withdrawn.
 
 The IR check failed too::
 
@@ -69,7 +68,17 @@ The IR check failed too::
 
 Release 1.0's sign-off read 1.80% (12.6 mV) at ``clkbuf_3_6__f_clock_strip_5_middle_net`` (138.132, 728.73), the same
 strip of rows between the north SRAMs and the die's north edge, on the same grid: the strap and via counts over the
-strip are the same in both final databases. Compared cell by cell, the 971 tap cells of the two runs read within
-1.4 mV of each other everywhere but in that strip, where they read up to 8.2 mV lower. The cells in the strip above the north SRAMs (x 118 to 175 um, y above 727.6 um) draw 0.128 mW in run 040
-against 0.058 mW in run 024, most of it the buffers of strip 5's middle clock branch, its root and six of its eight
-third-level buffers, which the tree put there this time. Design review C13 holds the item open.
+strip are the same in both final databases. Compared cell by cell, the 971 tap cells of the two runs read within 1.4 mV
+of each other everywhere but in that strip, where they read up to 8.2 mV lower. The cells in the strip above the north
+SRAMs (x 118 to 175 um, y above 727.6 um) draw 0.128 mW in run 040 against 0.058 mW in run 024, most of it the buffers
+of strip 5's middle clock branch, its root and six of its eight third-level buffers, which the tree put there this time.
+The first rail above those SRAMs had vias only beside them; the rows at the SRAMs' edges are now cut back to the halos'
+sides (run 043, design review C13).
+
+The top's whole run ended::
+
+   SIGNOFF FAIL mti_top (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed, among them DRC (the deck on 456 of the die's 2,280 windows, no marker beyond the stock
+classes), LVS, electrical, clocks, power, the bench and gate-level runs, equivalence and the rtl check. The whole
+command ran for 5 h 50 min, with other runs beside it for most of that time.

@@ -41,4 +41,6 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 039,mti_top,c2bb4b4 with the status change and the core synchronizer and mux fixed beside in_ready,detailed placement,28.3,0.0,not timed,not routed,not routed,3762.1,5.3,placement trial on run 033's tile (4 threads): in_ready +126.4 ps; worst the status counters' adder (+28.3 ps); runs/037_top_status_reset.rst
 041,mti_top,aaaf16a,stopped in the ECO stage's detailed routing,20.9,0.0,+1.4 (FF),0,0,not recorded,not recorded,top on run 033's tile (6 threads): placement +28.3 ps; global route +6.2 ps setup and +13.1 ps hold; routed and extracted +20.9 ps and +1.4 ps before the ECO stage; ECO 134 slew buffers (120 beside drivers) and 8 hold cells; hold cells at the tree 2892 + 268
 040,mti_lane,aaaf16a,signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,release run from an empty build: the tile of run 033 to the cell; SIGNOFF PASS (26 checks; lock not applicable in that checkout) and --release SIGNOFF PASS (28 checks)
-040,mti_top,aaaf16a,signoff (GDS),19.3,0.0,-15.3,0,not read,not recorded,not recorded,release run from an empty build: sign-off fails slack (hold -15.3 ps at FF on u_merge.row_result[132] to u_merge.half_result[37]/SI after an ECO slew buffer) and IR (3.04% of VDD above the north SRAMs); make signoff stopped before the own checks; runs/040_release_attempt.rst
+040,mti_top,aaaf16a,signoff (GDS),19.3,0.0,-15.3,0,0,not recorded,not recorded,release run from an empty build: sign-off fails slack (hold -15.3 ps at FF on u_merge.row_result[132] to u_merge.half_result[37]/SI after an ECO slew buffer) and IR (3.04% of VDD above the north SRAMs); make signoff stopped before the own checks; runs/040_release_attempt.rst
+042,mti_top,99e39da with the ECO stage of ae78347 (withdrawn),signoff timing read by hand,26.0,0.0,-15.1,0,0,not recorded,not recorded,run 040's routed top through the changed ECO stage: 9 hold pads; u_merge.half_result[37]/SI still -15.07 ps at FF; runs/042_top_hold_ir.rst
+043,mti_top,ae78347 with the SRAM edge rows cut,clock tree,7.8,0.0,+19.1 (FF),not routed,not routed,not recorded,5.3,top on run 033's tile (6 threads): 8 rows cut back at the SRAMs' edges; no cell on the first row above the north SRAMs (run 040: 40); stopped after the tree

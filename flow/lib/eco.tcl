@@ -171,6 +171,15 @@ proc eco_buffer_location {iterm} {
   return [list $x $y]
 }
 
+# Find the hold misses on the routed extraction, before any change
+if {[info exists eco_hold_margin_ps]} {
+  set hold_endpoints [eco_hold_pins $eco_hold_margin_ps]
+} else {
+  set hold_endpoints {}
+}
+puts [format "ECO: %d pins to pad for hold misses short of %s ps at FF" [expr {[llength $hold_endpoints] / 2}] \
+  [expr {[info exists eco_hold_margin_ps] ? $eco_hold_margin_ps : "no margin"}]]
+
 # Record every cell's place, to find any cell that legalization moves
 set places [dict create]
 foreach inst [$chip_block getInsts] {
@@ -248,19 +257,6 @@ foreach row $rows {
   incr buffered
 }
 puts "ECO: $buffered buffers inserted, $beside beside their drivers and $halfway halfway along resistive wires"
-
-# Find the hold misses with the buffers in
-# A buffer speeds up every path through its net, also a scan path that shares the net: in run 040 a buffer on a
-# register's output took 15 ps from the scan path into its neighbour's SI pin, which the search before the buffers had
-# not seen, and the top missed hold at FF by 15.3 ps after the stage. The changed nets have lost their extracted
-# wires and are timed without them, which reads their paths early, so that the search errs towards a delay cell.
-if {[info exists eco_hold_margin_ps]} {
-  set hold_endpoints [eco_hold_pins $eco_hold_margin_ps]
-} else {
-  set hold_endpoints {}
-}
-puts [format "ECO: %d pins to pad for hold misses short of %s ps at FF" [expr {[llength $hold_endpoints] / 2}] \
-  [expr {[info exists eco_hold_margin_ps] ? $eco_hold_margin_ps : "no margin"}]]
 
 # Put delay cells in front of the hold endpoints
 # Each goes beside its endpoint pin; a chain of them for an endpoint that needs more than one. The delay cells are

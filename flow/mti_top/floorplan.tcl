@@ -140,6 +140,50 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 puts "Top: $cut_rows channel rows cut back to the bands"
 
+# Keep cells off the rails at the SRAMs' edges
+# The core straps stop at each SRAM's halo. A row whose edge lies within 0.2 um of the halo's meets the straps at their
+# ends, where its rail gets no via, and is fed along the rail from the column's sides: in run 040 the first row above
+# the north SRAMs read 21.3 mV (3.04% of VDD) at its middle, where the rows above it read 5 mV (design review C13).
+# Each such row is cut back to the sides of the SRAMs' halos, before the taps go in.
+set edge_reach [expr {round(0.2 * $dbu_um)}]
+set edge_x0 [expr {round(($factor_x - $macro_halo) * $dbu_um)}]
+set edge_x1 [expr {round(($history_x + $history_width + $macro_halo) * $dbu_um)}]
+set edge_rows 0
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set row_y [expr {$register_band_height + $pair * $row_pitch}]
+  set halo_bottom [expr {round(($row_y + $sram_offset - $macro_halo) * $dbu_um)}]
+  set halo_top [expr {round(($row_y + $sram_offset + $row_height_macro + $macro_halo) * $dbu_um)}]
+  foreach row [$chip_block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $edge_x0 || [$box xMin] >= $edge_x1} {
+      continue
+    }
+    set above [expr {[$box yMin] >= $halo_top && [$box yMin] - $halo_top < $edge_reach}]
+    set below [expr {[$box yMax] <= $halo_bottom && $halo_bottom - [$box yMax] < $edge_reach}]
+    if {!$above && !$below} {
+      continue
+    }
+    set site [$row getSite]
+    set site_dbu [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {($edge_x0 - [$box xMin]) / $site_dbu}]
+    set east_x [expr {[$box xMin] + (($edge_x1 - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_dbu}]
+    set y [$box yMin]
+    set x [$box xMin]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $chip_block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_dbu
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $chip_block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_dbu
+    }
+    incr edge_rows
+  }
+}
+puts "Top: $edge_rows rows at the SRAMs' edges cut back to their sides"
+
 # Insert taps and end caps
 # Rows are cut under each macro and its halo, so no cell can sit over a macro, and the short rows in the gaps get
 # their own taps. The placement blockages over the macros follow after global placement.

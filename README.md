@@ -120,11 +120,12 @@ run 024) until its release run is made. What has changed so far:
   C11). On run 033's tile the top's placement went from -37.0 ps (run 037) to +28.3 ps (run 039,
   `runs/037_top_status_reset.rst`). Release 1.1 has not been made.
 - Run 040, a release run of commit aaaf16a from an empty build, signed off the tile (`SIGNOFF PASS`, and
-  `SIGNOFF PASS` with `--release`), but the top's sign-off failed on one scan path's hold, -15.3 ps at FF, which a
-  slew buffer of the ECO stage had shortened (design review C12, `runs/040_release_attempt.rst`), and on its static
-  IR drop, 3.04% of VDD against the top's 2.5% in the strip above the north SRAMs, where release 1.0 read 1.80%
-  (C13). The ECO stage now looks for hold misses after it has put its buffers in; `signoff/pending` lists both items
-  until a top with a change for each is signed off.
+  `SIGNOFF PASS` with `--release`), but the top's sign-off failed two checks (`runs/040_release_attempt.rst`): hold,
+  -15.3 ps at FF on one scan path that a slew buffer of the ECO stage had shortened (design review C12; an ECO stage
+  that searched for hold misses after its buffers did not mend it, run 042), and static IR drop, 3.04% of VDD against
+  the top's 2.5% on the first rail above the north SRAMs, which had vias only beside them (C13). The rows at the SRAMs'
+  edges are now cut back to the halos' sides, so that no cell sits on such a rail (run 043, through the tree). Release
+  1.1 has not been made, and `signoff/pending` lists both items.
 - The three mutant survivors of the release 1.1 draws that no port observes (design review C7, C8 and C10) are
   proved unobservable by formal checks on the tile's modules (`make formal`), each seen to fail on an observable
   mutant of the same register.
