@@ -108,7 +108,33 @@ foreach row $rows {
 # The rows in each channel are cut back to the bands, so that no cell can sit between two rows of tiles and the
 # channel carries wires alone.
 set dbu_um [$chip_block getDbUnitsPerMicron]
+
+# Cut a span out of a row
+# The part west of x0 and the part east of x1, each a whole number of sites, stay as rows of their own.
+proc cut_row_span {row x0 x1} {
+  set chip_block [ord::get_db_block]
+  set box [$row getBBox]
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($x0 - [$box xMin]) / $site_dbu}]
+  set east_x [expr {[$box xMin] + (($x1 - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  set east_sites [expr {([$box xMax] - $east_x) / $site_dbu}]
+  set y [$box yMin]
+  set x [$box xMin]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $chip_block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_dbu
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $chip_block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_dbu
+  }
+}
+
 set cut_rows 0
+set west_end [expr {round(($west_tile_x - $macro_halo) * $dbu_um)}]
+set east_start [expr {round(($east_tile_x + $tile_width + $macro_halo) * $dbu_um)}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set channel_bottom [expr {round(($register_band_height + $pair * $row_pitch + $tile_height) * $dbu_um)}]
   set channel_top [expr {round(($register_band_height + ($pair + 1) * $row_pitch) * $dbu_um)}]
@@ -117,24 +143,7 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} {
       continue
     }
-    set site [$row getSite]
-    set site_dbu [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set west_end [expr {round(($west_tile_x - $macro_halo) * $dbu_um)}]
-    set east_start [expr {round(($east_tile_x + $tile_width + $macro_halo) * $dbu_um)}]
-    set west_sites [expr {($west_end - [$box xMin]) / $site_dbu}]
-    set east_x [expr {[$box xMin] + (($east_start - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
-    set east_sites [expr {([$box xMax] - $east_x) / $site_dbu}]
-    set y [$box yMin]
-    set x [$box xMin]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-      odb::dbRow_create $chip_block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_dbu
-    }
-    if {$east_sites > 0} {
-      odb::dbRow_create $chip_block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_dbu
-    }
+    cut_row_span $row $west_end $east_start
     incr cut_rows
   }
 }
@@ -160,26 +169,10 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }
     set above [expr {[$box yMin] >= $halo_top && [$box yMin] - $halo_top < $edge_reach}]
     set below [expr {[$box yMax] <= $halo_bottom && $halo_bottom - [$box yMax] < $edge_reach}]
-    if {!$above && !$below} {
-      continue
+    if {$above || $below} {
+      cut_row_span $row $edge_x0 $edge_x1
+      incr edge_rows
     }
-    set site [$row getSite]
-    set site_dbu [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set west_sites [expr {($edge_x0 - [$box xMin]) / $site_dbu}]
-    set east_x [expr {[$box xMin] + (($edge_x1 - [$box xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
-    set east_sites [expr {([$box xMax] - $east_x) / $site_dbu}]
-    set y [$box yMin]
-    set x [$box xMin]
-    odb::dbRow_destroy $row
-    if {$west_sites > 0} {
-      odb::dbRow_create $chip_block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_dbu
-    }
-    if {$east_sites > 0} {
-      odb::dbRow_create $chip_block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_dbu
-    }
-    incr edge_rows
   }
 }
 puts "Top: $edge_rows rows at the SRAMs' edges cut back to their sides"
