@@ -75,6 +75,10 @@ of strip 5's middle clock branch, its root and six of its eight third-level buff
 The first rail above those SRAMs had vias only beside them; the rows at the SRAMs' edges are now cut back to the halos'
 sides (run 043, design review C13).
 
+The final top by module, fill left out, is ``runs/img/top_final_040.png`` (``make top-final-picture
+TOP_PICTURE_RUN=040`` on run 040's build): the 12 tiles and 12 SRAMs in dark grey, ECO buffers and delay cells in
+black.
+
 The top's whole run ended::
 
    SIGNOFF FAIL mti_top (not signed off): 27 passed; failed: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
