@@ -26,7 +26,7 @@ LANE_SOURCES := $(call design_files,designs/mti_lane.json) flow/lib/synth.tcl
 TOP_SOURCES := $(call design_files,designs/mti_top.json) flow/lib/synth.tcl
 
 .PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture lane-module-picture top-synth top-floorplan top-place \
-	top-picture top-final-picture lane-cts lane-route lane-eco lane-gds top-cts top-route top-eco top-gds scan-shift reset-x \
+	top-picture top-final-picture lane-cts lane-route lane-eco lane-hold lane-gds top-cts top-route top-eco top-hold top-gds scan-shift reset-x \
 	scan-shift-selftest reset-x-selftest signoff own-checks formal loop-slack top-views flat-timing flat-timing-selftest ci-flow check-floorplan check-floorplan-selftest test FORCE
 .DELETE_ON_ERROR:
 
@@ -45,7 +45,7 @@ define run_stage
 	@mkdir -p build/$(1)/logs
 	@echo "Running $(2) for $(1), log build/$(1)/logs/$(3).log"
 	@BLOCK=$(1) $(4) $(OPENROAD) -no_init -exit $(2) > build/$(1)/logs/$(3).log 2>&1; status=$$?; \
-		grep -E '^(Cell area|Scan|Port buffers|Not scanned|SDC|check_setup|Supplies|Placed|Micro|Global|Detailed|Floorplan|Removing|Views|Top|Check|Macros|Repair buffers|Clock|Final|ECO|Design area|\[ERROR|Error)' \
+		grep -E '^(Cell area|Scan|Port buffers|Not scanned|SDC|check_setup|Supplies|Placed|Micro|Global|Detailed|Floorplan|Removing|Views|Top|Check|Macros|Repair buffers|Clock|Final|ECO|Hold ECO|Design area|\[ERROR|Error)' \
 		build/$(1)/logs/$(3).log; exit $$status
 endef
 
@@ -160,7 +160,14 @@ $(2)/stamps/eco.sha256: $(2)/5_route.odb $(3) $(ROUTE_SCRIPTS) flow/lib/eco.tcl 
 $(2)/5_3_eco.odb: $(2)/stamps/eco.sha256
 	$$(call run_stage,$(1),flow/lib/eco.tcl,5_3_eco,SDC=$(3))
 
-$(2)/stamps/final.sha256: $(2)/5_3_eco.odb $(3) $(FLOW_COMMON) flow/lib/finish.tcl FORCE
+# Hold ECO on the ECO's route: delay cells where its extraction still misses hold, then routing again
+$(2)/stamps/hold.sha256: $(2)/5_3_eco.odb $(3) $(ROUTE_SCRIPTS) flow/lib/eco.tcl flow/$(1)/route.tcl \
+		flow/$(1)/setup.tcl FORCE
+	$$(call stamp,)
+$(2)/5_4_hold.odb: $(2)/stamps/hold.sha256
+	$$(call run_stage,$(1),flow/lib/eco.tcl,5_4_hold,SDC=$(3) ECO_PASS=hold)
+
+$(2)/stamps/final.sha256: $(2)/5_4_hold.odb $(3) $(FLOW_COMMON) flow/lib/finish.tcl FORCE
 	$$(call stamp,)
 $(2)/6_final.odb: $(2)/stamps/final.sha256
 	$$(call run_stage,$(1),flow/lib/finish.tcl,6_final,SDC=$(3))
@@ -184,10 +191,12 @@ top-views: $(TOP_VIEWS)
 lane-cts: $(LANE)/4_cts.odb
 lane-route: $(LANE)/5_route.odb
 lane-eco: $(LANE)/5_3_eco.odb
+lane-hold: $(LANE)/5_4_hold.odb
 lane-gds: $(LANE)/6_final.gds
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_3_eco.odb
+top-hold: $(TOP)/5_4_hold.odb
 top-gds: $(TOP)/6_final.gds
 
 # Floorplan and scan targets

@@ -402,8 +402,8 @@ was added to the release after that round.
        with the output queue's two sampled flags. In run 035, which had the same path at -14.4 ps, the placer put
        that gate beside ``out_ready`` at the east edge, so the reset ran 540 um from the status collection in the
        south band to the gate and the event ran as far back; ``in_ready`` had -6.3 ps there, from the core
-       synchronizer, which the placer left in the SRAM column. Fixing the synchronizer beside ``in_ready`` (runs 032 and 034) drew the status
-       collection's reset copy west and made the status paths worse (design review C9).
+       synchronizer, which the placer left in the SRAM column. Fixing the synchronizer beside ``in_ready`` (runs 032
+       and 034) drew the status collection's reset copy west and made the status paths worse (design review C9).
      - medium
      - The status collection's first stage (``accept_seen``, ``deliver_seen``, ``order_seen``, ``range_seen``,
        ``sat_row``) has no reset. Each takes an event that a register or gate of another band holds at 0 from the
@@ -424,11 +424,13 @@ was added to the release after that round.
        put a slew buffer on ``row_result[132]``'s output net, which also carries the scan path, and the buffer
        shortened the path by about 17 ps.
      - medium
-     - Open. A first attempt, the ECO stage's hold search moved after its slew buffers (run 042), did not see the
-       miss, and the path still read -15.07 ps at FF after the route, so the change was withdrawn. The likely cause,
-       not checked, is that the driver's net keeps its extracted wire in the session after the buffer goes in. The next attempt pads the misses that remain
-       on the extraction after the ECO's route, or times the changed nets on an estimate of their new wires.
-     - run 042 (``runs/042_top_hold_ir.rst``); the next top build and its sign-off
+     - A second pass of the ECO script, the hold ECO, extracts the ECO's route, pads the hold misses that remain
+       there (10 ps margin at FF, as in the ECO), and routes again. A first attempt, the ECO stage's hold search moved
+       after its slew buffers (run 042), did not see the miss, and the path still read -15.07 ps at FF after the
+       route, so that change was withdrawn. The likely cause, not checked, is that the driver's net keeps its
+       extracted wire in the session after the buffer goes in.
+     - run 042 (``runs/042_top_hold_ir.rst``); run 044, the hold ECO on run 040's ECO database: 1 pin to pad, 2 delay
+       cells; the next top build and its sign-off
    * - C13
      - Sign-off of run 040: static drop 3.04% of VDD (21.3 mV) against the top's share of 2.5%, at
        ``wire4441`` (143.1, 728.73), in the strip of rows between the north SRAMs and the die's north edge. Release

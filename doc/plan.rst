@@ -539,7 +539,10 @@ net again moves its slew by up to about 70 ps. The stage extracts the result aga
 target to its report. The stage also pads the hold misses that it finds on the routed extraction before any change,
 in the functional mode only: every endpoint under 10 ps at FF gets HB4xp67 delay cells on the last input pin of its hold
 path whose setup slack at SS can take them (80 ps a cell and 20 ps to spare), so that a miss whose last gates also
-carry a setup-critical path is padded on its own branch (run 023).
+carry a setup-critical path is padded on its own branch (run 023). A slew buffer can shorten a hold path through its
+net that was not a miss before it, as a scan path was in run 040, so a second pass of the same script (the hold ECO,
+``5_4_hold.odb``) extracts the ECO's route, pads the hold misses that remain in the same way, and routes again. It
+buffers nothing, and passes the database through where nothing misses.
 
 Size
 ----

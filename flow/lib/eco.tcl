@@ -12,6 +12,13 @@
 # reports/5_3_eco_after.rpt.
 #
 # Blocks that set no eco_max_slew_ps pass 5_route.odb through unchanged.
+#
+# With ECO_PASS=hold the script runs again on 5_3_eco.odb and writes 5_4_hold.odb. It buffers nothing, and pads only
+# the hold misses that remain on the extraction of the ECO's route, then routes again. A slew buffer changes the paths
+# through its net, also a scan path that shares it, and the search before the buffers cannot see that: in run 040 a
+# buffer shortened one scan path into u_merge.half_result[37] by about 17 ps, and the top missed hold at FF by 15.3 ps
+# after the ECO (design review C12). Blocks that set no eco_hold_margin_ps, or whose ECO left no miss, pass
+# 5_3_eco.odb through unchanged.
 
 source flow/lib/setup.tcl
 source flow/lib/corners.tcl
@@ -19,24 +26,31 @@ source flow/$block/route.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
 
-load_design_corners $build_dir/5_route.odb {SS FF}
+# Choose the pass
+set hold_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "hold"}]
+set eco_input [expr {$hold_pass ? "5_3_eco.odb" : "5_route.odb"}]
+set eco_output [expr {$hold_pass ? "5_4_hold.odb" : "5_3_eco.odb"}]
+set eco_stem [expr {$hold_pass ? "5_4_hold" : "5_3_eco"}]
+set eco_label [expr {$hold_pass ? "Hold ECO" : "ECO"}]
+
+load_design_corners $build_dir/$eco_input {SS FF}
 set chip_block [ord::get_db_block]
 set dbu [$chip_block getDbUnitsPerMicron]
 read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
 
-if {![info exists eco_max_slew_ps]} {
-  puts "ECO: the block sets no ECO target; 5_route.odb passes through unchanged"
-  write_db $build_dir/5_3_eco.odb
+if {![info exists eco_max_slew_ps] || ($hold_pass && ![info exists eco_hold_margin_ps])} {
+  puts "$eco_label: the block sets no ECO target; $eco_input passes through unchanged"
+  write_db $build_dir/$eco_output
   exit
 }
 
 # Extract the routed database as the final stage does, and read the constraints again on it
 proc eco_extract {label} {
-  global platform_dir build_dir
+  global platform_dir build_dir eco_stem
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/reports/5_3_eco_$label.spef
-  read_spef $build_dir/reports/5_3_eco_$label.spef
+  write_spef $build_dir/reports/${eco_stem}_$label.spef
+  read_spef $build_dir/reports/${eco_stem}_$label.spef
   read_constraints $::env(SDC)
 }
 
@@ -73,8 +87,8 @@ proc eco_slew_nets {target} {
 }
 
 proc eco_report {label rows} {
-  global build_dir
-  set file [open $build_dir/reports/5_3_eco_$label.rpt w]
+  global build_dir eco_stem
+  set file [open $build_dir/reports/${eco_stem}_$label.rpt w]
   puts $file [format "%-10s %-50s %s" "slew (ps)" net pin]
   foreach row $rows {
     puts $file [format "%-10.1f %-50s %s" {*}[lrange $row 0 2]]
@@ -83,12 +97,14 @@ proc eco_report {label rows} {
 }
 
 eco_extract before
-corner_summary "Routed, extracted"
+corner_summary [expr {$hold_pass ? "ECO routed, extracted" : "Routed, extracted"}]
 set rows [eco_slew_nets $eco_max_slew_ps]
 eco_report before $rows
-puts [format "ECO: %d nets over %.0f ps at SS before the ECO" [llength $rows] $eco_max_slew_ps]
-if {![llength $rows]} {
-  write_db $build_dir/5_3_eco.odb
+puts [format "$eco_label: %d nets over %.0f ps at SS before the ECO" [llength $rows] $eco_max_slew_ps]
+if {$hold_pass} {
+  set rows {}
+} elseif {![llength $rows]} {
+  write_db $build_dir/$eco_output
   puts [format "ECO: nothing to do, %d s" [expr {[clock seconds] - $start}]]
   exit
 }
@@ -177,8 +193,13 @@ if {[info exists eco_hold_margin_ps]} {
 } else {
   set hold_endpoints {}
 }
-puts [format "ECO: %d pins to pad for hold misses short of %s ps at FF" [expr {[llength $hold_endpoints] / 2}] \
+puts [format "$eco_label: %d pins to pad for hold misses short of %s ps at FF" [expr {[llength $hold_endpoints] / 2}] \
   [expr {[info exists eco_hold_margin_ps] ? $eco_hold_margin_ps : "no margin"}]]
+if {$hold_pass && ![llength $hold_endpoints]} {
+  write_db $build_dir/$eco_output
+  puts [format "$eco_label: nothing to do, %d s" [expr {[clock seconds] - $start}]]
+  exit
+}
 
 # Record every cell's place, to find any cell that legalization moves
 set places [dict create]
@@ -382,15 +403,15 @@ foreach net [$chip_block getNets] {
 }
 puts "ECO: [llength $changed_nets] nets changed; detailed wires removed from $unrouted signal nets"
 global_route -end_incremental
-route_in_detail $build_dir/reports/5_3_eco_drc.rpt $build_dir/reports/5_3_eco_antennas.txt
+route_in_detail $build_dir/reports/${eco_stem}_drc.rpt $build_dir/reports/${eco_stem}_antennas.txt
 
 # Save the routed database before the extraction, which drops the router's patches from the wires
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/$eco_output
 
 # Judge the result on a new extraction
 eco_extract after
-corner_summary "ECO, extracted"
+corner_summary "$eco_label, extracted"
 set rows [eco_slew_nets $eco_max_slew_ps]
 eco_report after $rows
-puts [format "ECO: %d nets over %.0f ps at SS after the ECO" [llength $rows] $eco_max_slew_ps]
-puts [format "ECO: %d s" [expr {[clock seconds] - $start}]]
+puts [format "$eco_label: %d nets over %.0f ps at SS after the ECO" [llength $rows] $eco_max_slew_ps]
+puts [format "$eco_label: %d s" [expr {[clock seconds] - $start}]]

@@ -2,7 +2,7 @@
 
 source flow/lib/setup.tcl
 set start [clock seconds]
-load_design $build_dir/5_3_eco.odb SS
+load_design $build_dir/5_4_hold.odb SS
 
 # Fill the rows with decaps first, then plain fillers
 # Each threshold's implant needs fillers of its own flavour beside the cells of that flavour.

@@ -124,8 +124,9 @@ run 024) until its release run is made. What has changed so far:
   -15.3 ps at FF on one scan path that a slew buffer of the ECO stage had shortened (design review C12; an ECO stage
   that searched for hold misses after its buffers did not mend it, run 042), and static IR drop, 3.04% of VDD against
   the top's 2.5% on the first rail above the north SRAMs, which had vias only beside them (C13). The rows at the SRAMs'
-  edges are now cut back to the halos' sides, so that no cell sits on such a rail (run 043, through the tree). Release
-  1.1 has not been made, and `signoff/pending` lists both items.
+  edges are now cut back to the halos' sides, so that no cell sits on such a rail (run 043, through the tree), and a
+  hold ECO on the ECO's route pads the hold misses that remain there (run 044). Release 1.1 has not been made, and
+  `signoff/pending` lists both items.
 - The three mutant survivors of the release 1.1 draws that no port observes (design review C7, C8 and C10) are
   proved unobservable by formal checks on the tile's modules (`make formal`), each seen to fail on an observable
   mutant of the same register.
@@ -136,7 +137,7 @@ run 024) until its release run is made. What has changed so far:
 | --- | --- |
 | `make test` | The test command: model tests, both benches with mutants and coverage through `signoff`, the four-state reset run, the tile flow through global placement with the scan shift check, `signoff --early` at both levels and the floorplan check. CI runs it (19 to 29 minutes on 15 cores from a clean clone, the longer with a flow run beside it). |
 | `make lane-gds`, `make lane-views` | The tile from synthesis to GDS, and its LEF and SS, TT and FF Liberty for the top. |
-| `make top-gds`, `make top-views` | The top from synthesis to GDS, through the ECO stage on the routed database (`make top-eco`), and its own views. |
+| `make top-gds`, `make top-views` | The top from synthesis to GDS, through the ECO stage on the routed database (`make top-eco`) and the hold ECO on its route (`make top-hold`), and its own views. |
 | `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the project's own checks (`make own-checks`). `SIGNOFF_FLAGS=--record` records both sign-off runs in `runs/signoff.csv`, and `RUN=n` names the run in the loop-slack report. From a clean clone it took 4 h 21 min on 15 cores in run 024, and it runs outside CI. |
 | `make own-checks` | On the final databases: scan shift, four-state reset, the tile's reset fan-out, flat timing at SS and FF in both modes, the loop-slack report and the floorplan check. Every check runs, and the target fails if one failed. |
 | `make views RUN=n` | Copies and writes the hand-off views of both levels into `build/views/<level>/` with a manifest that names run n, and checks the top's views as an integrator would (two instances at SS and FF). It first brings every stage up to date, so from a clean clone it rebuilds both levels; after `make signoff` it takes about two minutes. |
