@@ -39,8 +39,13 @@ set dbu [$chip_block getDbUnitsPerMicron]
 read_constraints $::env(SDC)
 set_dont_use $dont_use_cells
 
-if {![info exists eco_max_slew_ps] || ($hold_pass && ![info exists eco_hold_margin_ps])} {
+if {![info exists eco_max_slew_ps]} {
   puts "$eco_label: the block sets no ECO target; $eco_input passes through unchanged"
+  write_db $build_dir/$eco_output
+  exit
+}
+if {$hold_pass && ![info exists eco_hold_margin_ps]} {
+  puts "$eco_label: the block sets no hold margin; $eco_input passes through unchanged"
   write_db $build_dir/$eco_output
   exit
 }
