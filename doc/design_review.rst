@@ -429,8 +429,9 @@ was added to the release after that round.
        after its slew buffers (run 042), did not see the miss, and the path still read -15.07 ps at FF after the
        route, so that change was withdrawn. The likely cause, not checked, is that the driver's net keeps its
        extracted wire in the session after the buffer goes in.
-     - run 042 (``runs/042_top_hold_ir.rst``); run 044, the hold ECO on run 040's ECO database: 1 pin to pad, 2 delay
-       cells; the next top build and its sign-off
+     - run 042 (``runs/042_top_hold_ir.rst``); run 044, the hold ECO on run 040's ECO database: 1 pin padded with 2
+       delay cells, and hold +11.7 ps at FF and +18.6 ps at SS with the boundary margins after its route (its
+       database was lost, so no sign-off ran on it); the next top build and its sign-off
    * - C13
      - Sign-off of run 040: static drop 3.04% of VDD (21.3 mV) against the top's share of 2.5%, at
        ``wire4441`` (143.1, 728.73), in the strip of rows between the north SRAMs and the die's north edge. Release

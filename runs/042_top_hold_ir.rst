@@ -1,5 +1,5 @@
-Runs 042 and 043: the top's hold and IR items after run 040
-===========================================================
+Runs 042 to 044: the top's hold and IR items after run 040
+==========================================================
 
 Run 042: the ECO stage's hold search after the buffers
 ------------------------------------------------------
@@ -41,3 +41,24 @@ Hold buffers at the tree (two passes)             2,892 + 268         3,127 + 24
 
 Run 043 was stopped after the tree. The IR drop has not been read on a top with this floorplan, and design review C13
 stays open until a sign-off reads it.
+
+Run 044: the hold ECO on run 040's ECO database
+-----------------------------------------------
+
+Run 044 ran the hold ECO of commit 435290f (``make top-hold`` with run 040's ``5_3_eco.odb`` held as built, in a copy
+of run 040's build, 8 threads). On the extraction of the ECO's route it found one pin short of the 10 ps margin at
+FF, the scan input of ``u_merge.half_result[37]``, and put 2 delay cells in front of it, routed again to 0 markers
+and extracted the result, in 2,707 s::
+
+   ECO routed, extracted    SS  setup WNS     19.3 ps   hold WNS     -4.0 ps
+   ECO routed, extracted    FF  setup WNS    303.2 ps   hold WNS    -15.1 ps
+   Hold ECO: 1 pins to pad for hold misses short of 10 ps at FF
+   ECO: 2 delay cells in front of 1 pins
+   Hold ECO, extracted      SS  setup WNS     28.8 ps   hold WNS     18.6 ps
+   Hold ECO, extracted      FF  setup WNS    303.0 ps   hold WNS     11.7 ps
+
+The second pair of figures is taken with the boundary hold margins, which only add to the functional constraints'
+hold requirements. The script file was changed on disk while the stage ran (the pass-through message for blocks
+without a hold margin, commit a2947ca), and the run failed on the file's changed tail after the stage's last report,
+as if the interpreter had read the file as it went. make then deleted ``5_4_hold.odb``, so the final stage and sign-off were not run
+on it, and the figures above stand on the stage's log alone.

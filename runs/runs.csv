@@ -44,3 +44,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 040,mti_top,aaaf16a,signoff (GDS),19.3,0.0,-15.3,0,0,not recorded,not recorded,release run from an empty build: sign-off fails slack (hold -15.3 ps at FF on u_merge.row_result[132] to u_merge.half_result[37]/SI after an ECO slew buffer) and IR (3.04% of VDD above the north SRAMs); make signoff stopped before the own checks; runs/040_release_attempt.rst
 042,mti_top,99e39da with the ECO stage of ae78347 (withdrawn),signoff timing read by hand,26.0,0.0,-15.1,0,0,not recorded,not recorded,run 040's routed top through the changed ECO stage: 9 hold pads; u_merge.half_result[37]/SI still -15.07 ps at FF; runs/042_top_hold_ir.rst
 043,mti_top,ae78347 with the SRAM edge rows cut,clock tree,7.8,0.0,+19.1 (FF),not routed,not routed,not recorded,5.3,top on run 033's tile (6 threads): 8 rows cut back at the SRAMs' edges; no cell on the first row above the north SRAMs (run 040: 40); stopped after the tree
+044,mti_top,435290f (hold ECO on run 040's 5_3_eco.odb),hold ECO (routed and extracted; database deleted by make),28.8,0.0,+11.7 (FF),0,0,not recorded,not recorded,1 pin padded with 2 delay cells (u_merge.half_result[37]/SI); hold +11.7 ps at FF and +18.6 ps at SS with the boundary margins; the script failed after its last report because its file was edited during the run; runs/042_top_hold_ir.rst
