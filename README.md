@@ -118,7 +118,7 @@ run 024) until its release run is made. What has changed so far:
 - The status collection's first stage has no reset, since every event that it registers is held at 0 by its own
   band's reset, and the top's core synchronizer and its bypass mux stand fixed beside `in_ready` (design review
   C11). On run 033's tile the top's placement went from -37.0 ps (run 037) to +28.3 ps (run 039,
-  `runs/037_top_status_reset.rst`). Release 1.1 has not been made.
+  `runs/037_top_status_reset.rst`).
 - Run 040, a release run of commit aaaf16a from an empty build, signed off the tile (`SIGNOFF PASS`, and
   `SIGNOFF PASS` with `--release`), but the top's sign-off failed two checks (`runs/040_release_attempt.rst`): hold,
   -15.3 ps at FF on one scan path that a slew buffer of the ECO stage had shortened (design review C12; an ECO stage
@@ -138,7 +138,7 @@ run 024) until its release run is made. What has changed so far:
 | `make test` | The test command: model tests, both benches with mutants and coverage through `signoff`, the four-state reset run, the tile flow through global placement with the scan shift check, `signoff --early` at both levels and the floorplan check. CI runs it (19 to 29 minutes on 15 cores from a clean clone, the longer with a flow run beside it). |
 | `make lane-gds`, `make lane-views` | The tile from synthesis to GDS, and its LEF and SS, TT and FF Liberty for the top. |
 | `make top-gds`, `make top-views` | The top from synthesis to GDS, through the ECO stage on the routed database (`make top-eco`) and the hold ECO on its route (`make top-hold`), and its own views. |
-| `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the project's own checks (`make own-checks`). `SIGNOFF_FLAGS=--record` records both sign-off runs in `runs/signoff.csv`, and `RUN=n` names the run in the loop-slack report. From a clean clone it took 4 h 21 min on 15 cores in run 024, and it runs outside CI. |
+| `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the project's own checks (`make own-checks`). `SIGNOFF_FLAGS=--record` records both sign-off runs in `runs/signoff.csv`, and `RUN=n` names the run in the loop-slack report. From a clean clone it took 4 h 21 min on 15 cores in run 024 and 5 h 50 min in run 040, with other runs beside it, before the hold ECO, which took 45 minutes on the top in run 044; it runs outside CI. |
 | `make own-checks` | On the final databases: scan shift, four-state reset, the tile's reset fan-out, flat timing at SS and FF in both modes, the loop-slack report and the floorplan check. Every check runs, and the target fails if one failed. |
 | `make views RUN=n` | Copies and writes the hand-off views of both levels into `build/views/<level>/` with a manifest that names run n, and checks the top's views as an integrator would (two instances at SS and FF). It first brings every stage up to date, so from a clean clone it rebuilds both levels; after `make signoff` it takes about two minutes. |
 | `make formal` | Formal checks (SBY) that the mutant survivors of design review C7, C8 and C10 are unobservable, each with a self-test that must find a counterexample on an observable mutant (`formal/run_formal.sh`, 15 to 35 minutes on one core, outside CI). |
