@@ -431,7 +431,11 @@ was added to the release after that round.
        extracted wire in the session after the buffer goes in.
      - run 042 (``runs/042_top_hold_ir.rst``); run 044, the hold ECO on run 040's ECO database: 1 pin padded with 2
        delay cells, and hold +11.7 ps at FF and +18.6 ps at SS with the boundary margins after its route (its
-       database was lost, so no sign-off ran on it); the next top build and its sign-off
+       database was lost, so no sign-off ran on it); run 045, the top of commit 8d274bd from an empty build: the ECO
+       stage padded 39 endpoints and the hold ECO then read -7.4 ps at the same scan input, with the boundary
+       margins, and put one delay cell in front of it; sign-off reads +11.7 ps of hold at FF in both modes, the
+       worst inside the top (``u_dispatch.order_lane[1]`` to ``u_merge.entry_lane[1]``), and the
+       slack check passes in runs 045 and 046 (``runs/045_release_candidate.rst``)
    * - C13
      - Sign-off of run 040: static drop 3.04% of VDD (21.3 mV) against the top's share of 2.5%, at
        ``wire4441`` (143.1, 728.73), in the strip of rows between the north SRAMs and the die's north edge. Release
@@ -445,4 +449,6 @@ was added to the release after that round.
        the rail from the column's sides. Each row whose edge lies within 0.2 um of an SRAM's halo (8 rows) is now cut
        back to the halo's sides before the taps go in, so that no cell sits on a rail that the straps do not reach.
      - run 043, a top through the tree with the change: no cell on that row (run 040: 40), setup +7.8 ps at SS and
-       hold +19.1 ps at FF after the tree; the IR drop is read at the next top's sign-off
+       hold +19.1 ps at FF after the tree; run 045, the top of commit 8d274bd from an empty build: sign-off reads
+       1.59% of VDD (11.1 mV, at a tile's pin in the south row) and 1.39% of VSS, and the ir check passes in runs 045
+       and 046 (``runs/045_release_candidate.rst``)

@@ -45,3 +45,7 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 042,mti_top,99e39da with the ECO stage of ae78347 (withdrawn),signoff timing read by hand,26.0,0.0,-15.1,0,0,not recorded,not recorded,run 040's routed top through the changed ECO stage: 9 hold pads; u_merge.half_result[37]/SI still -15.07 ps at FF; runs/042_top_hold_ir.rst
 043,mti_top,ae78347 with the SRAM edge rows cut,clock tree,7.8,0.0,+19.1 (FF),not routed,not routed,not recorded,5.3,top on run 033's tile (6 threads): 8 rows cut back at the SRAMs' edges; no cell on the first row above the north SRAMs (run 040: 40); stopped after the tree
 044,mti_top,435290f (hold ECO on run 040's 5_3_eco.odb),hold ECO (routed and extracted; database deleted by make),28.8,0.0,+11.7 (FF),0,0,not recorded,not recorded,1 pin padded with 2 delay cells (u_merge.half_result[37]/SI); hold +11.7 ps at FF and +18.6 ps at SS with the boundary margins; the script failed after its last report because its file was edited during the run; runs/042_top_hold_ir.rst
+045,mti_lane,8d274bd,signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,release run from an empty build: the tile of runs 033 and 040; SIGNOFF PASS (27 checks; lock passed) and --release SIGNOFF PASS (28 checks); runs/045_release_candidate.rst
+045,mti_top,8d274bd,signoff (GDS),9.1,0.0,11.7,0,0,3712.9,69.6,release run from an empty build: every sign-off item passes (hold +11.7 ps after the hold ECO's 1 delay cell; IR 1.59% VDD; 224.8 mW) but SIGNOFF FAIL (27 passed) on the two rows that signoff/pending still held; make signoff stopped before the own checks; runs/045_release_candidate.rst
+046,mti_lane,511b39a (run 045's databases),signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,make signoff on a copy of run 045's build ran no flow stage; SIGNOFF PASS (27 checks) and --release SIGNOFF PASS (28 checks)
+046,mti_top,511b39a (run 045's databases),signoff (GDS),9.1,0.0,11.7,0,0,3712.9,69.6,make signoff on a copy of run 045's build ran no flow stage; SIGNOFF PASS (29 checks); --release still running when recorded; own checks PASS (scan-shift, reset-x, tile-reset-fanout, flat-timing, loop-slack, check-floorplan)
