@@ -45,7 +45,7 @@ Final stage, setup at SS      +10.8 ps                            +9.1 ps
 Whole ``signoff`` run 045     SIGNOFF PASS, 27 checks             SIGNOFF FAIL: 27 passed; ir and slack failed
                                                                   only on their pending rows
 Whole ``signoff`` run 046     SIGNOFF PASS, 27 checks             SIGNOFF PASS, 29 checks
-``signoff --release`` 046     SIGNOFF PASS, 28 checks             still running when this record was written
+``signoff --release`` 046     SIGNOFF PASS, 28 checks             SIGNOFF PASS, 30 checks (88 min, ``-j 4``)
 ============================  ==================================  ==================================================
 
 The tile
@@ -112,6 +112,11 @@ worst hold is +11.7 ps at FF, inside the top. Every other check passed, among th
 2,280 windows, 2,812 s, no marker beyond the 18 stock classes), LVS (0 of 33,221 nets open, 0 shorts), electrical,
 clocks, the 12 bench runs and their 24 gate-level runs, equivalence, the rtl check and coverage (lines 100%, branches
 99.8%).
+
+``signoff run signoff/mti_top.toml --release -j 4`` on run 045's top, in run 046's checkout (88 min, beside the own
+checks and measurements), ended::
+
+   SIGNOFF PASS mti_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks, views and measurements
 ----------------------------------

@@ -48,4 +48,4 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 045,mti_lane,8d274bd,signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,release run from an empty build: the tile of runs 033 and 040; SIGNOFF PASS (27 checks; lock passed) and --release SIGNOFF PASS (28 checks); runs/045_release_candidate.rst
 045,mti_top,8d274bd,signoff (GDS),9.1,0.0,11.7,0,0,3712.9,69.6,release run from an empty build: every sign-off item passes (hold +11.7 ps after the hold ECO's 1 delay cell; IR 1.59% VDD; 224.8 mW) but SIGNOFF FAIL (27 passed) on the two rows that signoff/pending still held; make signoff stopped before the own checks; runs/045_release_candidate.rst
 046,mti_lane,511b39a (run 045's databases),signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,make signoff on a copy of run 045's build ran no flow stage; SIGNOFF PASS (27 checks) and --release SIGNOFF PASS (28 checks)
-046,mti_top,511b39a (run 045's databases),signoff (GDS),9.1,0.0,11.7,0,0,3712.9,69.6,make signoff on a copy of run 045's build ran no flow stage; SIGNOFF PASS (29 checks); --release still running when recorded; own checks PASS (scan-shift, reset-x, tile-reset-fanout, flat-timing, loop-slack, check-floorplan)
+046,mti_top,511b39a (run 045's databases),signoff (GDS),9.1,0.0,11.7,0,0,3712.9,69.6,make signoff on a copy of run 045's build ran no flow stage; SIGNOFF PASS (29 checks); --release SIGNOFF PASS (30 checks); own checks PASS (scan-shift, reset-x, tile-reset-fanout, flat-timing, loop-slack, check-floorplan)

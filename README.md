@@ -143,7 +143,7 @@ The release 1.1 candidate: run 045's databases, signed off in run 046 (commit 51
 above, is `runs/img/top_final_045.png`.
 - `mti_lane`: whole `signoff` run `SIGNOFF PASS` (27 checks, the lock check among them); `signoff --release`
   `SIGNOFF PASS` (28 checks).
-- `mti_top`: whole `signoff` run `SIGNOFF PASS` (29 checks); `signoff --release` was still running (DRC) when this was written.
+- `mti_top`: whole `signoff` run `SIGNOFF PASS` (29 checks); `signoff --release` `SIGNOFF PASS` (30 checks).
 - The project's own checks, as `make signoff` ran them: the scan shift through the tile's 4 chains (1,374 and 3 x
   1,375 flops) and all 51 chains of the top, the four-state reset run, the tile's reset fan-out, flat timing of both
   netlists at SS and FF in both modes, the loop-slack report for every instance and the floorplan check (33 of 33)
