@@ -238,14 +238,30 @@ Changes after the reviews
        clear); the argument rests on the merge's latency and must be redone if it shortens
    * - C6
      - Mutant survivor of the top's draw: bit 2 of a constant of ``u_lane_11.u_power.group_position`` inverted. The
-       constant is ``3'(1)`` of group 4 (``rtl/mti_power.sv`` line 178), which would then read as 5.
+       constant is ``3'(1)`` of group 4 (``rtl/mti_power.sv`` line 238, ``group_position[g] <= 3'(i);``), which then
+       reads as 5. It passes every top bench run.
      - low
-     - No change, because that write is never enabled. It is enabled by search bit 33, which is ``result[40]`` at
-       step 9, when ``result`` holds ``eps_re^2 + eps_im^2 + (lambda E >> 12)``. Each square of a 20-bit signed
-       residual is at most 2^38, and ``lambda E`` is below 4095 * 2^37 < 2^49 for every stored code and k, so the sum
-       is below 2^39 + 2^37 and bit 40 is never set. Group 4 starts at bit 51 of the total, and the highest power code
-       of the top bench (exponent 26, in ``power_peak``) has its leading one at bit 43.
-     - none; argued, not proved, to be unobservable
+     - No change, because the top cannot enable that write. It is enabled by search bit 33, which is
+       ``total_upper[46]``, bit 52 of the total, the saturation flag of ``E'`` (line 220), set when the power sum is
+       2^49 or more. Where the flag is set, the mutant puts the leading one at bit 56 instead of 52, and ``E'`` comes
+       out as a subnormal code near 0x0080 with ``energy_sat`` low, instead of 0xFFFF with ``energy_sat`` high. The
+       outputs of no other bin change, though a later bin of the same word reads the wrong ``E'`` back. The write of
+       position 0 (``total_upper[45]``) is loaded with 0 at step 10, and those of positions 2 to 7 are enabled by
+       constant 0 and removed by synthesis. At the top ``E'`` cannot saturate, since the SRAMs start cleared and the
+       samples have 16 bits. By the RLS bound ``E' <= sum lambda^j |d|^2`` it stays at most 2^k times the largest
+       ``|d|^2``, which is 16 in the array scale at k = 7, against 512 for saturation. This bound is argued, not proved,
+       so the top's survivor stays listed. The row's earlier argument cited figures of release 1.0's RTL (``result[40]``
+       at step 9, a sum below 2^39 + 2^37, line 178).
+     - proved by ``formal/c6_group_position.sby`` (``formal/run_formal.sh``), task ``proof``: in the power unit and its
+       mutated copy, with every data input free and the multiply-add cut in both copies, the outputs are equal in every
+       cycle except while the original reports ``energy_sat`` (induction in 8 steps). The cut results are equal wherever
+       the multiply-add's inputs four cycles before were. The check assumes that a start comes only when the last
+       sequence has finished, as the lane controller starts the unit once in a frame of 64 cycles. The task ``miter``,
+       with nothing cut or excused, fails in step 19 where ``E'`` saturates (from a stored power of 0xFFFB at k = 7,
+       0xFFFF with ``energy_sat`` against 0x0080 without), so the mutant is observable at the unit. The self-test, the
+       same inversion in group 3, fails in step 18. The lane bench's ``+test=saturation`` fails on the mutant applied by
+       hand: in cycle 456 bin 2 (word 42, stored power 0xFFFF) writes ``E'`` 0x008F and ``sts_sat`` 0 and gives the
+       power 0x008F, against 0xFFFF, 1 and 0xFFFF.
 
 Release 1.1 change review
 -------------------------

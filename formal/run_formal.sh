@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Formal checks of the mutant survivors C7, C8 and C10
+# Formal checks of the mutant survivors C6, C7, C8 and C10
 
 set -u
 
@@ -12,35 +12,47 @@ summary="$out/summary.txt"
 : > "$summary"
 
 # Apply one mutation to a copy of an RTL file
-# The copy gets the module name mti_row_stage_mutant, and the changed text must
-# occur exactly once, so that a later edit of the RTL stops the run here.
+# The module that the header names gets the suffix _mutant. The header and
+# the changed text must each occur exactly once, so that a later edit of the
+# RTL stops the run here.
 make_copy() {
   local source=$1
   local target=$2
-  local old=$3
-  local new=$4
-  python3 - "$source" "$target" "$old" "$new" <<'EOF'
+  local header=$3
+  local old=$4
+  local new=$5
+  python3 - "$source" "$target" "$header" "$old" "$new" <<'EOF'
 import sys
-source, target, old, new = sys.argv[1:5]
+source, target, header, old, new = sys.argv[1:6]
 text = open(source).read()
-header = "module mti_row_stage #("
 if text.count(old) != 1 or text.count(header) != 1:
     sys.exit("mutation text not found exactly once in " + source)
-text = text.replace(header, "module mti_row_stage_mutant #(").replace(old, new)
+keyword, name, rest = header.split(" ", 2)
+text = text.replace(header, keyword + " " + name + "_mutant " + rest).replace(old, new)
 open(target, "w").write(text)
 EOF
 }
 
 echo "Making the mutated copies in $out/src"
+header="module mti_row_stage #("
 original="tail_cycle[i] <= tail_next && frame_next == 6'(8 + i);"
-make_copy rtl/mti_row_stage.sv "$out/src/mti_row_stage_mutant.sv" "$original" \
+make_copy rtl/mti_row_stage.sv "$out/src/mti_row_stage_mutant.sv" "$header" "$original" \
   "tail_cycle[i] <= 1'b1 && frame_next == 6'(8 + i);" || exit 1
-make_copy rtl/mti_row_stage.sv "$out/src/mti_row_stage_selftest.sv" "$original" \
+make_copy rtl/mti_row_stage.sv "$out/src/mti_row_stage_selftest.sv" "$header" "$original" \
   "tail_cycle[i] <= 1'b1 && frame_next == 6'(0 + i);" || exit 1
 
+# Read position 1 of group 4 as 5, and of group 3 for the self-test
+header="module mti_power ("
+original="group_position[g] <= 3'(i);"
+make_copy rtl/mti_power.sv "$out/src/mti_power_mutant.sv" "$header" "$original" \
+  "group_position[g] <= (g == 4 && i == 1) ? 3'd5 : 3'(i);" || exit 1
+make_copy rtl/mti_power.sv "$out/src/mti_power_selftest.sv" "$header" "$original" \
+  "group_position[g] <= (g == 3 && i == 1) ? 3'd5 : 3'(i);" || exit 1
+
 # Run one SBY task and compare its status with the expected one
-# A proof must end in PASS. A self-test must end in FAIL with a trace from
-# the base case, never in UNKNOWN, TIMEOUT or ERROR.
+# A proof must end in PASS. A self-test, and a miter that shows an observable
+# mutant, must end in FAIL with a trace from the base case, never in UNKNOWN,
+# TIMEOUT or ERROR.
 failures=0
 
 run_job() {
@@ -71,7 +83,7 @@ run_job() {
     failures=$((failures + 1))
   fi
 
-  printf '%-14s %-15s expected %-5s got %-8s %5d s  %s\n' "$job" "$task" "$expected" "$status" "$seconds" "$result" \
+  printf '%-17s %-15s expected %-5s got %-8s %5d s  %s\n' "$job" "$task" "$expected" "$status" "$seconds" "$result" \
     | tee -a "$summary"
   grep -h "failed assertion" "$workdir/logfile.txt" 2>/dev/null | sed 's/^.*summary: */    /' | tee -a "$summary"
 }
@@ -93,8 +105,15 @@ run_job c8_exponent3 selftest FAIL
 run_job c10_tail_cycle proof PASS
 run_job c10_tail_cycle selftest FAIL
 
+# C6, the power unit's group 4 position
+# The miter must fail, since the mutant shows at the unit's outputs when E'
+# saturates. The proof holds them equal in every other cycle.
+run_job c6_group_position proof PASS
+run_job c6_group_position selftest FAIL
+run_job c6_group_position miter FAIL
+
 if [ "$failures" -ne 0 ]; then
-  echo "FORMAL FAIL: $failures of 9 jobs ended otherwise than expected (summary in $summary)"
+  echo "FORMAL FAIL: $failures of 12 jobs ended otherwise than expected (summary in $summary)"
   exit 1
 fi
-echo "FORMAL PASS: 4 proofs and 5 self-tests as expected (summary in $summary)"
+echo "FORMAL PASS: 5 proofs, 6 self-tests and 1 miter as expected (summary in $summary)"

@@ -190,7 +190,7 @@ above, is `runs/img/top_final_045.png`.
 | `make signoff` | Rebuilds both levels to GDS and runs `signoff` on each, then the project's own checks (`make own-checks`). `SIGNOFF_FLAGS=--record` records both sign-off runs in `runs/signoff.csv`, and `RUN=n` names the run in the loop-slack report. From a clean clone it took 4 h 21 min on 15 cores in run 024, and 4 h 37 min in run 045, with the hold ECO (39 minutes on the top), the tile's `--release` run and, in its last 40 minutes, another sign-off run beside it; it runs outside CI. |
 | `make own-checks` | On the final databases: scan shift, four-state reset, the tile's reset fan-out, flat timing at SS and FF in both modes, the loop-slack report and the floorplan check. Every check runs, and the target fails if one failed. |
 | `make views RUN=n` | Copies and writes the hand-off views of both levels into `build/views/<level>/` with a manifest that names run n, and checks the top's views as an integrator would (two instances at SS and FF). It first brings every stage up to date, so from a clean clone it rebuilds both levels; after `make signoff` it takes about two minutes. |
-| `make formal` | Formal checks (SBY) that the mutant survivors of design review C7, C8 and C10 are unobservable, each with a self-test that must find a counterexample on an observable mutant (`formal/run_formal.sh`, 15 to 35 minutes on one core, outside CI). |
+| `make formal` | Formal checks (SBY) that the mutant survivors of design review C7, C8 and C10 are unobservable and that C6's survivor changes only bins whose `E'` saturates, each with a self-test that must find a counterexample on an observable mutant, and a miter that must find C6's mutant at the power unit when `E'` saturates (`formal/run_formal.sh`, 15 to 40 minutes on one core, outside CI). |
 | `make loop-slack RUN=n` | Writes `runs/loop_slack.rst`, the micro-rotation loop's slack in every tile instance, from the recorded flat timing. |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets. |
 | `make measure MEASURE_RUN=n` | On a built top: the top-side loads on the tile's outputs before and after the ECO stage, the view-to-flat gap per tile pin class, the SRAM clock lead and slacks, and the ECO stage's and the tree's buffer counts, into `build/measure/n/` (`flow/measure.mk` names the folders of another run). |
