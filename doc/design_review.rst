@@ -395,7 +395,10 @@ was added to the release after that round.
        40 to 85 ps, so the synchronizer was left to the placer and ``in_ready`` stayed open until the status
        collection's first stage lost its reset (C11).
      - the next build of both levels: sign-off timing, flat timing at SS and FF, and the view-to-flat gap
-       (``make measure``); ``scripts/tile_paths.tcl`` reports the gated outputs' spreads
+       (``make measure``); ``scripts/tile_paths.tcl`` reports the gated outputs' spreads. In run 047, release 1.1,
+       sign-off reads +9.1 ps of setup at SS from ``u_lane_11/bin_ready`` into the dispatch and flat timing +5.9 ps
+       on the same path, and the largest gap at FF is 53.2 ps on ``bin_ready`` and 71.4 ps on the SRAM requests
+       (``runs/047_view_flat_gap.txt``)
    * - C10
      - Mutant survivor of the release 1.1 top's draw: ``u_lane_11.u_stage_1.tail_next`` stuck at 1 in the condition of
        the tail event run (``rtl/mti_row_stage.sv``, ``tail_cycle``), so the run's events fire in cycles 8 to 15 of
@@ -451,7 +454,8 @@ was added to the release after that round.
        stage padded 39 endpoints and the hold ECO then read -7.4 ps at the same scan input, with the boundary
        margins, and put one delay cell in front of it; sign-off reads +11.7 ps of hold at FF in both modes, the
        worst inside the top (``u_dispatch.order_lane[1]`` to ``u_merge.entry_lane[1]``), and the
-       slack check passes in runs 045 and 046 (``runs/045_release_candidate.rst``)
+       slack check passes in runs 045 and 046 (``runs/045_release_candidate.rst``) and in run 047, release 1.1,
+       with the same cell (``runs/047_release.rst``)
    * - C13
      - Sign-off of run 040: static drop 3.04% of VDD (21.3 mV) against the top's share of 2.5%, at
        ``wire4441`` (143.1, 728.73), in the strip of rows between the north SRAMs and the die's north edge. Release
@@ -467,4 +471,5 @@ was added to the release after that round.
      - run 043, a top through the tree with the change: no cell on that row (run 040: 40), setup +7.8 ps at SS and
        hold +19.1 ps at FF after the tree; run 045, the top of commit 8d274bd from an empty build: sign-off reads
        1.59% of VDD (11.1 mV, at a tile's pin in the south row) and 1.39% of VSS, and the ir check passes in runs 045
-       and 046 (``runs/045_release_candidate.rst``)
+       and 046 (``runs/045_release_candidate.rst``) and in run 047, release 1.1, with the same figures
+       (``runs/047_release.rst``)

@@ -6,7 +6,7 @@ range FFT at its west edge, whitens every bin in slow time in 12 lane tiles (``m
 residuals to the Doppler FFT at its east edge. The sensing processor carries two instances, one per panel. They share no
 logic, so each has its own resets, register port and scan buses, and they may share clock sources.
 
-The figures come from run 024, release 1.0 (commit 045e759): both levels rebuilt from a clean checkout by one
+The figures come from run 047, release 1.1 (commit 2d44b6c): both levels rebuilt from a clean checkout by one
 ``make signoff`` and signed off, the tile's whole ``signoff`` run ending in SIGNOFF PASS with 27 checks and the top's
 with 29, and the views written by ``make views``. Where a figure comes from another run, it names that run. The ports
 and registers are specified in the interface specification (``doc/interface.rst``).
@@ -16,7 +16,7 @@ Outline and pins
 
 The block is a hard macro (LEF class BLOCK) of 293.220 x 751.488 um, signed off in R0. Its 286 signal pins reach
 0.24 um into the outline, and each edge's pins alternate between two layers on neighbouring tracks. Positions are
-from the block's origin (run 024's final database and its LEF).
+from the block's origin (run 047's final database and its LEF; release 1.0's, run 024, are the same).
 
 ==============  ===================  ======  ==============================================================
 Edge            Position (um)        Layers  Pins
@@ -64,28 +64,28 @@ top has 2.5% from its bumps to its own cells and the tile pins, and the tile 0.5
 ========  =====  ===========================  ===========================  =====
 Level     Share  VDD                          VSS                          Run
 ========  =====  ===========================  ===========================  =====
-mti_top   2.5%   1.80% (12.6 mV), estimate    1.37% (9.6 mV), estimate     024
-mti_lane  0.5%   0.23% (1.6 mV)               0.23% (1.6 mV)               024
-Sum       3%     2.03%, estimate              1.60%, estimate
+mti_top   2.5%   1.59% (11.1 mV), estimate    1.39% (9.8 mV), estimate     047
+mti_lane  0.5%   0.23% (1.6 mV)               0.21% (1.5 mV)               047
+Sum       3%     1.82%, estimate              1.61%, estimate
 ========  =====  ===========================  ===========================  =====
 
-Sign-off draws the sustained 201.6 mW below from ideal 0.7 V sources under each pad (``signoff/mti_top.power.toml``),
+Sign-off draws the sustained 224.8 mW below from ideal 0.7 V sources under each pad (``signoff/mti_top.power.toml``),
 so your package, bumps and grid are not in these figures. The top's drop is an estimate because the SRAMs' power is.
 
 Power
 -----
 
-One instance draws 201.6 mW at TT in the sustained workload of the top bench (``+test=workload``, full symbols at the
-full rate), in run 024's sign-off. The activity comes from a simulation without cell delays, so glitches are left out.
+One instance draws 224.8 mW at TT in the sustained workload of the top bench (``+test=workload``, full symbols at the
+full rate), in run 047's sign-off. The activity comes from a simulation without cell delays, so glitches are left out.
 
 ==========================================  =======================  =====
 Part                                        Power                    Run
 ==========================================  =======================  =====
-12 lane tiles, 11.82 mW each                141.9 mW                 024
-12 SRAMs                                    49.2 mW, estimate        024
-Top's own cells (clock tree 4.8 mW)         10.5 mW                  024
-One instance                                201.6 mW, estimate       024
-Two instances                               403.1 mW, estimate       024
+12 lane tiles, 13.76 mW each                165.1 mW                 047
+12 SRAMs                                    49.2 mW, estimate        047
+Top's own cells (clock tree 4.8 mW)         10.4 mW                  047
+One instance                                224.8 mW, estimate       047
+Two instances                               449.6 mW, estimate       047
 ==========================================  =======================  =====
 
 The SRAMs count with the access power of their typical-only Liberty views (34.2 mW) and the specification's estimates
@@ -96,26 +96,26 @@ Clocks
 
 ``core_clk`` enters at the middle of the west edge and runs to a spine in the SRAM column, and ``cfg_clk`` enters at
 the south edge. The two clocks are asynchronous, and every crossing between them lies inside the block. Insertion
-delay is the late rising edge with 5% OCV, as the flat timing of run 024 reads it (``runs/flat_timing``):
+delay is the late rising edge with 5% OCV, as the flat timing of run 047 reads it (``runs/flat_timing``):
 
 ============================  ======  ========================  ========================
 Clock and sinks               Sinks   SS mean (min to max), ps  FF mean (min to max), ps
 ============================  ======  ========================  ========================
-core_clk, top registers       2,861   771.8 (734.0 to 835.7)    481.8 (448.2 to 518.3)
-core_clk, tile registers      59,640  759.7 (724.1 to 810.4)    475.6 (446.4 to 514.2)
-core_clk, SRAM clock pins     12      684.2 (647.7 to 747.2)    418.7 (400.8 to 452.9)
-cfg_clk, top registers        216     123.6 (121.0 to 131.4)    70.6 (68.1 to 76.2)
+core_clk, top registers       2,861   747.8 (720.5 to 802.0)    464.2 (442.1 to 494.9)
+core_clk, tile registers      66,012  764.2 (718.4 to 802.0)    474.1 (441.0 to 506.9)
+core_clk, SRAM clock pins     12      669.6 (644.4 to 709.0)    408.5 (391.3 to 429.5)
+cfg_clk, top registers        216     124.6 (121.5 to 130.0)    71.2 (68.2 to 75.2)
 ============================  ======  ========================  ========================
 
-The tile's own share, from its pin, is 213.8 ps at SS and 124.8 ps at FF (mean of early and late, run 024). The timing
+The tile's own share, from its pin, is 244.5 ps at SS and 142.3 ps at FF (mean of early and late at its port registers, run 047). The timing
 views carry the insertion delay in their arcs. The port budgets count from the mean of the early and late arrival at the
-top's registers, 725.0 ps at SS and 453.4 ps at FF for ``core_clk`` and 115.3 ps and 66.1 ps for ``cfg_clk`` (run 024's
+top's registers, 702.4 ps at SS and 436.9 ps at FF for ``core_clk`` and 116.3 ps and 66.6 ps for ``cfg_clk`` (run 047's
 sign-off and integration check), so drive each instance's clock pins that much ahead of your registers on its buses.
-Clock slew is at most 41.9 ps at TT, and the port registers lie within 34.5 ps of the mean at SS (run 024).
+Clock slew is at most 45.0 ps at TT, and the port registers lie within 20.9 ps of the mean at SS (run 047).
 
 The SRAMs are clocked early on purpose, so that their inputs meet their 50 ps of hold without delay cells. Each SRAM
-leads the registers that drive it by 92.5 ps on average at SS (from 57.6 to 110.8 ps; the tree aims at 100 ps), and the
-worst SRAM paths keep 181.4 ps of setup at SS and 13.3 ps of hold at FF (run 024, ``runs/sram_clock_slack.txt``). These are estimates, because
+leads the registers that drive it by 87.8 ps on average at SS (from 57.1 to 107.1 ps; the tree aims at 100 ps), and the
+worst SRAM paths keep 251.2 ps of setup at SS and 18.5 ps of hold at FF (run 047, ``runs/047_sram_clock_slack.txt``). These are estimates, because
 the SRAMs have only a typical Liberty view, which the constraints derate by 10%.
 
 Port budgets
@@ -123,19 +123,19 @@ Port budgets
 
 The functional mode's constraints (``constraints/mti_top_func.sdc``) give the outside these delays, with minimum
 delays of 0. The slacks are the integration check's worst over two instances with the outside at exactly its budget,
-setup at SS and hold at FF (run 024's views, ``make views``).
+setup at SS and hold at FF (run 047's views, ``make views``).
 
 =================  ============================================  ===  ========  ===========  ========
 Interface          Ports                                         Dir  Budget    Setup        Hold
 =================  ============================================  ===  ========  ===========  ========
-Range-FFT input    ``in_valid``, ``in_i``, ``in_q``, ``in_bin``  in   400 ps    72.3 ps      71.2 ps
-Range-FFT ready    ``in_ready``                                  out  400 ps    75.4 ps      228.3 ps
-Doppler ready      ``out_ready``                                 in   450 ps    53.2 ps      49.0 ps
-Doppler output     ``out_valid``, ``out_i``, ``out_q``,          out  450 ps    250.3 ps     20.5 ps
+Range-FFT input    ``in_valid``, ``in_i``, ``in_q``, ``in_bin``  in   400 ps    130.0 ps     55.4 ps
+Range-FFT ready    ``in_ready``                                  out  400 ps    140.0 ps     156.6 ps
+Doppler ready      ``out_ready``                                 in   450 ps    152.4 ps     80.7 ps
+Doppler output     ``out_valid``, ``out_i``, ``out_q``,          out  450 ps    105.4 ps     130.6 ps
                    ``out_power``
-Register port in   ``reg_req``, ``reg_we``, ``reg_addr``,        in   2,250 ps  2,256.6 ps   36.0 ps
+Register port in   ``reg_req``, ``reg_we``, ``reg_addr``,        in   2,250 ps  2,256.6 ps   36.9 ps
                    ``reg_wdata``
-Register port out  ``reg_ack``, ``reg_rdata``                    out  2,500 ps  2,138.2 ps   102.8 ps
+Register port out  ``reg_ack``, ``reg_rdata``                    out  2,500 ps  2,189.6 ps   120.5 ps
 =================  ============================================  ===  ========  ===========  ========
 
 Sign-off drove every input with a BUFx2_ASAP7_75t_L, loaded every output with 10 fF, and used 30 ps of setup and 10 ps
@@ -167,28 +167,32 @@ Test mode and scan
 ------------------
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and run both clocks in phase at 100 MHz. ``test_mode`` bypasses the
-top's two reset synchronizers, so the tester drives the top's reset from the pins, and ``scan_en`` opens the 18 CORDIC
-clock gates of every tile. Each chain stays in one clock domain and has its own bit of ``scan_in`` and ``scan_out``:
+top's three reset synchronizers and the synchronizer of every tile, so the tester drives the reset of all the block's
+logic from the pins, and ``scan_en`` opens the 18 CORDIC clock gates of every tile. In test mode every tile leaves
+reset in the cycle in which ``core_rst_n`` rises and raises ``bin_ready`` at the second ``core_clk`` edge after it,
+whatever the phase of the release, so the ports behave the same cycle by cycle after each reset (``interface.rst``,
+Test mode). Each chain stays in one clock domain and has its own bit of ``scan_in`` and ``scan_out``:
 
 =======================================  =================================  ============  ===========
 Bits                                     Chain                              Flops         Clock
 =======================================  =================================  ============  ===========
-4n + c (n = 0 to 11, c = 0 to 3)         chain c of tile ``u_lane_n``       1,242 each    core_clk
+4n + c (n = 0 to 11, c = 0 to 3)         chain c of tile ``u_lane_n``       1,374 to      core_clk
+                                                                            1,375
 48                                       top                                1,428         core_clk
 49                                       top                                1,429         core_clk
 50                                       top                                214           cfg_clk
 =======================================  =================================  ============  ===========
 
-The lengths, from the scan chain files and floorplan checks of run 024, stay within the specification's 2,000
-flops, and the scan shift simulation passes through all 51 chains of run 024's netlist. A chain's ``scan_out`` is
-its last flop's QN, so chain 49, of odd length, shifts its data out inverted. A full load takes 1,429 shift cycles
+The lengths, from the scan chain files and floorplan checks of run 047, stay within the specification's 2,000
+flops, and the scan shift simulation passes through all 51 chains of run 047's netlists. A chain's ``scan_out`` is
+its last flop's QN, so a chain of odd length shifts its data out inverted. A full load takes 1,429 shift cycles
 (14.3 us). The two flops of each tile's reset synchronizer and the six of the top's three synchronizers are on no
-chain, because the kit has no scan flop with an asynchronous reset.
+chain, because the kit has no scan flop with an asynchronous reset, and in test mode nothing reads them.
 
 Hand-off views
 --------------
 
-``make views RUN=024`` writes the views of both levels into ``build/views/<level>/`` and runs the
+``make views RUN=047`` writes the views of both levels into ``build/views/<level>/`` and runs the
 integration check on two instances at SS and FF. With ``VIEWS_FROM_BUILD=1`` it takes the databases in ``build/`` as
 they stand, and without it make first reruns every stage whose inputs changed. Below, ``<corner>`` is ``ss``, ``tt``
 or ``ff`` and ``<mode>`` is ``func`` or ``shift``.
@@ -201,14 +205,14 @@ File in ``build/views/mti_top/``  Contents
 ``mti_top_<corner>.lib``          Timing model of the functional mode
 ``mti_top.v``                     Final netlist
 ``mti_top_pwr.v``                 Final netlist with ``VDD`` and ``VSS`` pins
-``mti_top_<corner>.spef``         Sign-off's extraction (one RC corner, so the three files are the same in run 024)
+``mti_top_<corner>.spef``         Sign-off's extraction (one RC corner, so the three files are the same in run 047)
 ``mti_top_<mode>_<corner>.sdc``   Constraints as signed off, self-contained, with each clock's reference register
 ``MANIFEST.tsv``                  Run, commit, SHA-256 and source of every file
 ================================  ===================================================================================
 
 ``build/views/mti_lane/`` holds the same files for the tile, and ``build/views/integration/`` the check's wrapper and
-worst paths. In run 024 each level's manifest lists 16 files from run 024 at commit 045e759, with the one file that
-the run itself changed (``runs/signoff.csv``, by ``--record``) named as a dirty tree. The integration check passed at
+worst paths. In run 047 each level's manifest lists 16 files from run 047 at commit 2d44b6c, with the one file that
+the run itself changed (``runs/loop_slack.rst``, by the own checks) named as a dirty tree. The integration check passed at
 SS and FF: 286 signal pins agree across netlist, LEF and Liberty, both instances link, and every port class has its
 arcs and meets its budget; its self-test then failed it, as it must, on a LEF without ``out_power[7]`` and on a
 ``core_clk`` reference 500 ps late. The Liberty views cover the functional mode only, so time the shift mode with the netlists and SPEF.
@@ -223,38 +227,22 @@ Known limitations
    * - Limitation
      - Figure
      - Shown by
-   * - Stored ``R`` and ``z`` stop forgetting (R2)
-     - A stored value of 19, 39, 79 or 159 LSB or less (k = 4 to 7) comes back unchanged, so a quiet bin keeps a
-       stale factor.
-     - ``design_review.rst`` R2, model ``test_quiet_bin_forgets_stale_factor`` (expected to fail)
    * - Residual floor (M1)
-     - The CORDIC's arithmetic shifts add about 29 output LSB rms per update, near -61 dBFS. Clutter with a pole
-       radius of 0.99 at -20 dBFS is cancelled by 28 dB, against 42 dB in floating point.
-     - ``design_review.rst`` M1, model ``test_model_matches_float_reference``
-   * - Tile reset synchronizers in test mode
-     - Each tile keeps its two-stage synchronizer on ``core_rst_n``, off the chains. Run 019's shift-mode flat timing
-       read its removal check at -39.3 ps (SS) and -28.5 ps (FF). The constraints now drop the check, because a late
-       release only moves the tile's frame by one cycle. To compare the ports cycle by cycle, release ``core_rst_n``
-       away from the rising edge of ``core_clk``.
-     - ``runs/019_top_eco.rst``, ``scripts/tile_reset_fanout.py`` (run 024), ``+test=test_mode``
-   * - Tile output drive
-     - The tile budgets 10 fF per output. Before the ECO stage, 2,095 of the 5,124 tile output pins at the top
-       drove more, up to 36.3 fF (run 018). The top buffers them with 997 ECO buffers, and 1,009 pins stay over
-       10 fF, up to 31.2 fF, within sign-off's slew and capacitance limits (run 019). Run 024's ECO stage put in
-       1,133 buffers (1,126 beside their drivers), and its sign-off found no pin over the slew or capacitance
-       limits; its tile pin loads were not measured again.
-     - ``runs/tile_port_loads.txt``, ``plan.rst`` Budgets
+     - The CORDIC's arithmetic shifts round toward minus infinity. Every stage works at its rows' own scale, so the
+       floor follows the clutter. With noise 60 dB below the clutter, a cleared bin cancels 40 to 46 dB at k = 7 where
+       double precision cancels 42 to 48 dB, and comes within 1.1 dB of it at k = 4 to 6.
+     - ``design_review.rst`` M1, ``runs/numerics.rst``
    * - One clock-to-output arc per output pin
      - A timing view cannot hold both the earliest and the latest path to a pin, so it reads hold at the outputs late.
-       The tile's five outputs gated by its reset read 39 to 87 ps late at FF, the rest at most 13.3 ps. In run 019,
-       before the top's repair took these gaps as hold margins, flat hold at FF was -6.0 ps from ``u_lane_4``
-       ``bin_ready`` into the dispatch, where the view read +52.9 ps; in run 024 flat hold at FF is +5.9 ps in the
-       functional mode and +3.6 ps in the shift mode, both from input ports. The top's views are written alike, and its ``in_ready``, ``out_valid`` and ``reg_ack`` are gated by its reset
-       synchronizers too. Their gap is not measured, so time hold at these ports with the netlists and SPEF.
-     - ``runs/view_flat_gap.txt`` (the tile in run 019's top)
+       In run 047 the tile's views read hold at FF later than flat timing by at most 53.2 ps on ``bin_ready``, 35.5 ps
+       on the results, 71.4 ps on the SRAM requests, 10.3 ps on the SRAM write data and 23.2 ps on the status outputs
+       (release 1.0: up to 87 ps), and the whole top's hold at FF reads +11.7 ps with the views and +7.1 ps flat. The top's repair takes the tile's gaps as hold margins on the gated outputs' own paths. The top's views
+       are written alike, and its ``in_ready``, ``out_valid`` and ``reg_ack`` are gated by its reset synchronizers too.
+       Their gap is not measured, so time hold at these ports with the netlists and SPEF.
+     - ``runs/047_view_flat_gap.txt``
    * - SRAM layouts, and what sign-off checked of the layout
      - The kit has only LEF and Liberty for ``fakeram7_256x256`` and ``fakeram_256x128``, so ``mti_top.gds`` holds the
-       12 SRAMs as empty cells, and DRC and LVS took them as black boxes with their LEF pins. The DRC deck ran on 456
-       of the top's 2,280 windows. The kit has no LVS deck, so the wiring was traced to the cells' pins without
-       device extraction, and it has no antenna rules.
-     - top sign-off (run 024)
+       12 SRAMs as empty cells, and DRC and LVS took them as black boxes with their LEF pins. The DRC deck ran on 456 of the top's 2,280 windows. The kit has
+       no LVS deck, so the wiring was traced to the cells' pins without device extraction, and it has no antenna
+       rules.
+     - top sign-off (run 047)

@@ -508,9 +508,10 @@ before the mean arrival at their pair access's registers, with delay buffers add
 delay cells on the SRAM inputs, which need 50 ps of hold. Routed, each SRAM's lead must lie between 0 and 140 ps, which
 the flat timing checks at SS: an SRAM is never clocked after its registers, and at 141 ps the worst SRAM paths of run
 019 (setup into the SRAMs at SS, hold out of their read data at FF) would keep only 10 ps of slack
-(``runs/sram_clock_slack.txt`` as it stood for run 019 up to commit 4aad5b7; it now holds the release run's). Run 019 aimed at 70 ps and routed to 47.7 ps on average, from -11.5 to 74.4 ps, so the
-tree now aims 30 ps further ahead; run 023 routed to 93.5 ps on average, from 59.6 to 123.7 ps, and the release run
-(024) to 92.5 ps, from 56.9 to 111.4 ps.
+(``runs/sram_clock_slack.txt`` as it stood for run 019 up to commit 4aad5b7; it now holds release 1.0's, run 024). Run 019 aimed at 70 ps and routed to 47.7 ps on average, from -11.5 to 74.4 ps, so the
+tree now aims 30 ps further ahead; run 023 routed to 93.5 ps on average, from 59.6 to 123.7 ps, release 1.0 (run
+024) to 92.5 ps, from 56.9 to 111.4 ps, and release 1.1 (run 047) to 87.8 ps, from 57.1 to 107.1 ps
+(``runs/047_sram_clock_slack.txt``).
 
 Placement estimates do not hold for the clock wires once they are routed, so the branches are balanced again on the
 global routes, each round of delay buffers routed incrementally before it is timed, and the SRAM clocks are retimed.
@@ -635,14 +636,20 @@ RTL freeze
 ----------
 
 The RTL is frozen. A change to it now needs a reason from a report, a review or a failing test, and each one is
-listed below. The outlines are fixed with it:
+listed below or in the design review. The outlines are fixed with it:
 
-==========  ======================================  ======================================  ==================
+==========  ======================================  ======================================  ==========================
 Level       Core (w x h)                            Die (w x h)                             Utilization
-==========  ======================================  ======================================  ==================
-mti_lane    90.396 x 112.050 um (10,128.9 um2)      91.476 x 112.080 um (10,252.6 um2)      62.7% routed
+==========  ======================================  ======================================  ==========================
+mti_lane    90.396 x 112.050 um (10,128.9 um2)      91.476 x 112.080 um (10,252.6 um2)      62.7% routed (release
+                                                                                            1.0), 69.8% (release 1.1)
 mti_top     292.140 x 750.408 um                    293.220 x 751.488 um (220,351 um2)      12 tiles, 12 SRAMs
-==========  ======================================  ======================================  ==================
+==========  ======================================  ======================================  ==========================
+
+Release 1.1 opened the RTL for its reviewed change (design review R2, X1 to X6) and the tile's two deferred items,
+its outputs' drive and its test-mode reset bypass, and then for a finding of its own runs (C11). Each change
+names its finding there. The outlines stayed as they were, and the routed release 1.1 tile fills 69.8% of the same
+core (run 047). The RTL of release 1.1 is frozen at its release commit.
 
 The tile's outline was narrowed after the freeze was first declared, because the routed tile of run 010 filled only
 50.6% of its core against the specification's 62%. The netlist and the rows stayed as they were, and the top's
@@ -710,7 +717,8 @@ Results (``res_*``)                            36.3 fF                48 fF     
 
 Each buffer is the smallest whose slew at the budgeted load stays within 90 ps at SS; the next size down gave 98 to
 105 ps. Run 024's loads, measured again with the same script, lie within these budgets, the largest result load at
-37.4 fF.
+37.4 fF. On release 1.1's top (run 047) no tile output drives more than its budget, the largest load being 40.7 fF
+on a near tile's results, and the ECO stage puts 3 slew buffers on tile nets (``runs/047_tile_port_loads.txt``).
 
 The micro-rotation loop is a register, a shift by the iteration index, a sign-controlled 20-bit add or subtract and the
 register again. It must meet 1.0 GHz in every tile instance in flat timing at SS and FF with no exception.

@@ -49,3 +49,5 @@ run,level,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,
 045,mti_top,8d274bd,signoff (GDS),9.1,0.0,11.7,0,0,3712.9,69.6,release run from an empty build: every sign-off item passes (hold +11.7 ps after the hold ECO's 1 delay cell; IR 1.59% VDD; 224.8 mW) but SIGNOFF FAIL (27 passed) on the two rows that signoff/pending still held; make signoff stopped before the own checks; runs/045_release_candidate.rst
 046,mti_lane,511b39a (run 045's databases),signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,make signoff on a copy of run 045's build ran no flow stage; SIGNOFF PASS (27 checks) and --release SIGNOFF PASS (28 checks)
 046,mti_top,511b39a (run 045's databases),signoff (GDS),9.1,0.0,11.7,0,0,3712.9,69.6,make signoff on a copy of run 045's build ran no flow stage; SIGNOFF PASS (29 checks); --release SIGNOFF PASS (30 checks); own checks PASS (scan-shift, reset-x, tile-reset-fanout, flat-timing, loop-slack, check-floorplan)
+047,mti_lane,2d44b6c,signoff (GDS),10.8,0.0,4.3,0,0,7025.5,69.8,release 1.1: clean rebuild by make signoff from an empty build; the tile of runs 033 to 045; SIGNOFF PASS (27 checks; lock passed) and --release SIGNOFF PASS (28 checks); runs/047_release.rst
+047,mti_top,2d44b6c,signoff (GDS),9.1,0.0,11.7,0,0,3712.9,69.6,release 1.1: clean rebuild by make signoff with the tile above; SIGNOFF PASS (29 checks) and --release SIGNOFF PASS (30 checks); own checks PASS; IR 1.59% VDD; power 224.8 mW; every figure equal to run 045's; runs/047_release.rst
