@@ -39,7 +39,7 @@ Port                 Dir    Width   Clock        Description
 
 The scan buses carry one bit per chain, ``N`` = 4 x ``LANES`` + 3 = 51. Bit ``4n + c`` is chain ``c`` of tile
 ``u_lane_n``, the next two bits are the top's ``core_clk`` chains and the last bit is its ``cfg_clk`` chain, which
-shifts on ``cfg_clk``. In functional mode ``test_mode`` and ``scan_en`` are 0.
+shifts on ``cfg_clk``. In functional mode ``test_mode`` and ``scan_en`` are 0, and ``scan_in`` is ignored.
 
 Sample input
 ------------
@@ -82,7 +82,9 @@ first three samples after a clear or reset) and for an out-of-range index both a
 ``CTRL.ENABLE`` is 0 passes through with its input sample as the residual and a power of 0.
 
 With the source always valid and the sink always ready, successive full symbols start 8,192 cycles apart (limit 8,200)
-and the last result of a symbol leaves at most 8,920 cycles after its first sample was accepted.
+and the last result of a symbol leaves at most 8,920 cycles after its first sample was accepted. After a stall, the
+results waiting at the east edge, up to four, leave in consecutive cycles while ``out_ready`` stays high. While
+``out_ready`` stays high, every result leaves within 4,000 cycles of the acceptance of its sample.
 
 Register port
 -------------
@@ -90,9 +92,10 @@ Register port
 The port is a four-phase request and acknowledge on ``cfg_clk``. The master raises ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata`` and holds them until it sees ``reg_ack`` high. ``reg_ack`` rises in the cycle after the
 block sees ``reg_req`` high, and stays high until the cycle after ``reg_req`` falls. ``reg_rdata`` is valid while
-``reg_ack`` is high for a read, and is 0 otherwise, also for a write. A write takes effect in the cycle in which ``reg_ack`` rises. A new request may
-start once ``reg_ack`` is low. The port always answers: no register waits for the core, including while the core is held
-in reset.
+``reg_ack`` is high for a read, and is 0 otherwise, also for a write. A write takes effect in the cycle in which
+``reg_ack`` rises. A new request may start once ``reg_ack`` is low. A request held high through a cfg reset is answered
+after the release like a first access. The port always answers: no register waits for the core, including while the core
+is held in reset.
 
 Addresses are byte addresses of 32-bit registers. Only the listed addresses are in the map. Any other address,
 including an unaligned one, reads 0 and ignores writes, and is acknowledged as usual. A write to a read-only register is
@@ -115,14 +118,20 @@ Address     Name              Access  Reset        Fields
 0x0020      ``LANE_COUNT``    ro      ``LANES``    number of lanes
 ==========  ================  ======  ===========  ===============================================================
 
-The counters are 32 bits wide and wrap. ``ORDER_ERROR``, ``RANGE_ERROR``, ``SATURATED`` and the counters live in the core
-domain and are read through mirrors in the cfg domain. The mirrors are refreshed continuously, every 6 to 10
-``cfg_clk`` cycles, from the end of the sweep that follows a core reset. ``MIRROR_VALID`` is 0 after a cfg reset until
-the first refresh has arrived, at most 20 ``cfg_clk`` cycles later while the core runs and at most 100 after the release
-of both resets, and the mirrored fields read 0 until then. ``CORE_RESET`` is 1 while the core is in reset, from a synchronizer on the core's
-reset rather than from a mirror. ``CLEAR_BUSY`` is held in the cfg domain.
+The counters are 32 bits wide and wrap. ``ORDER_ERROR``, ``RANGE_ERROR``, ``SATURATED`` and the counters live in the
+core domain and are read through mirrors in the cfg domain. The mirrors are refreshed continuously, every 6 to 10
+``cfg_clk`` cycles, from the end of the sweep that follows a core reset. A read shows every core event that happened 16
+``cfg_clk`` cycles or more before its ``reg_ack`` rose, counting only cycles outside cfg reset. So the sticky errors
+that a clear removes can still read 1 for up to 14 ``cfg_clk`` cycles after ``CLEAR_BUSY`` has fallen, and after a core
+reset the mirrored fields keep their old values until at most 256 ``core_clk`` and 16 ``cfg_clk`` cycles after
+``CORE_RESET`` has fallen. ``MIRROR_VALID`` is 0 after a cfg reset until the first refresh has arrived, at most 20
+``cfg_clk`` cycles after the later of the release and the end of the core's sweep and at most 100 after the release of
+both resets, and the mirrored fields read 0 until then. ``CORE_RESET`` is 1 while the core is in reset, from a
+synchronizer on the core's reset rather than from a mirror. ``CLEAR_BUSY`` is held in the cfg domain.
 
-The sticky errors and the counters are cleared by a core reset. The sticky errors are also cleared by a clear.
+``ORDER_ERROR``, ``RANGE_ERROR`` and ``SATURATED`` are the sticky errors. ``SATURATED`` is set by every bin that
+``SAT_COUNT`` counts. The sticky errors and the counters are cleared by a core reset. The sticky errors are also cleared
+by a clear.
 
 Configuration
    ``CTRL.ENABLE`` and ``FORGET.K_SEL`` reach the core within 20 ``cfg_clk`` cycles of the write's acknowledge. Every
@@ -133,11 +142,13 @@ Configuration
 Clear
    A write of 1 to ``CTRL.CLEAR`` raises the clear request, so ``CLEAR_BUSY`` reads 1 from the cycle after the write's
    acknowledge. The core raises its done level when it accepts the request and the register side then lowers the
-   request. The core stops input, waits until every accepted sample has left as a result and no memory request has
-   been seen for 32 cycles, zeroes every factor and history word in 256 cycles, and lowers its done level once the
-   sweep has ended and the request is low. A clear has started once its done level has risen. ``CLEAR_BUSY`` is 1 while either the request or the done
-   level is high. A clear written while ``CLEAR_BUSY`` is 1 is ignored. While a clear waits for results to leave, it
-   waits for ``out_ready``.
+   request. The core stops input, waits until every accepted sample has left as a result and no memory request has been
+   seen for 32 cycles, zeroes every factor and history word in 256 cycles, and lowers its done level once the sweep has
+   ended and the request is low. A clear has started once its done level has risen. ``CLEAR_BUSY`` is 1 while either the
+   request or the done level is high. A clear written while ``CLEAR_BUSY`` is 1 is ignored. While a clear waits for
+   results to leave, it waits for ``out_ready``. ``in_ready`` rises again at most 310 cycles after the last result has
+   left, or after it fell if nothing was outstanding. A clear written while the core is in reset or in its sweep runs
+   after the sweep.
 
 Reset
 -----
@@ -152,7 +163,8 @@ Case                       Outcome
                            values. Configuration reaches the core again by the handshake after the release.
 ``cfg_rst_n`` low          ``reg_ack`` falls in the cycle in which the reset is asserted. The registers return to their
                            reset values, which then reach the core by the handshake while processing goes on. A clear
-                           that had started runs to its end. ``MIRROR_VALID`` reads 0 until the next refresh.
+                           that had started runs to its end. A clear that had not started may run or be dropped.
+                           ``MIRROR_VALID`` reads 0 until the next refresh.
 Both low together          Both of the above. After both releases the block is as after power-up.
 =========================  ===========================================================================================
 
@@ -161,11 +173,12 @@ reset, and ``reg_ack`` is low during a cfg reset.
 
 Minimum reset lengths
    ``core_rst_n`` must be low for at least 16 ``core_clk`` cycles while ``core_clk`` runs, which is long enough for
-   every lane's own synchronizer and pipeline and for ``STATUS.CORE_RESET`` to be seen in the cfg domain (3
-   ``cfg_clk`` cycles). ``cfg_rst_n`` must be low for at least 4 ``cfg_clk`` cycles while ``cfg_clk`` runs. The first
+   every lane's own synchronizer and pipeline and for ``STATUS.CORE_RESET`` to be seen in the cfg domain (3 ``cfg_clk``
+   cycles). ``cfg_rst_n`` must be low for at least 4 ``cfg_clk`` cycles while ``cfg_clk`` runs. Either clock may stop
+   while its own reset is held, once the minimum length has passed, and the other domain goes on working. The first
    access after a reset may start in the first cycle after its release. Because ``reg_ack`` is gated by the two-stage
-   reset synchronizer, ``reg_ack`` then rises at most 3 ``cfg_clk`` cycles after ``reg_req``, and ``in_valid`` waits
-   for ``in_ready``.
+   reset synchronizer, ``reg_ack`` then rises at most 3 ``cfg_clk`` cycles after ``reg_req``, and ``in_valid`` waits for
+   ``in_ready``.
 
 Test mode
    With ``test_mode`` = 1 the top's three reset synchronizers are bypassed, so that a scan tester controls the reset of
@@ -173,9 +186,10 @@ Test mode
    leaves it two cycles of its clock sooner. ``in_ready`` and ``out_valid`` are low while ``core_rst_n`` is low, and
    ``reg_ack`` while ``cfg_rst_n`` is low, because the pins themselves gate them. The first access after the release of
    ``cfg_rst_n`` is acknowledged in the cycle after ``reg_req``, like any other access. ``STATUS.CORE_RESET`` follows
-   the core reset synchronizer in test mode too, so it falls two ``core_clk`` cycles after the top's logic leaves
-   reset. The minimum reset lengths are those of functional mode. With ``scan_en`` = 0 the block otherwise works as in
-   functional mode. Change ``test_mode`` only while both resets are asserted.
+   the core reset synchronizer in test mode too, so it falls two ``core_clk`` cycles after the top's logic leaves reset.
+   The minimum reset lengths are those of functional mode. With ``scan_en`` = 0 the block otherwise works as in
+   functional mode. The figures of the clock crossings in ``cfg_clk`` cycles hold at the functional clocks. Change
+   ``test_mode`` only while both resets are asserted.
 
    Each tile bypasses its own reset synchronizer in the same way, from the top's ``test_mode``. The two flops of each
    tile's synchronizer are not on the scan chains, because the ASAP7 kit has no scan flop with an asynchronous reset,

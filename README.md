@@ -139,6 +139,11 @@ Release 1.1 against release 1.0:
 - `make formal` also checks design review C6 on the power unit: the top's surviving mutant there changes only a bin
   whose `E'` saturates (a proof), and a miter finds it at the unit where `E'` saturates. C6's row now describes the
   release 1.1 RTL; its earlier argument cited release 1.0's figures. No flow input changed.
+- `doc/interface.rst` also gives the outcomes of cases it had left open: how old a mirrored read can be after a
+  clear and after a core reset, which bits are the sticky errors, when `MIRROR_VALID` rises after a sweep, a clear
+  against a reset, when input resumes after a clear, results after a stall and their latency, a request held through
+  a cfg reset, a clock stopped under its own reset, `scan_in` in functional mode and the clocks of test mode. The
+  RTL is unchanged.
 
 ## Using the repository
 
